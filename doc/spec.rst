@@ -1,0 +1,527 @@
+.. ----------------------------------------------------------------------------
+.. spec.rst  Parakou-JC slice specification
+.. ----------------------------------------------------------------------------
+
+=====================================
+Parakou-JC jitter-canceller slice
+=====================================
+
+1 Design
+========
+
+Parakou-JC is one of 28 identical slices that cancel residual sampling
+jitter in the receive path of a 400G coherent DSP. Each slice takes 4
+samples per clock per polarization at 2 samples per symbol. It resamples
+them to a blind timing estimate with a window selector and a cubic
+Lagrange Farrow interpolator, and passes the result to the equalizer. The
+same samples wait in a delay line of four SRAMs until the equalizer's
+decision errors for them return. A timing-error detector correlates each
+error with the slope of the stored samples, and the block sum of the
+detector goes to the DSP top's combiner as a 24-bit partial sum. The
+32-bit combined sum returns, and a proportional-integral recursion that is
+identical in every slice turns it into the next estimate. The estimate is
+ramped linearly across the following block to give each lane its phase.
+
+The block is implemented flat on ASAP7 as the sign-off level
+``parakou_jc``. The table gives its targets.
+
+=================================  ==========================================
+Item                               Target
+=================================  ==========================================
+Core clock ``clk``                 1.125 GHz (889 ps) at SS, 0.63 V, 100 C
+Ring clock ``ring_clk``            100 MHz, asynchronous to ``clk``
+Throughput                         8 samples per cycle, sustained
+Sample latency, port to port       at most 12 cycles (9 as built)
+Error to partial sum               at most 10 cycles (7 as built)
+Combined sum to lane phase         at most 8 cycles (7 as built)
+Clock insertion delay              at most 350 ps at SS
+Threshold voltage                  SLVT at most 32% of cells
+=================================  ==========================================
+
+2 Conventions
+=============
+
+2.1 Cycles
+----------
+
+All core timing is counted in ``clk`` cycles. Cycle *n* is the interval
+between rising edges *n* and *n* + 1. An input "in cycle *n*" is the value
+sampled at edge *n* + 1. An output "in cycle *n*" is the value driven by a
+register after edge *n*. Every output port is driven by a register.
+
+2.2 Number formats
+------------------
+
+Samples are 8-bit two's complement. Decision errors are 10-bit two's
+complement. The estimate, the integrator and the lane phases are 32-bit
+two's complement phases in samples, with 2 integer and 30 fractional bits,
+so that their range is -2 to 2 - 2\ :sup:`-30`. The value of a phase word
+*q* is *q* / 2\ :sup:`30`.
+
+The following operators are used below. All arithmetic is on unbounded
+integers before the operator named.
+
+================  ==========================================================
+Operator          Meaning
+================  ==========================================================
+floor(*a* / 2^k)  arithmetic shift right by *k*
+trunc0(*a*/2^k)   shift right with rounding toward zero
+rha(*a* / 2^k)    round to nearest, ties away from zero:
+                  sign(*a*) x floor((\|a\| + 2\ :sup:`k-1`) / 2\ :sup:`k`)
+sat_w(*a*)        clamp to -2\ :sup:`w-1` ... 2\ :sup:`w-1` - 1
+================  ==========================================================
+
+2.3 Parameters
+--------------
+
+The parameter ``PHASE_FRAC_BITS`` (*P*) is the width of the fractional
+phase at the interpolator multipliers. It may be set from 6 to 10 and is
+fixed at the value given in the implementation record. The coefficient
+fraction width *G* is 6. Both are fixed at synthesis.
+
+3 Resets
+========
+
+3.1 Core reset
+--------------
+
+``rst_n`` is active low and synchronous to ``clk``. It passes a port
+register and one stage of distribution registers, so the core is in reset
+in cycle *n* exactly when ``rst_n`` was low in cycle *n* - 2. A register
+with a reset takes its reset value at edge *n* + 1 when the core is in
+reset in cycle *n*. The first cycle in which the core is out of reset is
+called *T0*. Every clock gate in front of a register with a reset is
+enabled while the core is in reset.
+
+A core reset alone clears the sample pipeline's valid flags, the delay-line
+counters, the detector, the block counter, the recursion, the ramp, the
+pending and active configuration, the capture snapshot and the crossing
+handshake state on the core side. It does not touch the ring domain: the
+ring's shift register and shadow configuration keep their contents. Data
+registers of the sample and error pipelines have no reset. They are never
+visible at a port without a valid flag, because every data output is
+forced to zero while its valid flag is low.
+
+3.2 Ring reset
+--------------
+
+``ring_rst_n`` is active low and synchronous to ``ring_clk``. A ring
+register takes its reset value at the ring edge that samples
+``ring_rst_n`` low, and ring commands sampled in that cycle are ignored. A
+ring reset alone clears the ring shift register, the shadow configuration
+(to the reset values of section 8) and the ring side of both handshakes.
+It leaves the core's configuration, estimate and traffic untouched.
+
+3.3 Acceptance
+--------------
+
+No port accepts a transfer while the logic behind it is in reset. A core
+input with a valid flag (``smp_in_valid``, ``err_in_valid``,
+``csum_in_valid``) is accepted in cycle *n* only when its flag is high and
+the core is out of reset in cycle *n*. ``csum_in_commit`` counts only with
+an accepted combined sum. Ring commands are taken only when the ring is
+out of reset, and updates and captures only as section 8 allows.
+
+4 Sample path
+=============
+
+4.1 Samples and the window
+--------------------------
+
+A sample word holds, for each polarization *p* (X = 0, Y = 1) and sample
+position *s* (0 to 3, earliest first), the complex sample *x*\ :sub:`p`\
+[*s*]. The interface description, section 2, gives the bit positions.
+Each slice also receives the three samples before its own from the west
+neighbor (positions -3 to -1) and the three after them from the east
+neighbor (positions 4 to 6), so the window for one cycle holds positions -3
+to 6.
+
+The neighbors' edge words show the samples that entered the neighbor in
+the previous cycle, because each slice sends its edge samples from its
+input register. A slice therefore uses the edge words of cycle *n* + 1
+with its own samples of cycle *n*.
+
+Lane *s* resamples position *s* to the phase φ\ :sub:`s` that its lane phase
+register holds in cycle *n* + 1, the cycle in which the samples of cycle
+*n* sit in the input register. The phase's integer part is
+*i* = φ\ :sub:`s`\ [31:30] read as a signed 2-bit value (-2 to 1), and the
+interpolator phase is *μ* = φ\ :sub:`s`\ [29:30-*P*], an unsigned *P*-bit
+value that stands for *μ* / 2\ :sup:`P`. With *m* = *s* + *i*, the four
+taps are
+
+   *t*\ :sub:`0` = *x*\ [*m* - 1], *t*\ :sub:`1` = *x*\ [*m*],
+   *t*\ :sub:`2` = *x*\ [*m* + 1], *t*\ :sub:`3` = *x*\ [*m* + 2],
+
+which always lie within the window. The I and Q parts of both
+polarizations are interpolated separately with the same taps positions and
+the same *μ*, so each lane holds four real interpolators.
+
+4.2 Interpolator arithmetic
+---------------------------
+
+The Lagrange coefficients are held with *G* = 6 fractional bits. The
+factor 683 / 2\ :sup:`12` stands for 1/6.
+
+   *C*\ :sub:`0` = *t*\ :sub:`1` x 64
+
+   *C*\ :sub:`1` = *t*\ :sub:`2` x 64 - *t*\ :sub:`1` x 32 -
+   floor((2 *t*\ :sub:`0` + *t*\ :sub:`3`) x 683 / 2\ :sup:`6`)
+
+   *C*\ :sub:`2` = (*t*\ :sub:`0` - 2 *t*\ :sub:`1` + *t*\ :sub:`2`) x 32
+
+   *C*\ :sub:`3` = floor((*t*\ :sub:`3` - *t*\ :sub:`0`) x 683 /
+   2\ :sup:`6`) + (*t*\ :sub:`1` - *t*\ :sub:`2`) x 32
+
+Three Horner steps follow, each a multiply by *μ* and an add.
+
+   *H*\ :sub:`1` = *C*\ :sub:`2` + floor(*μ* x *C*\ :sub:`3` / 2\ :sup:`P`)
+
+   *H*\ :sub:`2` = *C*\ :sub:`1` + floor(*μ* x *H*\ :sub:`1` / 2\ :sup:`P`)
+
+   *Y* = *C*\ :sub:`0` + floor(*μ* x *H*\ :sub:`2` / 2\ :sup:`P`)
+
+   *y* = sat_8(rha(*Y* / 2\ :sup:`6`))
+
+With *μ* = 0 the output equals *t*\ :sub:`1`. The intermediate values fit
+in 17-bit two's complement for every input. The implementation may split a
+multiply into partial products over several stages, provided that the
+result equals the formula bit for bit.
+
+4.3 Valid flag and output
+-------------------------
+
+``smp_out_valid`` in cycle *n* + 9 equals the acceptance of the sample word
+in cycle *n*. ``smp_out_data`` in cycle *n* + 9 holds the lanes' *y*
+values for the samples of cycle *n* when valid, and zero otherwise. The
+datapath does not look at the sample values of an invalid word, and
+neighbor samples are used as they arrive. A core reset drops every sample
+still in the pipeline: ``smp_out_valid`` is low from cycle *r* + 3 on,
+where *r* is the first cycle with ``rst_n`` low, until the first sample
+accepted after the reset leaves.
+
+``west_out_data`` and ``east_out_data`` in cycle *n* + 1 carry the raw
+samples of ``smp_in_data`` in cycle *n*, in every cycle and regardless of
+the valid flag and reset, so that the neighbors' windows always see the
+word on the bus.
+
+4.4 Pipeline
+------------
+
+The sample path has 9 register stages. Each stage's work is sized by
+logic depth at SS so that every stage, the two port stages included, ends
+with slack within 150 ps of the tightest. The available time per stage is
+the 889 ps period less 27 ps of setup uncertainty, 5% derate, clock to
+output and setup, about 750 ps. The internal stages are budgeted at about
+450 ps of logic, which leaves them near the slack of the port stages, whose
+external budgets take 315 to 400 ps of the period.
+
+=====  ==================================================  ===============
+Stage  Work ending in this register                        Depth budget
+=====  ==================================================  ===============
+S1     input register; edge samples to both neighbors      489 ps from port
+S2     window select (neighbor taps straight from ports)   574 ps from port
+S3     Lagrange coefficients *C*\ :sub:`0` to *C*\ :sub:`3`  450 ps
+S4     *H*\ :sub:`1`, upper digit of *μ*                   450 ps
+S5     *H*\ :sub:`1`, lower digit of *μ*                   450 ps
+S6     *H*\ :sub:`2`, upper digit of *μ*                   450 ps
+S7     *H*\ :sub:`2`, lower digit of *μ*                   450 ps
+S8     *Y*, upper digit of *μ*, with *C*\ :sub:`0` and the
+       rounding constant as addends                        450 ps
+S9     *Y*, lower digit; rounding, saturation, zeroing of
+       invalid words; output register and delay-line data  450 ps
+out    S9 to ``smp_out_data``                              489 ps to port
+=====  ==================================================  ===============
+
+The upper digit of *μ* is its top ceil(*P*/2) bits and the lower digit the
+rest. The depth from the lane phase registers to ``smp_out_data`` is 8
+cycles.
+
+The plan's tenth stage, an output register after saturation, held no logic
+and is left out (design review R4). The phase that a sample uses travels
+with it, so its window and all three Horner steps use one value. Every
+register of the phase broadcast, from the lane phase registers through the
+per-stage copies of *μ*, drives at most 24 loads. Where a value needs more,
+it is held in equal copies (clones) written in the RTL, each feeding a
+fixed group of multipliers or multiplexers.
+
+5 Delay line
+============
+
+5.1 Contents
+------------
+
+The delay line keeps every word shown on ``smp_out_data`` (zero words
+included) until its decision errors return. It is four 256-word by 64-bit
+single-port SRAMs sharing one address. SRAM *k* holds lane *k*. Each 64-bit
+word holds two consecutive cycles of that lane, the even cycle in bits
+31:0 and the odd cycle in bits 63:32, each as the lane's 32 bits of the
+sample word (X I, X Q, Y I, Y Q from low to high byte). One address thus
+holds a 256-bit word of two cycles.
+
+5.2 Schedule
+------------
+
+Let *c* = *n* - *T0* count cycles since the core reset. In odd *c* the pair
+of words shown in cycles *c* - 1 and *c* is written at address
+((*c* - 1)/2) mod 256, from a staging register and the S9 register. In even
+*c* the address floor((*c* + 2 - *D*)/2) mod 256 is read. The SRAM drives
+the word in cycle *c* + 1, and the read side captures it at the end of that
+cycle and keeps it and the word before it. Each SRAM therefore sees exactly
+one access per cycle.
+
+With this schedule the word for an error that arrives in cycle *t* is
+read 1 (odd *D*) or 2 (even *D*) cycles before the error, and it was
+written 1 or 2 cycles after it left ``smp_out_data``. A read must follow
+its pair's write, so *D* must be at least 3 for odd and 4 for even values,
+and 4 is taken as the smallest *D* for both. An address is overwritten 512
+cycles after it is written, so *D* could reach 513. The range ends at 480,
+the equalizer's largest delay, which leaves 33 cycles of margin.
+
+5.3 Decision delay
+------------------
+
+The decision delay *D* is the number of cycles from a word on
+``smp_out_data`` to the errors for it on ``err_in_data``. The value in the
+active configuration is clamped to 4 ... 480, and the clamped value is
+used and read back.
+
+An error in cycle *t* counts when it is accepted and *t* - *D* ≥ *F* + 4,
+where *F* is *T0* after a core reset and *t*\ :sub:`c` + 2 after a commit
+in cycle *t*\ :sub:`c` that changes the clamped *D*. Errors before that
+add nothing, because the words they would use were not written since the
+reset or since *D* changed.
+
+6 Timing-error detector
+=======================
+
+6.1 Slopes and terms
+--------------------
+
+Each cycle carries two symbols per polarization. Lanes 0 and 2 hold the
+symbols and lanes 1 and 3 the samples between them. For the stored word of
+cycle *t* - *D*, with *x*\ :sub:`0` ... *x*\ :sub:`3` the four lanes of one
+part (I or Q) of polarization *p*:
+
+   slope of symbol 0: *v*\ :sub:`0` = 4 *x*\ :sub:`1` - 3 *x*\ :sub:`0` -
+   *x*\ :sub:`2`
+
+   slope of symbol 1: *v*\ :sub:`1` = *x*\ :sub:`0` - 5 *x*\ :sub:`1` +
+   3 *x*\ :sub:`2` + *x*\ :sub:`3`
+
+Sample -1 belongs to the west neighbor, so symbol 0 uses the one-sided
+three-point difference. Its bias under an equalizer gain error is
+4 R(1) - 3 R(0) - R(2) times the error gain, with R the sample
+autocorrelation. The slope of symbol 1 is the sum of the backward
+three-point difference and the central difference, whose bias is exactly
+the negative of symbol 0's, so the biases cancel in every cycle's sum.
+Symbol 1's slope has twice the gain of symbol 0's. Every stored lane is
+read.
+
+Error *j* of polarization *p* (``err_in_data`` error 2\ *p* + *j*) has
+parts *e*\ :sub:`I` and *e*\ :sub:`Q`. Its detector term is the real part
+of the error times the conjugate slope,
+
+   *d*\ :sub:`p,j` = *e*\ :sub:`I` x *v*\ :sub:`j,I` + *e*\ :sub:`Q` x
+   *v*\ :sub:`j,Q`
+
+and the cycle's term is the sum of the four, *T*\ (*t*). It fits in 25-bit
+two's complement.
+
+6.2 Blocks and the partial sum
+------------------------------
+
+A block is 32, 64, 128 or 256 symbol periods, that is *L* = 16, 32, 64 or
+128 cycles of error arrival. The first block starts in cycle *T0*, and each
+block starts when the previous one ends. At its start a block takes its
+length from the active configuration, so a new length applies to the
+first block that starts after the cycle of the commit.
+
+The block sum *B* is the sum of *T*\ (*t*) over the block's counted
+errors. The partial sum is
+
+   *psum* = sat_24(rha(*B* / *L*))
+
+``psum_out_valid`` is high for one cycle per block, in cycle
+*t*\ :sub:`L` + 7, where *t*\ :sub:`L` is the block's last cycle, and
+``psum_out_data`` holds *psum* then and zero otherwise. A block with no
+counted error gives a partial sum of zero.
+
+6.3 Pipeline
+------------
+
+The table gives the planned stages of the error path, counted from an
+error in cycle *t*.
+
+=====  =================================================================
+Edge   Work ending in this register
+=====  =================================================================
+t + 1  error port register; stored words aligned with it (section 5.2)
+t + 2  slopes *v*\ :sub:`0`, *v*\ :sub:`1`; error delayed
+t + 3  the eight products
+t + 4  cycle term *T*\ (*t*)
+t + 5  block accumulator
+t + 6  division by *L* with rounding
+t + 7  saturation; ``psum_out_data`` register
+=====  =================================================================
+
+7 Recursion and phase
+=====================
+
+7.1 Update
+----------
+
+Each gain is an 8-bit unsigned mantissa *g* and a 5-bit right shift *h*.
+For an accepted combined sum *S* in cycle *t*, with the active gains after
+any commit that *S* carries:
+
+   *p* = floor(*S* x *g*\ :sub:`p` / 2\ :sup:`h_p`),
+   *q* = floor(*S* x *g*\ :sub:`i` / 2\ :sup:`h_i`)
+
+   hold = (*E* = 2\ :sup:`31` - 1 and *q* > 0) or (*E* = -2\ :sup:`31` and
+   *q* < 0)
+
+   *I*' = *I* if hold, else sat_32(*I* + *q*)
+
+   *E*' = sat_32(*E* + *p* + *I*')
+
+*E* and *I* are the estimate and integrator before the update. The
+integrator holds only while the estimate sits at a limit and its own
+increment points further out. An increment back toward the range is always
+taken, so a saturated loop recovers as soon as the error reverses. With
+freeze set, a combined sum changes neither *I* nor *E* and starts no ramp.
+Sums may arrive in any cycles, back to back included, and each is applied
+to the result of the one before. *E* and *I* take their new values in cycle
+*t* + 3.
+
+7.2 Ramp
+--------
+
+A ramp moves the lane phases from *E* to *E*' over the following block in
+steps of one chip sample. The 28 slices share one time line, in which lane
+*s* of slice *k* in cycle *c* of the ramp is chip sample
+112 *c* + 4 *k* + *s*. The slice index *k* is part of the configuration.
+With *L*\ :sub:`r` the length of the block to which cycle *t* belongs and
+Δ = *E*' - *E*,
+
+   *u* = trunc0(Δ x 9362 / 2\ :sup:`20 + log2 L_r`)
+
+   φ\ :sub:`s` = *E* + (112 *c* + 4 *k* + *s* + 1) x *u*,
+   for *c* = 0 ... *L*\ :sub:`r` - 1
+
+and φ\ :sub:`s` = *E*' from *c* = *L*\ :sub:`r` on. The factor 9362 /
+2\ :sup:`16` stands for 1/7, and 112 x 9362 < 2\ :sup:`20`, so every
+ramp value lies between *E* and *E*'. Ramp cycle 0 is cycle *t* + 7: the
+lane phase registers show it 7 cycles after the combined sum arrives.
+
+A combined sum that arrives before the ramp ends replaces the ramp from the
+new ramp's first cycle. The new ramp runs from the estimate before that sum,
+which is the old ramp's end point, so the lanes jump by what remained of
+the old ramp. When the top delivers one combined sum per block, ramps join
+end to end.
+
+Out of reset *E*, *I* and every φ\ :sub:`s` are zero and no ramp runs.
+
+7.3 Pipeline
+------------
+
+The table gives the planned stages from a combined sum in cycle *t* to
+the lane phase registers.
+
+=====  =================================================================
+Edge   Work ending in this register
+=====  =================================================================
+t + 1  combined-sum port register, commit applied to the active copy
+t + 2  products *S* x *g*\ :sub:`p` and *S* x *g*\ :sub:`i`
+t + 3  shifts, anti-windup, *I*' and *E*' (one stage, so that sums in
+       consecutive cycles see each other's results)
+t + 4  Δ
+t + 5  Δ x 9362 with the rounding offset toward zero
+t + 6  *u* by the ramp length, lane offsets (4 *k* + *s* + 1) x *u*,
+       and the per-cycle step 112 *u*
+t + 7  lane phase registers and their clones
+=====  =================================================================
+
+The lane phase registers hold only the top 2 + *P* bits that the
+interpolators use. The full-width ramp accumulators sit in front of them.
+
+8 Configuration
+===============
+
+The configuration is written over a 64-bit ring on ``ring_clk`` into a
+shadow copy, crosses to the core's pending copy by a four-phase handshake,
+and moves from the pending to the active copy when the top asserts
+``csum_in_commit`` with an accepted ``csum_in_valid``. The same top cycle
+commits every slice, so all 28 change together. A combined sum that carries
+a commit is processed with the new gains, freeze and slice index. A
+pending copy that was never written since the core reset holds the reset
+values. After any core reset the ring master must repeat the update, with
+its full wait, before the top asserts the next commit.
+
+The interface description, section 4, gives the fields of the update and
+capture words with their reset values and ranges.
+
+9 Configuration ring
+====================
+
+9.1 Shift register
+------------------
+
+Each slice holds a 64-bit shift register. While ``ring_shift`` is high it
+moves one place toward bit 0 per ring cycle, taking ``ring_in`` into bit 63
+and showing bit 0 on ``ring_out``. A word is therefore shifted in and out
+least significant bit first, and the ring master sends 64 x 28 bits for the
+whole chip, the farthest slice's word first.
+
+9.2 Update and capture
+----------------------
+
+``ring_update`` copies the shift register to the shadow copy and raises the
+update request. The core copies the shadow to its pending copy when it
+sees the request and acknowledges. ``ring_capture`` raises the capture
+request. The core stores a snapshot of the estimate and status and
+acknowledges, and the ring side loads the snapshot into the shift register
+when it sees the acknowledge. The shadow and snapshot registers hold still
+while their request or acknowledge is high, so the data cross without
+synchronizers of their own.
+
+The core's reset state crosses into the ring domain by a synchronizer.
+While it shows the core in reset, updates are refused (nothing changes) and
+captures are answered at once with the stale word of section 8. The core
+takes a request only after it has seen that request low once since its own
+reset. A request that has no acknowledge 6 ring cycles after it rose is
+withdrawn. A withdrawn update changes nothing on the ring side, and a
+withdrawn capture loads the stale word.
+
+A command that arrives while its own handshake is still busy is ignored. An
+update and a capture may run at the same time. A ring cycle that loads the
+shift register (a capture answer or a stale word) takes priority over a
+shift in that cycle, and ``ring_update`` copies the shift register as it
+stood before that cycle.
+
+9.3 Waits
+---------
+
+The core answers within 4 core cycles, so a request's acknowledge reaches
+the ring side within 4 ring cycles, and a withdrawal happens at the latest
+7 ring cycles after the command. The ring master must wait 8 ring cycles
+after ``ring_update`` or ``ring_capture`` before it gives the next
+command of either kind, and 8 ring cycles after a capture before it shifts
+the result out. After the last update of a round it must wait those 8 ring
+cycles plus 4 core cycles before the top may commit.
+
+10 Clocks, scan and clock gating
+================================
+
+``clk`` clocks everything but the ring. ``ring_clk`` clocks the ring's shift
+register, shadow copy and the ring side of the handshakes. In ``func`` the
+two clocks are asynchronous. In ``shift`` the tester pulses both in phase
+at 100 MHz with ``scan_en`` high. Every crossing between them passes a
+two-flop synchronizer (``jc_sync``) or is data held still under a
+synchronized request or acknowledge.
+
+Full scan uses 16 chains from ``scan_in``\ [*i*] to ``scan_out``\ [*i*],
+balanced to within one flop, inserted after synthesis. The synchronizer
+flops are the only flops left out, and no chain ends on a first
+synchronizer stage. A lockup latch sits where a chain passes from
+``ring_clk`` flops to ``clk`` flops. Clock gates (``jc_clock_gate``) are
+used throughout, with their test enable on ``scan_en``.
