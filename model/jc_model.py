@@ -1,0 +1,509 @@
+# ----------------------------------------------------------------------------
+# jc_model.py  Cycle-accurate reference model of one slice
+# ----------------------------------------------------------------------------
+
+import copy
+
+LANES = 4
+POLARIZATIONS = 2
+SLICES = 28
+COEFFICIENT_BITS = 6
+SIXTH = 683
+SEVENTH = 9362
+SAMPLES_PER_CYCLE_CHIP = 4 * SLICES
+
+DELAY_MIN = 4
+DELAY_MAX = 480
+SLICE_MAX = SLICES - 1
+PHASE_MAX = (1 << 31) - 1
+PHASE_MIN = -(1 << 31)
+
+SAMPLE_LATENCY = 9
+PSUM_LATENCY = 7
+STATE_LATENCY = 3
+RAMP_LATENCY = 7
+FILL_GUARD = 4
+HISTORY_DEPTH = 1024
+
+INPUT_KEYS = {
+    'rst_n': 1,
+    'smp_in_data': 0,
+    'smp_in_valid': 0,
+    'west_in_data': 0,
+    'east_in_data': 0,
+    'err_in_data': 0,
+    'err_in_valid': 0,
+    'csum_in_data': 0,
+    'csum_in_valid': 0,
+    'csum_in_commit': 0,
+}
+
+
+# ----------------------------------------------------------------------------
+# Number formats
+# ----------------------------------------------------------------------------
+
+def to_signed(value, width):
+    value &= (1 << width) - 1
+    if value >> (width - 1):
+        value -= 1 << width
+    return value
+
+
+def to_unsigned(value, width):
+    return value & ((1 << width) - 1)
+
+
+def saturate(value, width):
+    high = (1 << (width - 1)) - 1
+    low = -(1 << (width - 1))
+    return max(low, min(high, value))
+
+
+def round_half_away(value, shift):
+    if shift == 0:
+        return value
+    magnitude = (abs(value) + (1 << (shift - 1))) >> shift
+    return -magnitude if value < 0 else magnitude
+
+
+def truncate_toward_zero(value, shift):
+    magnitude = abs(value) >> shift
+    return -magnitude if value < 0 else magnitude
+
+
+# ----------------------------------------------------------------------------
+# Word layouts
+# ----------------------------------------------------------------------------
+
+def unpack_samples(word, count=LANES):
+    """Return samples[p][s] = (I, Q) of a sample word (count 4) or edge word (count 3)."""
+    samples = []
+    for p in range(POLARIZATIONS):
+        row = []
+        for s in range(count):
+            field = (word >> (16 * (count * p + s))) & 0xffff
+            row.append((to_signed(field, 8), to_signed(field >> 8, 8)))
+        samples.append(row)
+    return samples
+
+
+def pack_samples(samples):
+    """Inverse of unpack_samples; the sample count comes from the rows."""
+    word = 0
+    count = len(samples[0])
+    for p in range(POLARIZATIONS):
+        for s in range(count):
+            in_phase, quadrature = samples[p][s]
+            field = to_unsigned(in_phase, 8) | (to_unsigned(quadrature, 8) << 8)
+            word |= field << (16 * (count * p + s))
+    return word
+
+
+def edge_words(sample_word):
+    """Return (west_out_data, east_out_data) for a sample word."""
+    samples = unpack_samples(sample_word)
+    west = [row[0:3] for row in samples]
+    east = [row[1:4] for row in samples]
+    return pack_samples(west), pack_samples(east)
+
+
+def unpack_errors(word):
+    """Return errors[p][j] = (I, Q) of an error word."""
+    errors = []
+    for p in range(POLARIZATIONS):
+        row = []
+        for j in range(2):
+            field = (word >> (20 * (2 * p + j))) & 0xfffff
+            row.append((to_signed(field, 10), to_signed(field >> 10, 10)))
+        errors.append(row)
+    return errors
+
+
+def pack_errors(errors):
+    word = 0
+    for p in range(POLARIZATIONS):
+        for j in range(2):
+            in_phase, quadrature = errors[p][j]
+            field = to_unsigned(in_phase, 10) | (to_unsigned(quadrature, 10) << 10)
+            word |= field << (20 * (2 * p + j))
+    return word
+
+
+# ----------------------------------------------------------------------------
+# Interpolator
+# ----------------------------------------------------------------------------
+
+def lagrange_terms(taps, mu, phase_frac_bits):
+    """Intermediate values of one real interpolator, named as in the specification."""
+    t0, t1, t2, t3 = taps
+    p = phase_frac_bits
+
+    c0 = t1 * 64
+    c1 = t2 * 64 - t1 * 32 - (((2 * t0 + t3) * SIXTH) >> 6)
+    c2 = (t0 - 2 * t1 + t2) * 32
+    c3 = (((t3 - t0) * SIXTH) >> 6) + (t1 - t2) * 32
+
+    h1 = c2 + ((mu * c3) >> p)
+    h2 = c1 + ((mu * h1) >> p)
+    total = c0 + ((mu * h2) >> p)
+    y = saturate(round_half_away(total, COEFFICIENT_BITS), 8)
+
+    return {'C0': c0, 'C1': c1, 'C2': c2, 'C3': c3,
+            'H1': h1, 'H2': h2, 'Y': total, 'y': y}
+
+
+def interpolate(taps, mu, phase_frac_bits):
+    return lagrange_terms(taps, mu, phase_frac_bits)['y']
+
+
+def phase_fields(phase, phase_frac_bits):
+    """Return (integer part i, interpolator phase mu) of a 32-bit phase."""
+    phase = to_signed(phase, 32)
+    integer = phase >> 30
+    mu = (phase >> (30 - phase_frac_bits)) & ((1 << phase_frac_bits) - 1)
+    return integer, mu
+
+
+def phase_register(phase, phase_frac_bits):
+    """Bits 31:30-P of a phase, as the lane phase register holds them."""
+    return to_unsigned(phase, 32) >> (30 - phase_frac_bits)
+
+
+def resample(own_word, west_word, east_word, phases, phase_frac_bits):
+    """Output sample word for own samples with the neighbors' edge words and lane phases."""
+    own = unpack_samples(own_word)
+    west = unpack_samples(west_word, 3)
+    east = unpack_samples(east_word, 3)
+    windows = [west[p] + own[p] + east[p] for p in range(POLARIZATIONS)]
+
+    output = [[None] * LANES for _ in range(POLARIZATIONS)]
+    for s in range(LANES):
+        integer, mu = phase_fields(phases[s], phase_frac_bits)
+        first = s + integer - 1 + 3
+        for p in range(POLARIZATIONS):
+            taps = windows[p][first:first + 4]
+            in_phase = interpolate([tap[0] for tap in taps], mu, phase_frac_bits)
+            quadrature = interpolate([tap[1] for tap in taps], mu, phase_frac_bits)
+            output[p][s] = (in_phase, quadrature)
+    return pack_samples(output)
+
+
+# ----------------------------------------------------------------------------
+# Timing-error detector
+# ----------------------------------------------------------------------------
+
+def slopes(lanes):
+    x0, x1, x2, x3 = lanes
+    symbol0 = 4 * x1 - 3 * x0 - x2
+    symbol1 = x0 - 5 * x1 + 3 * x2 + x3
+    return symbol0, symbol1
+
+
+def detector_terms(stored_word, error_word):
+    """Return terms[p][j], the detector term of each error against a stored word."""
+    samples = unpack_samples(stored_word)
+    errors = unpack_errors(error_word)
+    terms = []
+    for p in range(POLARIZATIONS):
+        in_phase = slopes([samples[p][s][0] for s in range(LANES)])
+        quadrature = slopes([samples[p][s][1] for s in range(LANES)])
+        row = []
+        for j in range(2):
+            error_i, error_q = errors[p][j]
+            row.append(error_i * in_phase[j] + error_q * quadrature[j])
+        terms.append(row)
+    return terms
+
+
+def cycle_term(stored_word, error_word):
+    return sum(sum(row) for row in detector_terms(stored_word, error_word))
+
+
+def partial_sum(block_sum, block_length):
+    return saturate(round_half_away(block_sum, block_length.bit_length() - 1), 24)
+
+
+# ----------------------------------------------------------------------------
+# Configuration
+# ----------------------------------------------------------------------------
+
+FIELDS = (
+    ('proportional_gain', 0, 8),
+    ('proportional_shift', 8, 5),
+    ('integral_gain', 13, 8),
+    ('integral_shift', 21, 5),
+    ('length_code', 26, 2),
+    ('delay', 28, 9),
+    ('freeze', 37, 1),
+    ('slice', 38, 5),
+)
+
+RESET_FIELDS = {name: 0 for name, _, _ in FIELDS}
+RESET_FIELDS['delay'] = DELAY_MIN
+
+
+def update_word(**fields):
+    """Update word from field values; fields not given take their reset values."""
+    values = dict(RESET_FIELDS)
+    for name in fields:
+        if name not in values:
+            raise KeyError(name)
+    values.update(fields)
+    word = 0
+    for name, low, width in FIELDS:
+        word |= to_unsigned(values[name], width) << low
+    return word
+
+
+class Config:
+    def __init__(self, word=None):
+        if word is None:
+            word = update_word()
+        for name, low, width in FIELDS:
+            setattr(self, name, (word >> low) & ((1 << width) - 1))
+
+    @property
+    def delay_clamped(self):
+        return max(DELAY_MIN, min(DELAY_MAX, self.delay))
+
+    @property
+    def slice_clamped(self):
+        return min(SLICE_MAX, self.slice)
+
+    @property
+    def block_length(self):
+        return 16 << self.length_code
+
+
+def recursion_step(estimate, integrator, combined_sum, config):
+    """Return (E', I') for one combined sum under the given configuration."""
+    proportional = (combined_sum * config.proportional_gain) >> config.proportional_shift
+    integral = (combined_sum * config.integral_gain) >> config.integral_shift
+
+    hold = ((estimate == PHASE_MAX and integral > 0)
+            or (estimate == PHASE_MIN and integral < 0))
+    if not hold:
+        integrator = saturate(integrator + integral, 32)
+    estimate = saturate(estimate + proportional + integrator, 32)
+    return estimate, integrator
+
+
+def ramp_step(delta, ramp_length):
+    return truncate_toward_zero(delta * SEVENTH, 20 + ramp_length.bit_length() - 1)
+
+
+class Ramp:
+    def __init__(self, start, begin, end, length, slice_index):
+        self.start = start
+        self.begin = begin
+        self.end = end
+        self.length = length
+        self.slice_index = slice_index
+        self.step = ramp_step(end - begin, length)
+
+    def phases(self, cycle):
+        offset = cycle - self.start
+        if offset >= self.length:
+            return [self.end] * LANES
+        base = SAMPLES_PER_CYCLE_CHIP * offset + 4 * self.slice_index + 1
+        return [self.begin + (base + s) * self.step for s in range(LANES)]
+
+
+# ----------------------------------------------------------------------------
+# Slice
+# ----------------------------------------------------------------------------
+
+class Slice:
+    def __init__(self, phase_frac_bits=8):
+        if not 6 <= phase_frac_bits <= 10:
+            raise ValueError('phase_frac_bits must be 6 to 10')
+        self.phase_frac_bits = phase_frac_bits
+        self.cycle = 0
+        self.reset_inputs = [0, 0]
+        self.reset_before = True
+        self.input_word = 0
+        self.input_valid = False
+        self.sent_words = {}
+        self._clear_core()
+        self.outputs = self._outputs(0, 0, 0, 0)
+        self.outputs.update(error_counted=False, block_index=-1, block_offset=-1)
+
+    def _clear_core(self):
+        self.pending = Config()
+        self.pending_written = False
+        self.active = Config()
+        self.estimate = 0
+        self.integrator = 0
+        self.estimate_next = 0
+        self.integrator_next = 0
+        self.ramp = None
+        self.phases = [0] * LANES
+        self.input_valid = False
+        self.scheduled = {}
+        self.block_index = -1
+        self.block_start = None
+        self.block_length = None
+        self.block_sum = 0
+        self.next_block_start = None
+        self.fill_origin = None
+
+    def _schedule(self, cycle, kind, value):
+        self.scheduled.setdefault(cycle, {})[kind] = value
+
+    # ------------------------------------------------------------------------
+    # Ring effects
+    # ------------------------------------------------------------------------
+
+    def load_pending(self, word):
+        """The core takes an update word into its pending copy before the next step."""
+        self.pending = Config(word)
+        self.pending_written = True
+
+    def capture_word(self):
+        config = self.active
+        word = to_unsigned(self.estimate, 32)
+        word |= config.delay_clamped << 32
+        word |= config.length_code << 41
+        word |= config.freeze << 43
+        word |= config.slice_clamped << 44
+        word |= int(self.pending_written) << 62
+        word |= 1 << 63
+        return word
+
+    @staticmethod
+    def stale_word():
+        return 0
+
+    # ------------------------------------------------------------------------
+    # One core cycle
+    # ------------------------------------------------------------------------
+
+    def step(self, inp):
+        """Take the inputs of cycle n and return the outputs of cycle n + 1.
+
+        Inputs left out are low, except rst_n, which is high.
+        Register views (estimate, integrator, lane phases, core_reset) are
+        their values in cycle n + 1. The keys error_counted, block_index and
+        block_offset describe the error input of cycle n.
+        """
+        for key in inp:
+            if key not in INPUT_KEYS:
+                raise KeyError(key)
+        values = dict(INPUT_KEYS)
+        values.update(inp)
+
+        n = self.cycle
+        in_reset = self.reset_inputs[0] == 0
+        counted = False
+
+        if in_reset:
+            self._clear_core()
+        else:
+            if self.reset_before:
+                self.fill_origin = n
+                self.next_block_start = n
+
+            # sample in the input register
+            if self.input_valid:
+                word = resample(self.input_word, values['west_in_data'],
+                                values['east_in_data'], self.phases,
+                                self.phase_frac_bits)
+                self._schedule(n + SAMPLE_LATENCY - 1, 'sample', word)
+
+            # block boundary
+            if n == self.next_block_start:
+                self.block_index += 1
+                self.block_start = n
+                self.block_length = self.active.block_length
+                self.block_sum = 0
+                self.next_block_start = n + self.block_length
+
+            # decision error
+            if values['err_in_valid']:
+                delay = self.active.delay_clamped
+                if n - delay >= self.fill_origin + FILL_GUARD:
+                    stored = self.sent_words.get(n - delay, 0)
+                    self.block_sum += cycle_term(stored, values['err_in_data'])
+                    counted = True
+
+            if n == self.next_block_start - 1:
+                psum = partial_sum(self.block_sum, self.block_length)
+                self._schedule(n + PSUM_LATENCY, 'psum', psum)
+
+            # combined sum
+            if values['csum_in_valid']:
+                self._combined_sum(n, to_signed(values['csum_in_data'], 32),
+                                   values['csum_in_commit'])
+
+        block_index = -1 if in_reset else self.block_index
+        block_offset = -1 if in_reset else n - self.block_start
+
+        # input register
+        self.input_word = values['smp_in_data'] & ((1 << 128) - 1)
+        self.input_valid = bool(values['smp_in_valid']) and not in_reset
+        west, east = edge_words(self.input_word)
+
+        # next cycle
+        self.reset_before = in_reset
+        self.reset_inputs = [self.reset_inputs[1], 1 if values['rst_n'] else 0]
+        self.cycle = n + 1
+        events = self.scheduled.pop(n + 1, {})
+
+        if 'state' in events:
+            self.estimate, self.integrator = events['state']
+        if 'ramp' in events:
+            self.ramp = events['ramp']
+        if self.ramp is not None:
+            self.phases = self.ramp.phases(n + 1)
+
+        sample_word = events.get('sample')
+        sample_valid = sample_word is not None
+        self.sent_words[n + 1] = sample_word or 0
+        self.sent_words.pop(n + 1 - HISTORY_DEPTH, None)
+
+        psum = events.get('psum')
+        self.outputs = self._outputs(sample_word or 0, sample_valid, west, east,
+                                     psum)
+        self.outputs['error_counted'] = counted
+        self.outputs['block_index'] = block_index
+        self.outputs['block_offset'] = block_offset
+        return dict(self.outputs)
+
+    def _combined_sum(self, n, combined_sum, commit):
+        if commit:
+            new = copy.copy(self.pending)
+            if new.delay_clamped != self.active.delay_clamped:
+                self.fill_origin = n + 2
+            self.active = new
+
+        config = self.active
+        if config.freeze:
+            return
+
+        begin = self.estimate_next
+        end, integrator = recursion_step(begin, self.integrator_next,
+                                         combined_sum, config)
+        self.estimate_next = end
+        self.integrator_next = integrator
+        self._schedule(n + STATE_LATENCY, 'state', (end, integrator))
+
+        ramp = Ramp(n + RAMP_LATENCY, begin, end, self.block_length,
+                    config.slice_clamped)
+        self._schedule(n + RAMP_LATENCY, 'ramp', ramp)
+
+    def _outputs(self, sample_word, sample_valid, west, east, psum=None):
+        return {
+            'smp_out_data': sample_word if sample_valid else 0,
+            'smp_out_valid': int(bool(sample_valid)),
+            'west_out_data': west,
+            'east_out_data': east,
+            'psum_out_data': 0 if psum is None else to_unsigned(psum, 24),
+            'psum_out_valid': int(psum is not None),
+            'lane_phase': [phase_register(phase, self.phase_frac_bits)
+                           for phase in self.phases],
+            'lane_phase_full': list(self.phases),
+            'estimate': self.estimate,
+            'integrator': self.integrator,
+            'core_reset': self.reset_inputs[0] == 0,
+        }
