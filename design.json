@@ -1,0 +1,42 @@
+{
+  "top": "parakou_jc",
+  "files": [
+    "rtl/jc_sram.sv",
+    "rtl/jc_clock_gate.sv",
+    "rtl/jc_sync.sv",
+    "rtl/jc_input.sv",
+    "rtl/jc_window.sv",
+    "rtl/jc_farrow.sv",
+    "rtl/jc_lane.sv",
+    "rtl/jc_phase.sv",
+    "rtl/jc_delay_line.sv",
+    "rtl/jc_ted.sv",
+    "rtl/jc_config.sv",
+    "rtl/jc_ring.sv",
+    "rtl/parakou_jc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
+    {"port": "ring_clk", "period_ns": 10, "target_ns": 10}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [
+    {"port": "ring_rst_n", "active": "low", "sync": true}
+  ],
+  "bench": {
+    "top": "parakou_jc_tb",
+    "files": ["tb/parakou_jc_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload", "+test=latency", "+test=reset_core", "+test=reset_ring", "+test=ring", "+test=blocks", "+test=delay", "+test=extremes", "+test=freeze_invalid", "+test=lanes"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/jc_model.py",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "placed_cells", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

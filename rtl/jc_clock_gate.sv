@@ -1,0 +1,19 @@
+// ----------------------------------------------------------------------------
+// jc_clock_gate.sv  Latch-based clock gate with test enable
+// ----------------------------------------------------------------------------
+
+module jc_clock_gate (
+    input  logic clk,
+    input  logic en,
+    input  logic scan_en,
+    output logic gclk
+);
+
+    ICGx1_ASAP7_75t_L u_icg (
+        .CLK  (clk),
+        .ENA  (en),
+        .SE   (scan_en),
+        .GCLK (gclk)
+    );
+
+endmodule
