@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module parakou_jc #(
-    parameter int PHASE_FRAC_BITS = 8
+    parameter int PHASE_FRAC_BITS = 9
 ) (
     input  logic         clk,
     input  logic         rst_n,
@@ -35,7 +35,7 @@ module parakou_jc #(
 );
 
     localparam int P               = PHASE_FRAC_BITS;
-    localparam int COPIES          = 8;
+    localparam int COPIES          = 16;
     localparam int LANE_PHASE_BITS = COPIES * (P + 2);
 
     // ========================================================================
