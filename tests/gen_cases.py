@@ -1,0 +1,1086 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# gen_cases.py  Run files of the slice testbench
+# ----------------------------------------------------------------------------
+
+import argparse
+import math
+import os
+import re
+import random
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+if ROOT not in sys.path:
+    sys.path.insert(0, ROOT)
+
+from model.jc_model import (Slice, edge_words, lagrange_terms, pack_errors,  # noqa: E402
+                            pack_samples, phase_fields, round_half_away, to_signed, to_unsigned,
+                            unpack_samples, update_word)
+
+CASE_DIR = os.path.join(ROOT, 'tests', 'cases')
+
+# The interpolator width is read from the top's parameter, so that the runs
+# always match the design as built.
+def design_phase_bits():
+    with open(os.path.join(ROOT, 'rtl', 'parakou_jc.sv')) as source:
+        found = re.search(r'parameter\s+int\s+PHASE_FRAC_BITS\s*=\s*(\d+)', source.read())
+    if not found:
+        raise SystemExit('PHASE_FRAC_BITS not found in rtl/parakou_jc.sv')
+    return int(found.group(1))
+
+
+PHASE_FRAC_BITS = design_phase_bits()
+
+# ----------------------------------------------------------------------------
+# File layout, shared with the testbench
+# ----------------------------------------------------------------------------
+
+FILE_MAGIC = 0x4A435442
+ROW_DIGITS = 150
+MAX_ROWS = 32768
+
+FLAG_WORKLOAD = 1
+FLAG_LATENCY = 2
+
+OP_RESET = 1 << 0
+OP_CAPTURE = 1 << 1
+OP_SHIFT = 1 << 2
+OP_UPDATE = 1 << 3
+OP_UPDATE_ON_LAST = 1 << 4
+OP_REPEAT_UPDATE = 1 << 5
+OP_CAPTURE_WITH_UPDATE = 1 << 6
+OP_CAPTURE_AT_ONCE = 1 << 7
+
+# ----------------------------------------------------------------------------
+# Timing assumptions of the testbench
+# ----------------------------------------------------------------------------
+
+CORE_PERIOD_NS = 0.889
+RING_PERIOD_NS = 10.0
+RING = RING_PERIOD_NS / CORE_PERIOD_NS
+RING_WAIT = 8
+COMMIT_WAIT = 4
+CHECK_FROM = 10
+INITIAL_RING_RESET = 4
+RESET_WORD = update_word()
+SUM_DEPTH = 8
+EXPECTED_LATENCY = {'sample': 9, 'error': 7, 'sum': 7}
+BOUND = {'sample': 12, 'error': 10, 'sum': 8}
+
+MASK32 = (1 << 32) - 1
+
+
+def saturate(value, width):
+    return max(-(1 << (width - 1)), min((1 << (width - 1)) - 1, value))
+
+
+def phase_word(samples):
+    """Phase in samples as a 32-bit word value."""
+    return int(round(samples * (1 << 30)))
+
+
+# ----------------------------------------------------------------------------
+# Stimulus sources
+# ----------------------------------------------------------------------------
+
+def random_samples(rng, valid=1.0):
+    def source(cycle):
+        return (rng.getrandbits(128), rng.getrandbits(96), rng.getrandbits(96),
+                int(rng.random() < valid))
+    return source
+
+
+def extreme_value(rng):
+    pick = rng.random()
+    if pick < 0.3:
+        return 127
+    if pick < 0.6:
+        return -128
+    if pick < 0.7:
+        return rng.choice((126, -127, 1, -1, 0))
+    return rng.randint(-128, 127)
+
+
+def extreme_word(rng, count):
+    return pack_samples([[(extreme_value(rng), extreme_value(rng)) for _ in range(count)]
+                         for _ in range(2)])
+
+
+def extreme_samples(rng, valid=1.0):
+    def source(cycle):
+        return (extreme_word(rng, 4), extreme_word(rng, 3), extreme_word(rng, 3),
+                int(rng.random() < valid))
+    return source
+
+
+def random_errors(rng, valid=1.0, magnitude=512):
+    def source(cycle):
+        errors = [[(rng.randint(-magnitude, magnitude - 1), rng.randint(-magnitude, magnitude - 1))
+                   for _ in range(2)] for _ in range(2)]
+        return pack_errors(errors), int(rng.random() < valid)
+    return source
+
+
+def no_sums(rng):
+    def source(cycle):
+        return rng.getrandbits(32), 0
+    return source
+
+
+class LoopTop:
+    """The DSP top closing the loop: one combined sum per partial sum."""
+
+    def __init__(self, case, scale=28, delay=4, noise=1 << 16):
+        self.case = case
+        self.scale = scale
+        self.delay = delay
+        self.noise = noise
+
+    def __call__(self, cycle):
+        case = self.case
+        index = cycle - self.delay - 1
+        if index >= 0 and case.outputs[index]['psum_out_valid'] and not case.is_quiet(cycle):
+            psum = to_signed(case.outputs[index]['psum_out_data'], 24)
+            value = psum * self.scale + case.rng.randint(-self.noise, self.noise)
+            return to_unsigned(saturate(value, 32), 32), 1
+        return case.rng.getrandbits(32), 0
+
+
+# ----------------------------------------------------------------------------
+# One run
+# ----------------------------------------------------------------------------
+
+class Case:
+    def __init__(self, name, seed, flags=0, title=''):
+        self.name = name
+        self.title = title
+        self.flags = flags
+        self.rng = random.Random(seed)
+        self.model = Slice(phase_frac_bits=PHASE_FRAC_BITS)
+        self.rows = []
+        self.outputs = []
+        self.inputs = []
+        self.ops = []
+        self.events = {}
+        self.watches = []
+        self.quiet = []
+        self.ring_word = RESET_WORD
+        self.ring_exact = True
+        self.ring_free = math.ceil((INITIAL_RING_RESET + 2) * RING)
+        self.commit_ready = 0
+        self.commit_wanted = False
+        self.samples = random_samples(self.rng)
+        self.errors = random_errors(self.rng)
+        self.sums = no_sums(self.rng)
+        self.stray_commit = 0.0
+        self.stats = {'counted': 0, 'csum': 0, 'commit': 0, 'psum_nonzero': 0}
+
+    @property
+    def cycle(self):
+        return len(self.rows)
+
+    def is_quiet(self, cycle):
+        return any(first <= cycle <= last for first, last in self.quiet)
+
+    # ------------------------------------------------------------------------
+    # Core cycles
+    # ------------------------------------------------------------------------
+
+    def step(self, rst_n=1, early_commit=False, **override):
+        cycle = self.cycle
+        for event in self.events.pop(cycle, []):
+            event()
+        for watch in self.watches:
+            if watch['first'] <= cycle <= watch['last']:
+                watch['values'].append(self.model.capture_word())
+
+        smp, west, east, smp_valid = self.samples(cycle)
+        err, err_valid = self.errors(cycle)
+        if 'csum_in_valid' in override:
+            csum, csum_valid = 0, 0
+        else:
+            csum, csum_valid = self.sums(cycle)
+        commit = 0
+        if csum_valid and self.commit_wanted and cycle >= self.commit_ready:
+            commit = 1
+            self.commit_wanted = False
+        elif not csum_valid and self.rng.random() < self.stray_commit:
+            commit = 1
+        inputs = {
+            'rst_n': rst_n,
+            'smp_in_data': smp,
+            'smp_in_valid': smp_valid,
+            'west_in_data': west,
+            'east_in_data': east,
+            'err_in_data': err,
+            'err_in_valid': err_valid,
+            'csum_in_data': csum,
+            'csum_in_valid': csum_valid,
+            'csum_in_commit': commit,
+        }
+        inputs.update(override)
+        if inputs['csum_in_valid'] and inputs['csum_in_commit'] and rst_n:
+            self.stats['commit'] += 1
+            if cycle < self.commit_ready and not early_commit:
+                raise RuntimeError(f'{self.name}: commit in cycle {cycle} before the update '
+                                   f'is complete ({self.commit_ready})')
+        if inputs['csum_in_valid'] and self.is_quiet(cycle):
+            raise RuntimeError(f'{self.name}: combined sum in cycle {cycle} inside a capture')
+
+        out = self.model.step(dict(inputs))
+        west_expect, east_expect = edge_words(inputs['smp_in_data'])
+        if out['west_out_data'] != west_expect or out['east_out_data'] != east_expect:
+            raise RuntimeError(f'{self.name}: edge words of the model disagree in cycle {cycle}')
+
+        self.inputs.append(inputs)
+        self.outputs.append(out)
+        self.rows.append(self.row(inputs, out, cycle >= CHECK_FROM))
+        if out.get('error_counted'):
+            self.stats['counted'] += 1
+        if out['psum_out_valid'] and out['psum_out_data']:
+            self.stats['psum_nonzero'] += 1
+        if inputs['csum_in_valid'] and not out['core_reset']:
+            self.stats['csum'] += 1
+        return out
+
+    @staticmethod
+    def row(inputs, out, check):
+        control = (inputs['rst_n'] & 1) | (inputs['smp_in_valid'] & 1) << 1 \
+            | (inputs['err_in_valid'] & 1) << 2 | (inputs['csum_in_valid'] & 1) << 3 \
+            | (inputs['csum_in_commit'] & 1) << 4 | int(check) << 5
+        expect = out['smp_out_valid'] | out['psum_out_valid'] << 1
+        value = control << 592
+        value |= inputs['smp_in_data'] << 464
+        value |= inputs['west_in_data'] << 368
+        value |= inputs['east_in_data'] << 272
+        value |= inputs['err_in_data'] << 192
+        value |= inputs['csum_in_data'] << 160
+        value |= expect << 152
+        value |= out['smp_out_data'] << 24
+        value |= out['psum_out_data']
+        return value
+
+    def advance(self, count, **override):
+        for _ in range(count):
+            self.step(**override)
+
+    def advance_to(self, cycle, **override):
+        while self.cycle < cycle:
+            self.step(**override)
+
+    def reset(self, count, **override):
+        """Hold rst_n low for count cycles and return T0."""
+        self.advance(count, rst_n=0, **override)
+        self.commit_ready = 1 << 31
+        self.commit_wanted = False
+        return self.cycle + 2
+
+    def combined_sum(self, value, commit=0, **override):
+        return self.step(csum_in_data=to_unsigned(value, 32), csum_in_valid=1,
+                         csum_in_commit=commit, **override)
+
+    def want_commit(self):
+        self.commit_wanted = True
+
+    # ------------------------------------------------------------------------
+    # Ring operations
+    # ------------------------------------------------------------------------
+
+    def ring(self, start=None, reset=0, capture=None, shift=None, bits=64, update=False,
+             on_last=False, repeat=False, capture_at_update=False, refused=False,
+             at_once=False):
+        """Schedule one ring operation and return the cycle by which it is complete.
+
+        capture is None, 'fresh' or 'stale'. A refused update is given while
+        the core is in reset and must change nothing. A capture at once is
+        refused while the ring already sees the core in reset, and the shift
+        follows it without the wait.
+        """
+        if start is None:
+            start = max(self.cycle, self.ring_free)
+            if capture == 'fresh':
+                start = max(start, self.cycle + 6)
+        if start < self.cycle or start < self.ring_free:
+            raise RuntimeError(f'{self.name}: ring operation at {start} overlaps')
+        if capture_at_update and (not update or on_last or repeat or capture is None):
+            raise RuntimeError(f'{self.name}: unsupported combination')
+
+        flags = 0
+        steps = 0
+        commands = []
+        if reset:
+            flags |= OP_RESET
+            steps += reset
+            self.ring_word = RESET_WORD
+            self.ring_exact = True
+        if at_once and capture != 'stale':
+            raise RuntimeError(f'{self.name}: only a refused capture is answered at once')
+        if capture and not capture_at_update:
+            flags |= OP_CAPTURE_AT_ONCE if at_once else OP_CAPTURE
+            commands.append(('capture', steps))
+            steps += 1 if at_once else 1 + RING_WAIT
+            self.ring_word = (1 << 63) if capture == 'fresh' else 0
+            self.ring_exact = False
+        shadow = self.ring_word
+        if shift is not None:
+            flags |= OP_SHIFT
+            if bits < 64:
+                mask = (1 << bits) - 1
+                self.ring_word = (self.ring_word >> bits) | ((shift & mask) << (64 - bits))
+            else:
+                self.ring_word = shift
+            if on_last:
+                mask = (1 << (bits - 1)) - 1
+                shadow = (shadow >> (bits - 1)) | ((shift & mask) << (65 - bits))
+            else:
+                shadow = self.ring_word
+                self.ring_exact = True
+            steps += bits
+        if update:
+            flags |= OP_UPDATE
+            if on_last:
+                flags |= OP_UPDATE_ON_LAST
+                commands.append(('update', steps - 1))
+                steps += RING_WAIT
+            else:
+                commands.append(('update', steps))
+                steps += 1 + RING_WAIT
+            if capture_at_update:
+                flags |= OP_CAPTURE_WITH_UPDATE
+                commands.append(('capture', commands[-1][1]))
+            if repeat:
+                flags |= OP_REPEAT_UPDATE
+                self.ring_word = (1 << 63) | (self.ring_word >> 1)
+            if not refused and not self.ring_exact and not on_last:
+                raise RuntimeError(f'{self.name}: update of an unknown shift register')
+
+        deadline = start + math.ceil((steps + 1) * RING) + COMMIT_WAIT + 3
+        op = {'flags': flags, 'start': start, 'deadline': deadline, 'word': shift or 0,
+              'expect': 0, 'reset': reset, 'bits': bits % 64, 'commands': commands,
+              'capture': capture, 'refused': refused, 'at_once': at_once}
+        self.ops.append(op)
+        self.ring_free = deadline + 1
+
+        for kind, index in commands:
+            first = max(self.cycle, start + math.floor(index * RING) - 2)
+            last = start + math.ceil((index + 2) * RING) + 12
+            op.setdefault('windows', []).append((kind, first, last))
+            if kind == 'capture' and capture == 'fresh':
+                self.watches.append({'op': op, 'first': first, 'last': last, 'values': []})
+                self.quiet.append((first - 4, last))
+            if kind == 'capture' and capture == 'stale':
+                op['expect'] = Slice.stale_word()
+            if kind == 'update' and not refused:
+                self.events.setdefault(deadline, []).append(
+                    lambda word=shadow: self.model.load_pending(word))
+                self.commit_ready = deadline
+        return deadline
+
+    # ------------------------------------------------------------------------
+    # Checks of the run itself
+    # ------------------------------------------------------------------------
+
+    def finish(self):
+        if self.events:
+            raise RuntimeError(f'{self.name}: ring effects after the last cycle')
+        for watch in self.watches:
+            values = set(watch['values'])
+            if len(watch['values']) != watch['last'] - watch['first'] + 1 or len(values) != 1:
+                raise RuntimeError(f'{self.name}: capture at {watch["first"]} is not stable')
+            watch['op']['expect'] = values.pop()
+            if watch['op']['flags'] & OP_CAPTURE_WITH_UPDATE and not watch['op']['expect'] >> 62 & 1:
+                raise RuntimeError(f'{self.name}: capture with update needs a written pending copy')
+        for op in self.ops:
+            if op['deadline'] > self.cycle:
+                raise RuntimeError(f'{self.name}: ring operation runs past the end')
+            for kind, first, last in op.get('windows', []):
+                lead = 50 if op['at_once'] else 0
+                in_reset = [self.inputs[c]['rst_n'] == 0
+                            for c in range(first - 2 - lead, last - 2)]
+                if op['refused'] or op['capture'] == 'stale':
+                    if not all(in_reset):
+                        raise RuntimeError(f'{self.name}: {kind} at {first} must meet a core reset')
+                else:
+                    guard = range(max(0, first - 60), min(self.cycle, op['deadline'] + 1))
+                    if any(self.inputs[c]['rst_n'] == 0 for c in guard):
+                        raise RuntimeError(f'{self.name}: {kind} at {first} meets a core reset')
+        if len(self.rows) + len(self.ops) + 1 > MAX_ROWS:
+            raise RuntimeError(f'{self.name}: too many rows')
+        if self.flags & FLAG_WORKLOAD:
+            self.check_throughput()
+        if self.flags & FLAG_LATENCY:
+            self.check_latency()
+
+    def check_throughput(self):
+        valid = [c + 1 for c, out in enumerate(self.outputs) if out['smp_out_valid']]
+        rate = 8.0 * len(valid) / (valid[-1] - valid[0] + 1)
+        if rate != 8.0:
+            raise RuntimeError(f'{self.name}: throughput {rate}')
+        self.stats['samples_per_cycle'] = rate
+
+    def latencies(self):
+        """The measurement of the testbench, on the model's outputs."""
+        sample_in = next(c for c, i in enumerate(self.inputs) if i['smp_in_valid'])
+        sample_out = next(c + 1 for c, o in enumerate(self.outputs)
+                          if o['smp_out_valid'] and c + 1 > sample_in)
+        error_in = max(c for c, i in enumerate(self.inputs) if i['err_in_valid'])
+        psum_out = next(c + 1 for c, o in enumerate(self.outputs)
+                        if o['psum_out_valid'] and c + 1 > error_in)
+        sum_in = next(c for c, i in enumerate(self.inputs) if i['csum_in_valid'])
+        moved = next(c + 1 for c in range(sum_in, len(self.outputs))
+                     if self.outputs[c]['smp_out_data'] != self.outputs[c - 1]['smp_out_data'])
+        return {'sample': sample_out - sample_in, 'error': psum_out - error_in,
+                'sum': moved - sum_in - SUM_DEPTH}
+
+    def check_latency(self):
+        measured = self.latencies()
+        for name, value in measured.items():
+            if value != EXPECTED_LATENCY[name] or value > BOUND[name]:
+                raise RuntimeError(f'{self.name}: {name} latency {value}')
+        self.stats.update({f'{name}_latency': value for name, value in measured.items()})
+
+    # ------------------------------------------------------------------------
+    # Output
+    # ------------------------------------------------------------------------
+
+    def write(self, directory):
+        header = FILE_MAGIC << 568 | len(self.rows) << 536 | len(self.ops) << 504 \
+            | self.flags << 496
+        rule = '// ' + '-' * 76
+        lines = [rule, f'// {self.name}.hex  Generated by tests/gen_cases.py, do not edit', rule,
+                 f'{header:0{ROW_DIGITS}x}']
+        for op in self.ops:
+            value = op['flags'] << 592 | op['start'] << 560 | op['deadline'] << 528 \
+                | op['word'] << 464 | op['expect'] << 400 | op['reset'] << 392 \
+                | op['bits'] << 384
+            lines.append(f'{value:0{ROW_DIGITS}x}')
+        lines.extend(f'{row:0{ROW_DIGITS}x}' for row in self.rows)
+        path = os.path.join(directory, f'{self.name}.hex')
+        with open(path, 'w') as handle:
+            handle.write('\n'.join(lines) + '\n')
+        return path
+
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+def settle_commit(case, limit=400):
+    """Step until the wanted commit has been given."""
+    for _ in range(limit):
+        if not case.commit_wanted:
+            return case.cycle - 1
+        case.step()
+    raise RuntimeError(f'{case.name}: commit never given')
+
+
+def run_workload():
+    case = Case('workload', 101, FLAG_WORKLOAD, 'sustained traffic with the loop closed')
+    case.errors = random_errors(case.rng, magnitude=128)
+    case.sums = LoopTop(case)
+    case.reset(12)
+    case.ring(shift=update_word(proportional_gain=160, proportional_shift=3, integral_gain=200,
+                                integral_shift=9, length_code=1, delay=37, slice=13),
+              update=True)
+    case.want_commit()
+    case.advance_to(2600)
+    settle_commit(case)
+    return case
+
+
+def run_latency():
+    case = Case('latency', 102, FLAG_LATENCY, 'port-to-port latencies')
+    # A step between positions 3 and 4 makes lane 3 sensitive to its phase.
+    window = [[(-100 if position < 4 else 100, 12 * position) for position in range(-3, 7)],
+              [(90 if position < 3 else -90, 5) for position in range(-3, 7)]]
+    own = pack_samples([row[3:7] for row in window])
+    west = pack_samples([row[0:3] for row in window])
+    east = pack_samples([row[7:10] for row in window])
+    t0 = 12 + 2
+    case.samples = lambda cycle: (own, west, east, int(cycle >= t0 + 20))
+    burst = range(t0 + 48, t0 + 64)
+    errors = random_errors(case.rng)
+    case.errors = lambda cycle: (errors(cycle)[0], int(cycle in burst))
+    if case.reset(12) != t0:
+        raise RuntimeError('latency: reset length')
+    case.ring(shift=update_word(proportional_gain=1, slice=27), update=True)
+    case.advance_to(case.commit_ready)
+    case.combined_sum(phase_word(1.0), commit=1)
+    case.advance(60)
+    return case
+
+
+def run_reset_core():
+    case = Case('reset_core', 103, 0, 'core reset alone in mid-traffic')
+    case.sums = LoopTop(case)
+    case.reset(12)
+    case.ring(shift=update_word(proportional_gain=200, proportional_shift=2, integral_gain=100,
+                                integral_shift=6, length_code=1, delay=21, slice=5),
+              update=True)
+    case.want_commit()
+    case.advance_to(case.commit_ready)
+    settle_commit(case)
+    case.advance(250)
+
+    # The shift register holds a word across the core reset
+    case.ring(capture='fresh')
+    held = update_word(proportional_gain=90, proportional_shift=1, integral_gain=30,
+                       integral_shift=4, length_code=2, delay=130, slice=22)
+    case.ring(shift=held)
+    case.advance_to(case.ring_free + 57)
+
+    # Six cycles of reset with every input valid, then access at T0
+    t0 = case.reset(6)
+    case.advance_to(t0)
+    case.combined_sum(case.rng.getrandbits(31), commit=1, early_commit=True)
+    case.ring(start=case.cycle, shift=update_word(proportional_gain=120, proportional_shift=2,
+                                                  integral_gain=60, integral_shift=5,
+                                                  length_code=0, delay=9, slice=17),
+              update=True)
+    case.advance_to(case.commit_ready)
+    case.want_commit()
+    settle_commit(case)
+    case.advance(200)
+    case.ring(capture='fresh')
+    case.advance_to(case.ring_free + 31)
+
+    # Shortest reset, then access at T0 and a capture of the cleared state
+    t0 = case.reset(1)
+    case.advance_to(t0)
+    case.combined_sum(case.rng.getrandbits(31), commit=1, early_commit=True)
+    case.advance(120)
+    case.ring(capture='fresh')
+    case.ring(shift=case.rng.getrandbits(64))
+    case.advance_to(case.ring_free + 20)
+    return case
+
+
+def run_reset_ring():
+    case = Case('reset_ring', 104, 0, 'ring reset alone in mid-traffic')
+    case.sums = LoopTop(case)
+    case.reset(12)
+    case.ring(shift=update_word(proportional_gain=180, proportional_shift=3, integral_gain=40,
+                                integral_shift=5, length_code=0, delay=12, slice=2),
+              update=True)
+    case.want_commit()
+    case.advance_to(case.commit_ready)
+    settle_commit(case)
+
+    # Pending copy written, then a ring reset with a capture in the next ring cycle
+    case.ring(shift=update_word(proportional_gain=70, proportional_shift=1, integral_gain=220,
+                                integral_shift=8, length_code=1, delay=6, slice=26),
+              update=True)
+    case.advance_to(case.ring_free + 40)
+    case.ring(reset=3, capture='fresh')
+    case.ring(shift=case.rng.getrandbits(64))
+    case.advance_to(case.ring_free)
+
+    # The pending copy survived the ring reset
+    case.want_commit()
+    settle_commit(case)
+    case.advance(100)
+
+    # Ring reset in mid-shift, then a shift in the first ring cycle after it
+    case.ring(shift=case.rng.getrandbits(64), bits=23)
+    case.ring(reset=2, shift=update_word(proportional_gain=33, proportional_shift=0,
+                                         integral_gain=3, integral_shift=2, length_code=2,
+                                         delay=300, slice=9),
+              update=True)
+    case.advance_to(case.commit_ready)
+    case.want_commit()
+    settle_commit(case)
+    case.advance(150)
+    case.ring(capture='fresh')
+    case.ring(shift=case.rng.getrandbits(64))
+    case.advance_to(case.ring_free + 10)
+    return case
+
+
+def run_ring():
+    case = Case('ring', 105, 0, 'updates, commits, captures and ring ordering')
+    case.sums = LoopTop(case)
+    case.reset(12)
+    case.ring(shift=update_word(proportional_gain=150, proportional_shift=2, integral_gain=80,
+                                integral_shift=6, length_code=0, delay=10, slice=4),
+              update=True)
+    case.want_commit()
+    case.advance_to(case.commit_ready)
+    settle_commit(case)
+
+    # Update without commit changes nothing, a capture reads the estimate
+    case.ring(shift=update_word(proportional_gain=40, proportional_shift=0, integral_gain=250,
+                                integral_shift=7, length_code=1, delay=15, slice=20),
+              update=True)
+    case.advance_to(case.ring_free + 150)
+    case.ring(capture='fresh')
+    case.advance_to(case.ring_free)
+    case.want_commit()
+    settle_commit(case)
+
+    # Update in the cycle of the last shift
+    case.ring(shift=update_word(proportional_gain=99, proportional_shift=3, integral_gain=17,
+                                integral_shift=3, length_code=0, delay=8, slice=11),
+              update=True, on_last=True)
+    case.advance_to(case.commit_ready)
+    case.want_commit()
+    settle_commit(case)
+
+    # Second update while the first is in flight, slice index clamped
+    case.ring(shift=update_word(proportional_gain=201, proportional_shift=4, integral_gain=66,
+                                integral_shift=9, length_code=1, delay=27, slice=31),
+              update=True, repeat=True)
+    case.advance_to(case.commit_ready)
+    case.want_commit()
+    settle_commit(case)
+    case.advance(60)
+
+    # Update and capture in one ring cycle
+    case.ring(shift=update_word(proportional_gain=12, proportional_shift=0, integral_gain=5,
+                                integral_shift=1, length_code=0, delay=5, slice=0),
+              update=True, capture='fresh', capture_at_update=True)
+    case.advance_to(case.commit_ready)
+    case.want_commit()
+    settle_commit(case)
+    case.advance(40)
+
+    # Capture while the core is in reset gives the stale word
+    case.ring(start=case.cycle + 6, capture='stale')
+    t0 = case.reset(60)
+    case.ring(shift=case.rng.getrandbits(64))
+    case.advance_to(case.ring_free)
+
+    # Refused at once while the ring sees the core in reset, so a shift
+    # that follows without the wait is not overwritten by a late answer
+    case.advance(60)
+    case.ring(start=case.cycle + 60, capture='stale', at_once=True,
+              shift=case.rng.getrandbits(64))
+    t0 = case.reset(100)
+    case.advance_to(case.ring_free)
+
+    # Update while the core is in reset is refused
+    case.ring(start=case.cycle + 6, update=True, refused=True)
+    t0 = case.reset(60)
+    case.advance_to(max(t0 + 120, case.ring_free))
+    case.ring(capture='fresh')
+    case.advance_to(case.ring_free)
+    case.combined_sum(case.rng.getrandbits(31), commit=1, early_commit=True)
+
+    # Ring access at T0 of a core reset
+    t0 = case.reset(8)
+    case.ring(start=t0, shift=update_word(proportional_gain=77, proportional_shift=2,
+                                          integral_gain=140, integral_shift=8, length_code=0,
+                                          delay=4, slice=27),
+              update=True)
+    case.advance_to(case.commit_ready)
+    case.want_commit()
+    settle_commit(case)
+    case.advance(80)
+    case.ring(capture='fresh')
+    case.ring(shift=case.rng.getrandbits(64))
+    case.advance_to(case.ring_free + 10)
+    return case
+
+
+class DirectSums:
+    """Combined sums that set the estimate directly (proportional gain 1)."""
+
+    def __init__(self, case, rate=0.06, span=1.9):
+        self.case = case
+        self.rate = rate
+        self.span = span
+        self.level = 0
+        self.active = False
+        self.burst = 0
+
+    def __call__(self, cycle):
+        case = self.case
+        if not self.active or case.is_quiet(cycle):
+            return case.rng.getrandbits(32), 0
+        if self.burst == 0 and case.rng.random() >= self.rate:
+            return case.rng.getrandbits(32), 0
+        if self.burst == 0 and case.rng.random() < 0.15:
+            self.burst = case.rng.randint(1, 3)
+        elif self.burst > 0:
+            self.burst -= 1
+        target = phase_word(case.rng.uniform(-self.span, self.span))
+        value = saturate(target - self.level, 32)
+        self.level = saturate(self.level + value, 32)
+        return to_unsigned(value, 32), 1
+
+
+def run_blocks():
+    case = Case('blocks', 106, 0, 'block lengths, length changes, ramps')
+    sums = DirectSums(case)
+    case.sums = sums
+    case.reset(12)
+
+    def direct(code):
+        return update_word(proportional_gain=1, length_code=code, delay=6, slice=code * 7 + 3)
+
+    # Block length 16 with direct gains, commit at a block start
+    case.ring(shift=direct(1), update=True)
+    case.advance_to(case.commit_ready)
+    while case.model.next_block_start != case.cycle:
+        case.step()
+    case.combined_sum(0, commit=1)
+    sums.active = True
+
+    # Commit in the last cycle of a block
+    case.ring(shift=direct(2), update=True)
+    case.advance_to(case.commit_ready)
+    while case.model.next_block_start != case.cycle + 1:
+        case.step()
+    case.combined_sum(0, commit=1)
+
+    # Commit in mid-block, twice while one block runs
+    case.ring(shift=direct(3), update=True)
+    case.advance_to(case.commit_ready)
+    while case.model.next_block_start != case.cycle + 40:
+        case.step()
+    case.combined_sum(0, commit=1)
+    case.ring(shift=direct(0), update=True)
+    case.advance_to(case.commit_ready)
+    while case.model.next_block_start - case.cycle not in range(30, 90):
+        case.step()
+    case.combined_sum(0, commit=1)
+    case.advance(300)
+    return case
+
+
+def run_delay():
+    case = Case('delay', 107, 0, 'decision delays, clamping and delay-line wrap')
+    case.samples = random_samples(case.rng, valid=0.9)
+    case.errors = random_errors(case.rng, valid=0.95)
+    case.reset(12)
+
+    def commit():
+        case.advance_to(case.commit_ready)
+        case.combined_sum(case.rng.getrandbits(32), commit=1)
+        return case.cycle - 1
+
+    for delay in (5, 479, 480):
+        case.ring(shift=update_word(delay=delay, slice=delay % 28), update=True)
+        start = commit()
+
+    # 511 clamps to the active 480, so the errors keep counting
+    case.ring(shift=update_word(delay=511, length_code=1), update=True)
+    case.advance_to(start + 1600)
+    commit()
+    case.advance(40)
+    case.ring(capture='fresh')
+    case.ring(shift=update_word(delay=0, length_code=0, slice=1), update=True)
+    commit()
+    case.advance(60)
+    case.ring(capture='fresh')
+    case.ring(shift=case.rng.getrandbits(64))
+    case.advance_to(case.ring_free + 10)
+    return case
+
+
+def run_extremes():
+    case = Case('extremes', 108, 0, 'rounding, saturation and anti-windup')
+    case.reset(12)
+
+    # Largest detector terms of both signs, read with phase 0
+    own = pack_samples([[(127, -128), (-128, 127), (127, -128), (127, -128)]] * 2)
+    errors = pack_errors([[(-512, 511), (511, -512)]] * 2)
+    mirror = pack_samples([[(-128, 127), (127, -128), (-128, 127), (-128, 127)]] * 2)
+    plain = random_samples(case.rng)
+
+    def largest(cycle):
+        return (own if (cycle // 64) % 2 else mirror,) + plain(cycle)[1:]
+    case.samples = largest
+    case.errors = lambda cycle: (errors, 1)
+    gains_a = update_word(proportional_gain=4, integral_gain=1, delay=4)
+    gains_b = update_word(proportional_gain=255, integral_gain=1, integral_shift=28, delay=4)
+    case.ring(shift=gains_a, update=True)
+    case.advance_to(case.commit_ready)
+    case.samples = extreme_samples(case.rng)
+    case.errors = random_errors(case.rng)
+
+    def blocks(value, count, commit_first=False):
+        """One combined sum at the start of each of count blocks."""
+        for index in range(count):
+            while case.model.next_block_start != case.cycle:
+                case.step()
+            case.combined_sum(value, commit=int(commit_first and index == 0))
+        return case.outputs[-1]
+
+    # Integrator at 0.010 samples
+    blocks(phase_word(0.010), 1, commit_first=True)
+    case.ring(shift=gains_b, update=True)
+    case.advance_to(case.commit_ready)
+
+    # Estimate pinned at +2 with the integrator held
+    blocks(MASK32 >> 1, 2, commit_first=True)
+    case.advance(20)
+    held = case.outputs[-1]['integrator']
+    blocks(MASK32 >> 1, 10)
+    case.advance(20)
+    pinned = case.outputs[-1]
+    if pinned['estimate'] != (1 << 31) - 1 or pinned['integrator'] != held:
+        raise RuntimeError('extremes: estimate not pinned or integrator not held')
+    case.ring(shift=gains_a, update=True)
+    while case.cycle < case.commit_ready:
+        blocks(MASK32 >> 1, 1)
+
+    # Recovery: the integrator falls 0.001 per block and the estimate leaves the limit
+    trace = []
+    for index in range(14):
+        blocks(-phase_word(0.001), 1, commit_first=index == 0)
+        case.advance(4)
+        trace.append((case.outputs[-1]['estimate'], case.outputs[-1]['integrator']))
+    left = next(index for index, (estimate, _) in enumerate(trace) if estimate < (1 << 31) - 1)
+    if not 5 <= left <= 7:
+        raise RuntimeError(f'extremes: estimate left the limit after {left + 1} blocks')
+    case.stats['blocks_to_leave_limit'] = left + 1
+
+    # Pinned at -2, then a reversal
+    case.ring(shift=gains_b, update=True)
+    while case.cycle < case.commit_ready:
+        blocks(-phase_word(0.001), 1)
+    blocks(-(1 << 31), 10, commit_first=True)
+    case.advance(20)
+    if case.outputs[-1]['estimate'] != -(1 << 31):
+        raise RuntimeError('extremes: estimate not pinned low')
+    blocks(phase_word(0.3), 6)
+    blocks(-phase_word(0.7), 6)
+
+    # Integrator driven into both of its own limits
+    gains_c = update_word(proportional_gain=255, integral_gain=255, delay=4)
+    case.ring(shift=gains_c, update=True)
+    case.advance_to(case.commit_ready)
+    blocks(1 << 30, 2, commit_first=True)
+    case.advance(4)
+    high = case.outputs[-1]['integrator']
+    blocks(-(1 << 31), 2)
+    case.advance(4)
+    low = case.outputs[-1]['integrator']
+    blocks(MASK32 >> 1, 2)
+    blocks(-phase_word(0.01), 3)
+    case.advance(40)
+    if high != (1 << 31) - 1 or low != -(1 << 31):
+        raise RuntimeError('extremes: integrator limits not reached')
+    case.stats.update(interpolator_stats(case))
+    return case
+
+
+def interpolator_stats(case):
+    """Count rounding ties and saturations among the accepted samples."""
+    ties = 0
+    high = 0
+    low = 0
+    for cycle in range(len(case.inputs) - 1):
+        inputs = case.inputs[cycle]
+        if not inputs['smp_in_valid'] or case.outputs[cycle]['core_reset']:
+            continue
+        own = unpack_samples(inputs['smp_in_data'])
+        west = unpack_samples(case.inputs[cycle + 1]['west_in_data'], 3)
+        east = unpack_samples(case.inputs[cycle + 1]['east_in_data'], 3)
+        phases = case.outputs[cycle]['lane_phase_full']
+        for s in range(4):
+            integer, mu = phase_fields(phases[s], PHASE_FRAC_BITS)
+            first = s + integer + 2
+            for p in range(2):
+                window = west[p] + own[p] + east[p]
+                for part in range(2):
+                    taps = [window[first + k][part] for k in range(4)]
+                    terms = lagrange_terms(taps, mu, PHASE_FRAC_BITS)
+                    ties += abs(terms['Y']) % 64 == 32
+                    rounded = round_half_away(terms['Y'], 6)
+                    high += rounded > 127
+                    low += rounded < -128
+    return {'ties': ties, 'saturated_high': high, 'saturated_low': low}
+
+
+def run_freeze_invalid():
+    case = Case('freeze_invalid', 109, 0, 'freeze, invalid samples, errors and sums')
+    case.sums = LoopTop(case)
+    case.stray_commit = 0.05
+    bursts = random_samples(case.rng)
+
+    def samples(cycle):
+        smp, west, east, _ = bursts(cycle)
+        phase = (cycle // 97) % 4
+        if phase == 0:
+            valid = cycle % 2
+        elif phase == 1:
+            valid = int(case.rng.random() < 0.5)
+        elif phase == 2:
+            valid = int((cycle // 13) % 2 == 0)
+        else:
+            valid = int(case.rng.random() < 0.9)
+        return smp, west, east, valid
+    case.samples = samples
+    case.errors = random_errors(case.rng, valid=0.6)
+    case.reset(12)
+
+    gains = dict(proportional_gain=230, proportional_shift=2, integral_gain=160,
+                 integral_shift=5, length_code=0, delay=17, slice=8)
+    case.ring(shift=update_word(**gains), update=True)
+    case.want_commit()
+    case.advance_to(case.commit_ready)
+    settle_commit(case)
+    case.advance(100)
+
+    # Freeze, committed with a sum that it already holds
+    case.ring(shift=update_word(freeze=1, **gains), update=True)
+    case.want_commit()
+    case.advance_to(case.commit_ready)
+    settle_commit(case)
+    case.advance(120)
+
+    # A commit without a valid sum must not release the freeze
+    case.ring(shift=update_word(**gains), update=True)
+    case.advance_to(case.commit_ready + 150)
+    case.stray_commit = 0.0
+    case.want_commit()
+    settle_commit(case)
+    case.advance(200)
+    return case
+
+
+def run_lanes():
+    case = Case('lanes', 110, 0, 'timing offset on both symbols, one stimulus per lane')
+    t0 = case.reset(12)
+    delay = 4
+    shift = delay + EXPECTED_LATENCY['sample']
+    length = 16
+    block_count = 16
+    first_block = 2
+
+    # Raised-cosine pulse, roll-off 0.5, time in symbols
+    def pulse(time):
+        if abs(time) < 1e-9:
+            return 1.0
+        if abs(abs(time) - 1.0) < 1e-9:
+            return 0.0
+        core = math.sin(math.pi * time) / (math.pi * time)
+        return core * math.cos(0.5 * math.pi * time) / (1 - time * time)
+
+    def snippet(offset):
+        """Positions -3 to 6 of a stream at 2 samples per symbol, and its symbols 0 and 1."""
+        symbols = {n: [(case.rng.choice((-3, -1, 1, 3)), case.rng.choice((-3, -1, 1, 3)))
+                       for _ in range(2)] for n in range(-8, 12)}
+        window = []
+        for p in range(2):
+            row = []
+            for position in range(-3, 7):
+                values = []
+                for part in range(2):
+                    total = sum(symbols[n][p][part] * pulse(position / 2 - n - offset)
+                                for n in symbols)
+                    values.append(max(-128, min(127, int(round(28 * total)))))
+                row.append(tuple(values))
+            window.append(row)
+        return window, symbols
+
+    plan = {}
+    for sign_index, offset in enumerate((0.15, -0.15)):
+        for index in range(block_count * length):
+            block = first_block + sign_index * block_count + index // length
+            window, symbols = snippet(offset)
+            errors = [[(0, 0), (0, 0)], [(0, 0), (0, 0)]]
+            j = block % 2
+            for p in range(2):
+                sample = window[p][3 + 2 * j]
+                decided = symbols[j][p]
+                errors[p][j] = tuple(4 * (sample[part] - 28 * decided[part]) for part in range(2))
+            plan[t0 + block * length + index % length] = (window, pack_errors(errors))
+
+    # Lane stimuli: a base block, then the same block with one lane changed
+    base = [[(case.rng.randint(-90, 90), case.rng.randint(-90, 90)) for _ in range(10)]
+            for _ in range(2)]
+    fixed = pack_errors([[(case.rng.randint(-400, 400), case.rng.randint(-400, 400))
+                          for _ in range(2)] for _ in range(2)])
+    lane_first = first_block + 2 * block_count
+    lane_blocks = []
+    for round_index in range(2):
+        for lane in range(4):
+            for changed in (None, lane):
+                block = lane_first + len(lane_blocks)
+                window = [list(row) for row in base]
+                if changed is not None:
+                    for p in range(2):
+                        in_phase, quadrature = window[p][3 + changed]
+                        window[p][3 + changed] = (in_phase + 25 + 5 * round_index,
+                                                  quadrature - 17)
+                lane_blocks.append((block, changed))
+                for index in range(length):
+                    plan[t0 + block * length + index] = (window, fixed)
+
+    def samples(cycle):
+        own = plan.get(cycle + shift)
+        edges = plan.get(cycle - 1 + shift)
+        smp = case.rng.getrandbits(128) if own is None else \
+            pack_samples([row[3:7] for row in own[0]])
+        west = case.rng.getrandbits(96) if edges is None else \
+            pack_samples([row[0:3] for row in edges[0]])
+        east = case.rng.getrandbits(96) if edges is None else \
+            pack_samples([row[7:10] for row in edges[0]])
+        return smp, west, east, 1
+    case.samples = samples
+    case.errors = lambda cycle: ((plan[cycle][1], 1) if cycle in plan else (0, 0))
+    case.advance_to(max(plan) + length + 10)
+
+    # Partial sums by block
+    def psum(block):
+        out = case.outputs[t0 + block * length + length - 1 + 7 - 1]
+        if not out['psum_out_valid']:
+            raise RuntimeError('lanes: block timing')
+        return to_signed(out['psum_out_data'], 24)
+
+    # Pulses delayed by a positive offset give negative terms on both symbols
+    for sign_index, expected in enumerate((-1, 1)):
+        blocks = range(first_block + sign_index * block_count,
+                       first_block + (sign_index + 1) * block_count)
+        signs = {j: sum((psum(b) > 0) - (psum(b) < 0) for b in blocks if b % 2 == j)
+                 for j in range(2)}
+        case.stats[f'offset_{sign_index}_signs'] = (signs[0], signs[1])
+        if not (signs[0] * expected >= block_count // 2 - 2
+                and signs[1] * expected >= block_count // 2 - 2):
+            raise RuntimeError(f'lanes: offset {sign_index} gives signs {signs}')
+    base_values = {psum(block) for block, changed in lane_blocks if changed is None}
+    if len(base_values) != 1:
+        raise RuntimeError('lanes: base blocks differ')
+    for block, changed in lane_blocks:
+        if changed is not None and psum(block) in base_values:
+            raise RuntimeError(f'lanes: lane {changed} does not move the partial sum')
+    case.stats['lane_psums'] = [psum(block) for block, _ in lane_blocks[:8]]
+    return case
+
+
+RUNS = {
+    'workload': run_workload,
+    'latency': run_latency,
+    'reset_core': run_reset_core,
+    'reset_ring': run_reset_ring,
+    'ring': run_ring,
+    'blocks': run_blocks,
+    'delay': run_delay,
+    'extremes': run_extremes,
+    'freeze_invalid': run_freeze_invalid,
+    'lanes': run_lanes,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Write the run files of the testbench.')
+    parser.add_argument('names', nargs='*', help='runs to write (default: all)')
+    parser.add_argument('--out', default=CASE_DIR, help='output folder')
+    args = parser.parse_args()
+
+    names = args.names or list(RUNS)
+    os.makedirs(args.out, exist_ok=True)
+    for name in names:
+        case = RUNS[name]()
+        case.finish()
+        path = case.write(args.out)
+        summary = ', '.join(f'{key} {value}' for key, value in case.stats.items())
+        print(f'{os.path.relpath(path, ROOT)} ({case.title}): {case.cycle} cycles, '
+              f'{len(case.ops)} ring operations; {summary}')
+
+
+if __name__ == '__main__':
+    main()
