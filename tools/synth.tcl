@@ -1,0 +1,79 @@
+# ----------------------------------------------------------------------------
+# synth.tcl  Flat synthesis of parakou_jc at the slow corner
+# ----------------------------------------------------------------------------
+
+lassign $argv out_dir phase_frac_bits threads
+set sources [lrange $argv 3 end]
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+
+set_thread_count $threads
+
+# ============================================================================
+# Libraries
+# ============================================================================
+
+# LVT first, so that flops and clock buffers come from it. The RVT buffers are
+# read only for the port driver that the constraints name.
+set libraries {}
+foreach vt {LVT SLVT} {
+    lappend libraries \
+        $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+lappend libraries $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+lappend libraries $lib_dir/fakeram_256x64.lib
+read_liberty $libraries
+
+read_lef [list $lef_dir/asap7_tech_1x_201209.lef \
+               $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+               $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef \
+               $lef_dir/fakeram_256x64.lef]
+
+# ============================================================================
+# Cells
+# ============================================================================
+
+# DFFHQx4 has no scan twin, and scan flops, latches and set/reset flops are
+# placed only by the scan scripts. Weak xp and x1p sizes crowd the pins.
+# Sequential cells and clock gates stay LVT.
+set_dont_use {
+    *_ASAP7_75t_R
+    *x1p*_ASAP7_75t_*  *xp*_ASAP7_75t_*
+    DFFHQx4_*  DFFLQ*  DFFASRHQN*  SDF*  DHL*  DLL*  ICG*
+    DFF*_ASAP7_75t_SL  ICG*_ASAP7_75t_SL
+}
+set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
+
+# ============================================================================
+# Design
+# ============================================================================
+
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set parameters {}
+if {$phase_frac_bits ne ""} { set parameters [list -parameter PHASE_FRAC_BITS=$phase_frac_bits] }
+read_rtl -top parakou_jc {*}$parameters $sources
+link_design parakou_jc
+
+# Clock gates that are always enabled would else be removed.
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+
+read_sdc -read_dir /opt/signoff constraints/func.sdc
+
+# ============================================================================
+# Build and write
+# ============================================================================
+
+synthesize -effort medium -stages $out_dir/stages
+write_netlist $out_dir/parakou_jc.v
+write_reference -findings $out_dir/reference.findings $out_dir/reference.v
+
+report_results           > $out_dir/results.rpt
+report_cell_usage -flat  > $out_dir/cell_usage.rpt
+report_design_area       > $out_dir/area.rpt
+report_checks -path_count 20 > $out_dir/checks.rpt

@@ -1,0 +1,20 @@
+# ----------------------------------------------------------------------------
+# tools.mk  Commands of the synthesis and layout tools
+# ----------------------------------------------------------------------------
+
+# Synthesis: tools/synth.tcl OUT_DIR PHASE_FRAC_BITS THREADS SOURCES..
+SYNTH_TOOL   = gatesyn
+SYNTH        = $(SYNTH_TOOL) tools/synth.tcl
+
+# Layout: OpenROAD commands in flow/*.tcl, one session a stage
+LAYOUT_TOOL  = laypnr
+LAYOUT       = $(LAYOUT_TOOL) -exit
+
+# Pictures: the layout tool draws none, so OpenROAD reads the DEF.
+PICTURE      = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+# Cells are drawn only above about a pixel each, so the picture is made
+# large and shrunk for the documents.
+SHRINK       = convert -resize 600x -colors 16
+
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version; openroad -version
