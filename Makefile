@@ -1,0 +1,102 @@
+# ----------------------------------------------------------------------------
+# Makefile  Synthesis and layout of parakou_jc through placement
+# ----------------------------------------------------------------------------
+
+include tools/tools.mk
+
+# Empty keeps the RTL's own PHASE_FRAC_BITS.
+PHASE_FRAC_BITS ?=
+THREADS         ?= 8
+BUILD           ?= build
+DESIGN_JSON     ?= design.json
+
+export BUILD_DIR = $(BUILD)
+export THREADS
+
+include scripts/checks.mk
+
+DESIGN  = parakou_jc
+RTL     = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+STAGES  = floorplan pdn scan_swap place scan_stitch detail_place
+SETTINGS = flow/settings.tcl constraints/func.sdc
+
+.PHONY: all synth $(STAGES) picture check-floorplan test-check-floorplan ci-flow test-ci-flow clean FORCE
+all: detail_place check-floorplan picture
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stage reruns when the hash of its inputs changes, not when a file is
+# merely touched. $(call stamp,FILES,WORDS) writes the hash only on a change.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new && echo '$(2)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+synth: $(BUILD)/synth/$(DESIGN).v
+
+$(BUILD)/synth/inputs.sha256: FORCE
+	$(call stamp,$(DESIGN_JSON) $(RTL) tools/synth.tcl tools/tools.mk constraints/func.sdc,PHASE_FRAC_BITS=$(PHASE_FRAC_BITS))
+
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256
+	rm -rf $(BUILD)/synth/stages
+	$(SYNTH) $(BUILD)/synth '$(PHASE_FRAC_BITS)' $(THREADS) $(RTL) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+
+# stage NAME UPSTREAM_FILE
+define layout_stage
+$(1): $(BUILD)/$(1)/$(1).odb
+
+$(BUILD)/$(1)/inputs.sha256: $(2) FORCE
+	$$(call stamp,$(2) flow/$(1).tcl $(SETTINGS) tools/tools.mk,THREADS=$(THREADS))
+
+$(BUILD)/$(1)/$(1).odb: $(BUILD)/$(1)/inputs.sha256
+	$(LAYOUT) flow/$(1).tcl > $(BUILD)/$(1)/$(1).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }
+endef
+
+$(eval $(call layout_stage,floorplan,$(BUILD)/synth/$(DESIGN).v))
+$(eval $(call layout_stage,pdn,$(BUILD)/floorplan/floorplan.odb))
+$(eval $(call layout_stage,scan_swap,$(BUILD)/pdn/pdn.odb))
+$(eval $(call layout_stage,place,$(BUILD)/scan_swap/scan_swap.odb))
+$(eval $(call layout_stage,scan_stitch,$(BUILD)/place/place.odb))
+$(eval $(call layout_stage,detail_place,$(BUILD)/scan_stitch/scan_stitch.odb))
+
+# ============================================================================
+# Picture and checks
+# ============================================================================
+
+picture: doc/layout.png
+
+doc/layout.png: $(BUILD)/detail_place/detail_place.odb flow/picture.tcl tools/tools.mk
+	$(PICTURE) flow/picture.tcl > $(BUILD)/detail_place/picture.log 2>&1 || { tail -20 $(BUILD)/detail_place/picture.log; exit 1; }
+	$(SHRINK) $(BUILD)/detail_place/layout.png $@
+
+check-floorplan: $(BUILD)/detail_place/detail_place.odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/detail_place/detail_place.def \
+	    --start-def $(BUILD)/place/place.def --chains $(BUILD)/scan_stitch/chains.txt --settings flow/settings.tcl --edge-pins flow/edge_pins.csv
+
+# The check must reject a layout with one edge pin moved.
+test-check-floorplan: $(BUILD)/detail_place/detail_place.odb
+	python3 tests/cases/check_floorplan/run.py --def $(BUILD)/detail_place/detail_place.def \
+	    --start-def $(BUILD)/place/place.def --chains $(BUILD)/scan_stitch/chains.txt --settings flow/settings.tcl --edge-pins flow/edge_pins.csv
+
+# Synthesis through the stitched global placement, then the flow's own checks.
+ci-flow: $(BUILD)/scan_stitch/scan_stitch.odb
+	$(LAYOUT) flow/ci_checks.tcl > $(BUILD)/scan_stitch/ci_checks.log 2>&1 || { tail -40 $(BUILD)/scan_stitch/ci_checks.log; exit 1; }
+	@tail -1 $(BUILD)/scan_stitch/ci_checks.log
+
+# The checks must reject a constraint that matches nothing.
+test-ci-flow: $(BUILD)/scan_stitch/scan_stitch.odb
+	python3 tests/cases/ci_checks/run.py $(LAYOUT) flow/ci_checks.tcl
+
+clean:
+	rm -rf $(BUILD)/synth $(addprefix $(BUILD)/,$(STAGES))

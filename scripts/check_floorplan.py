@@ -1,0 +1,332 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# check_floorplan.py  Floorplan and scan targets on the placed DEF
+# ----------------------------------------------------------------------------
+
+import argparse
+import csv
+import os
+import re
+import sys
+
+EDGES = {
+    "north": ["smp_out_", "err_in_", "psum_out_", "csum_in_", "clk", "rst_n"],
+    "south": ["smp_in_", "ring_", "scan_"],
+    "west":  ["west_"],
+    "east":  ["east_"],
+}
+PIN_LAYERS = {"north": "pin_layer_ns", "south": "pin_layer_ns", "west": "pin_layer_ew", "east": "pin_layer_ew"}
+ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
+
+
+# ============================================================================
+# Readers
+# ============================================================================
+
+def read_settings(path):
+    settings = {}
+    text = open(path).read()
+    for name, value in re.findall(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", text, re.M):
+        settings[name] = value.strip("{}").split() if value.startswith("{") else value
+    settings["platform_dir"] = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+    return settings
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and words[:1] == ["SIZE"]:
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def sections(text):
+    found = {}
+    for name in ("PINS", "COMPONENTS", "NETS", "BLOCKAGES"):
+        match = re.search(r"^%s \d+ ;(.*?)^END %s" % (name, name), text, re.M | re.S)
+        found[name] = [item.strip() for item in match.group(1).split(";") if item.strip()] if match else []
+    return found
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    parts = sections(text)
+
+    rows = []
+    for x, y, count, step in re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M):
+        rows.append((float(x) / units, float(y) / units, (float(x) + int(count) * float(step)) / units))
+
+    components = {}
+    for item in parts["COMPONENTS"]:
+        match = re.match(r"- (\S+) (\S+)(.*)", item, re.S)
+        if not match:
+            continue
+        name, master, rest = match.groups()
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (\S+) (\S+) \) (\S+)", rest)
+        halo = re.search(r"\+ HALO (?:SOFT )?(\S+) (\S+) (\S+) (\S+)", rest)
+        components[unescape(name)] = {
+            "master": master,
+            "x": float(place.group(2)) / units if place else None,
+            "y": float(place.group(3)) / units if place else None,
+            "orient": place.group(4) if place else None,
+            "halo": [float(v) / units for v in halo.groups()] if halo else None,
+        }
+
+    pins = {}
+    for item in parts["PINS"]:
+        match = re.match(r"- (\S+) \+ NET (\S+)", item)
+        if not match or "+ USE POWER" in item or "+ USE GROUND" in item:
+            continue
+        layer = re.search(r"\+ LAYER (\S+)", item)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", item)
+        pins[unescape(match.group(1))] = {
+            "layer": layer.group(1) if layer else None,
+            "x": float(place.group(1)) / units if place else None,
+            "y": float(place.group(2)) / units if place else None,
+        }
+
+    nets = {}
+    for item in parts["NETS"]:
+        match = re.match(r"- (\S+)", item)
+        if not match:
+            continue
+        nets[unescape(match.group(1))] = [(unescape(i), p) for i, p in re.findall(r"\( (\S+) (\S+) \)", item)]
+
+    special_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d)", text[text.find("SPECIALNETS"):]))
+    blockages = len(parts["BLOCKAGES"])
+    return {"die": die, "rows": rows, "components": components, "pins": pins, "nets": nets,
+            "special_layers": special_layers, "blockages": blockages}
+
+
+def read_chains(path):
+    chains = []
+    for line in open(path):
+        words = line.split()
+        if words and words[0] == "chain":
+            chains.append({"scan_in": unescape(words[2]), "scan_out": unescape(words[3]), "flops": []})
+        elif words:
+            chains[-1]["flops"].append(unescape(words[0]))
+    return chains
+
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+class Report:
+    def __init__(self):
+        self.failures = []
+
+    def check(self, ok, text):
+        print(("pass  " if ok else "FAIL  ") + text)
+        if not ok:
+            self.failures.append(text)
+
+
+def core_box(layout):
+    rows = layout["rows"]
+    return (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + 0.27)
+
+
+def check_utilization(report, layout, sizes, settings):
+    x0, y0, x1, y1 = core_box(layout)
+    area = 0.0
+    for component in layout["components"].values():
+        width, height = sizes[component["master"]]
+        area += width * height
+    utilization = area / ((x1 - x0) * (y1 - y0))
+    target = float(settings["start_utilization"])
+    report.check(abs(utilization - target) <= 0.01,
+                 "start utilization %.2f%% against %.0f%% +- 1 point" % (100 * utilization, 100 * target))
+
+
+def check_outline(report, layout, settings):
+    die = layout["die"]
+    aspect = (die[2] - die[0]) / (die[3] - die[1])
+    target = float(settings["aspect_ratio"])
+    report.check(abs(aspect - target) <= 0.005 * target, "die aspect %.4f against %.1f" % (aspect, target))
+    x0, y0, x1, y1 = core_box(layout)
+    aspect = (x1 - x0) / (y1 - y0)
+    report.check(abs(aspect - target) <= 0.005 * target, "core aspect %.4f against %.1f" % (aspect, target))
+
+
+def check_srams(report, layout, settings):
+    master = settings["sram_master"]
+    lanes = int(settings["lane_count"])
+    halo = float(settings["sram_halo"])
+    x0, y0, x1, y1 = core_box(layout)
+    column = (x1 - x0) / lanes
+    srams = {name: c for name, c in layout["components"].items() if c["master"] == master}
+    report.check(len(srams) == lanes, "%d SRAMs of %s" % (len(srams), master))
+    width, height = 16.72, 42.0
+    order = []
+    for name, sram in sorted(srams.items()):
+        match = re.search(r"u_sram(\d+)", name)
+        lane = int(match.group(1)) if match else -1
+        orient = ORIENTATIONS.get(sram["orient"], sram["orient"])
+        centre = sram["x"] + width / 2
+        report.check(orient in ("R0", "MY"), "%s orientation %s" % (name, orient))
+        # Pins are on the left edge in R0, on the right edge in MY: they must face the column's centre.
+        facing_east = orient == "MY"
+        column_centre = x0 + (lane + 0.5) * column
+        faces = (centre < column_centre) == facing_east
+        report.check(x0 + lane * column - 1e-3 <= centre <= x0 + (lane + 1) * column + 1e-3 and faces,
+                     "%s stands in lane column %d with its pins toward the lane" % (name, lane))
+        report.check(y1 - (sram["y"] + height) < 0.27, "%s is at the top of the core" % name)
+        report.check(sram["halo"] is not None and min(sram["halo"]) >= halo - 1e-3,
+                     "%s keep-out %s um" % (name, sram["halo"]))
+        order.append((sram["x"], lane))
+    report.check([lane for _, lane in sorted(order)] == list(range(lanes)), "lanes 0 to %d from west to east" % (lanes - 1))
+    report.check(layout["blockages"] >= lanes, "%d placement blockages around the SRAMs" % layout["blockages"])
+    least = float(settings["min_row_width"])
+    short = [row for row in layout["rows"] if row[2] - row[0] < least - 1e-3]
+    report.check(not short, "no row piece under %.0f um" % least)
+
+
+def edge_of(pin, die):
+    sides = {"west": abs(pin["x"] - die[0]), "east": abs(pin["x"] - die[2]),
+             "south": abs(pin["y"] - die[1]), "north": abs(pin["y"] - die[3])}
+    return min(sides, key=sides.get)
+
+
+def check_pins(report, layout, settings, edge_pins):
+    die = layout["die"]
+    misplaced = []
+    for name, pin in layout["pins"].items():
+        if pin["x"] is None:
+            misplaced.append("%s unplaced" % name)
+            continue
+        wanted = [edge for edge, prefixes in EDGES.items() if any(name.startswith(p) for p in prefixes)]
+        edge = edge_of(pin, die)
+        if name in ("clk",):
+            wanted = ["north"]
+        if edge not in wanted[:1]:
+            misplaced.append("%s on the %s edge" % (name, edge))
+        if pin["layer"] != settings[PIN_LAYERS[edge]]:
+            misplaced.append("%s on %s" % (name, pin["layer"]))
+        if edge in ("east", "west") and pin["y"] > (die[1] + die[3]) / 2:
+            misplaced.append("%s in the northern half" % name)
+    report.check(not misplaced, "pin sides and layers" + ("" if not misplaced else ": " + ", ".join(misplaced[:8])))
+
+    clk = layout["pins"].get("clk")
+    middle = (die[0] + die[2]) / 2
+    report.check(clk is not None and abs(clk["x"] - middle) <= 0.1, "clk at the centre of the north edge")
+
+    uneven = []
+    for bit in range(96):
+        for west, east in (("west_in_data[%d]" % bit, "east_out_data[%d]" % bit),
+                           ("west_out_data[%d]" % bit, "east_in_data[%d]" % bit)):
+            if abs(layout["pins"][west]["y"] - layout["pins"][east]["y"]) > 1e-3:
+                uneven.append("%s/%s" % (west, east))
+    report.check(not uneven, "east and west pins in mirror order" + ("" if not uneven else ": " + ", ".join(uneven[:8])))
+
+    listed = []
+    with open(edge_pins) as handle:
+        for row in csv.DictReader(line for line in handle if not line.startswith("#")):
+            for name in (row["west"], row["east"]):
+                if abs(layout["pins"][name]["y"] - float(row["y_um"])) > 1e-3:
+                    listed.append(name)
+    report.check(not listed, "edge pins as listed in %s" % edge_pins + ("" if not listed else ": " + ", ".join(listed[:8])))
+
+
+def check_chains(report, layout, chains, settings):
+    count = int(settings["scan_chains"])
+    report.check(len(chains) == count, "%d scan chains" % len(chains))
+    lengths = [len(chain["flops"]) for chain in chains]
+    report.check(lengths and max(lengths) - min(lengths) <= 1, "chain lengths %d to %d" % (min(lengths), max(lengths)))
+
+    scan_flops = {name for name, c in layout["components"].items() if c["master"].startswith("SDF")}
+    chained = [flop for chain in chains for flop in chain["flops"]]
+    report.check(set(chained) == scan_flops and len(chained) == len(scan_flops),
+                 "every scan flop on exactly one chain (%d)" % len(scan_flops))
+    synchronizers = [flop for flop in chained if re.search(" ".join(settings["sync_pattern"]), flop)]
+    report.check(not synchronizers, "no synchronizer stage on a chain")
+
+    # Follow each chain through the nets, lockup latches and buffers included.
+    pin_net = {}
+    for net, terminals in layout["nets"].items():
+        for terminal in terminals:
+            pin_net[terminal] = net
+    def reaches(net, source):
+        """Whether net is source, or is driven from it through buffers or a lockup latch."""
+        for _ in range(16):
+            if net is None:
+                return False
+            if net == source:
+                return True
+            drivers = [inst for inst, pin in layout["nets"].get(net, []) if pin in ("Y", "Q")]
+            if not drivers:
+                return False
+            net = pin_net.get((drivers[0], "A")) or pin_net.get((drivers[0], "D"))
+        return False
+
+    broken = []
+    for index, chain in enumerate(chains):
+        source = pin_net.get(("PIN", chain["scan_in"]))
+        for flop in chain["flops"]:
+            if source is None or not reaches(pin_net.get((flop, "SI")), source):
+                broken.append("chain %d at %s" % (index, flop))
+                break
+            source = pin_net.get((flop, "QN"))
+        if not reaches(pin_net.get(("PIN", chain["scan_out"])), source):
+            broken.append("chain %d at %s" % (index, chain["scan_out"]))
+    report.check(not broken, "chains stitched from scan_in to scan_out" + ("" if not broken else ": " + ", ".join(broken[:4])))
+
+
+def check_layers(report, layout, settings):
+    signal = settings["signal_layers"]
+    top = int(signal[1].lstrip("M"))
+    report.check(signal[0] in ("M1", "M2") and top <= 7, "signal routing on %s to %s" % tuple(signal))
+    high = [name for name, pin in layout["pins"].items() if pin["layer"] and int(pin["layer"].lstrip("M")) > 7]
+    report.check(not high, "no signal pin above M7")
+    report.check({"M8", "M9"} <= layout["special_layers"], "supply mesh on M8 and M9")
+
+
+# ============================================================================
+# Main
+# ============================================================================
+
+def main():
+    parser = argparse.ArgumentParser(description="Checks the placed layout against the floorplan and scan targets.")
+    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
+    parser.add_argument("--start-def", help="DEF at the start of placement, for the utilization (default --def)")
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--edge-pins", required=True)
+    args = parser.parse_args()
+
+    report = Report()
+    try:
+        settings = read_settings(args.settings)
+        lefs = [os.path.join(settings["platform_dir"], "lef", name) for name in
+                ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
+                 "asap7sc7p5t_28_R_1x_220121a.lef", "fakeram_256x64.lef")]
+        sizes = lef_sizes(lefs)
+        layout = read_def(args.def_file)
+        start = read_def(args.start_def) if args.start_def else layout
+        check_utilization(report, start, sizes, settings)
+        check_outline(report, layout, settings)
+        check_srams(report, layout, settings)
+        check_pins(report, layout, settings, args.edge_pins)
+        check_chains(report, layout, read_chains(args.chains), settings)
+        check_layers(report, layout, settings)
+    except (OSError, KeyError, ValueError, AttributeError, TypeError) as error:
+        report.check(False, "check could not run: %r" % error)
+
+    print("%s: %d failures" % ("FLOORPLAN FAIL" if report.failures else "FLOORPLAN PASS", len(report.failures)))
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
