@@ -1,0 +1,52 @@
+# ----------------------------------------------------------------------------
+# checks.mk  Stage slack, broadcast loads and Vt share targets
+# ----------------------------------------------------------------------------
+
+STAGE         ?= detail_place
+SPEF          ?=
+CHECK_THREADS ?= 4
+
+CHECK_DIR     = $(BUILD)/scripts
+STAGE_DB      = $(BUILD)/$(STAGE)/$(STAGE).odb
+STAGE_NETLIST = $(BUILD)/$(STAGE)/$(STAGE).v
+
+.PHONY: script-checks stage-slack broadcast-loads vt-share
+.PHONY: test-script-checks test-stage-slack test-broadcast-loads test-vt-share
+
+script-checks: stage-slack broadcast-loads vt-share
+
+test-script-checks: test-stage-slack test-broadcast-loads test-vt-share
+
+# ============================================================================
+# Measurements on a layout stage
+# ============================================================================
+
+# SPEF=FILE times a routed stage with its extracted parasitics.
+stage-slack: $(STAGE_DB)
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/stage_slack.raw
+	STAGE=$(STAGE) SPEF=$(SPEF) SLACK_FILE=$(CHECK_DIR)/stage_slack.raw THREADS=$(CHECK_THREADS) \
+	    $(LAYOUT) scripts/stage_slack.tcl > $(CHECK_DIR)/stage_slack.log 2>&1 || { tail -20 $(CHECK_DIR)/stage_slack.log; exit 1; }
+	python3 scripts/stage_slack.py $(CHECK_DIR)/stage_slack.raw $(CHECK_DIR)/stage_slack.txt
+
+broadcast-loads: $(STAGE_DB)
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/broadcast_loads.py $(STAGE_NETLIST) $(CHECK_DIR)/broadcast_loads.txt
+
+vt-share: $(STAGE_DB)
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/vt_share.py $(STAGE_NETLIST) $(CHECK_DIR)/vt_share.txt
+
+# ============================================================================
+# Bad inputs
+# ============================================================================
+
+# Each passes only when its script rejects every bad input in the folder.
+test-stage-slack:
+	python3 tests/cases/stage_slack/run.py
+
+test-broadcast-loads:
+	python3 tests/cases/broadcast_loads/run.py
+
+test-vt-share:
+	python3 tests/cases/vt_share/run.py
