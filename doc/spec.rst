@@ -97,9 +97,12 @@ A core reset alone clears the sample pipeline's valid flags, the delay-line
 counters, the detector, the block counter, the recursion, the ramp, the
 pending and active configuration, the capture snapshot and the crossing
 handshake state on the core side. It does not touch the ring domain: the
-ring's shift register and shadow configuration keep their contents. Data
-registers of the sample and error pipelines have no reset. They are never
-visible at a port without a valid flag, because every data output is
+ring's shift register and shadow configuration keep their contents. Work
+in flight when the core enters reset is dropped: a sample, error or
+combined sum accepted before the reset whose result falls due while the
+core is in reset leaves no trace. Data registers of the sample and error
+pipelines have no reset. They are never visible at a port without a valid
+flag, because every data output is
 forced to zero while its valid flag is low.
 
 3.2 Ring reset
@@ -108,9 +111,9 @@ forced to zero while its valid flag is low.
 ``ring_rst_n`` is active low and synchronous to ``ring_clk``. A ring
 register takes its reset value at the ring edge that samples
 ``ring_rst_n`` low, and ring commands sampled in that cycle are ignored. A
-ring reset alone clears the ring shift register, the shadow configuration
-(to the reset values of section 8) and the ring side of both handshakes.
-It leaves the core's configuration, estimate and traffic untouched.
+ring reset alone returns the ring shift register and the shadow configuration
+to the reset values of the update word (interface description, section
+4.1) and clears the ring side of both handshakes. It leaves the core's configuration, estimate and traffic untouched.
 
 3.3 Acceptance
 --------------
@@ -283,7 +286,8 @@ the equalizer's largest delay, which leaves 33 cycles of margin.
 The decision delay *D* is the number of cycles from a word on
 ``smp_out_data`` to the errors for it on ``err_in_data``. The value in the
 active configuration is clamped to 4 ... 480, and the clamped value is
-used and read back.
+used and read back. A commit in cycle *t*\ :sub:`c` gives the new *D* to
+errors from cycle *t*\ :sub:`c` + 1 on.
 
 An error in cycle *t* counts when it is accepted and *t* - *D* ≥ *F* + 4,
 where *F* is *T0* after a core reset and *t*\ :sub:`c` + 2 after a commit
@@ -324,8 +328,9 @@ of the error times the conjugate slope,
    *d*\ :sub:`p,j` = *e*\ :sub:`I` x *v*\ :sub:`j,I` + *e*\ :sub:`Q` x
    *v*\ :sub:`j,Q`
 
-and the cycle's term is the sum of the four, *T*\ (*t*). It fits in 25-bit
-two's complement.
+and the cycle's term is the sum of the four, *T*\ (*t*). It fits in 24-bit
+two's complement, so the block mean *B* / *L* does too and the saturation
+below never acts.
 
 6.2 Blocks and the partial sum
 ------------------------------
@@ -360,8 +365,8 @@ t + 2  slopes *v*\ :sub:`0`, *v*\ :sub:`1`; error delayed
 t + 3  the eight products
 t + 4  cycle term *T*\ (*t*)
 t + 5  block accumulator
-t + 6  division by *L* with rounding
-t + 7  saturation; ``psum_out_data`` register
+t + 6  rounding offset added to *B*
+t + 7  division by *L*; ``psum_out_data`` register
 =====  =================================================================
 
 7 Recursion and phase
@@ -396,7 +401,7 @@ to the result of the one before. *E* and *I* take their new values in cycle
 7.2 Ramp
 --------
 
-A ramp moves the lane phases from *E* to *E*' over the following block in
+A ramp moves the lane phases from *E* to *E*' over *L*\ :sub:`r` cycles in
 steps of one chip sample. The 28 slices share one time line, in which lane
 *s* of slice *k* in cycle *c* of the ramp is chip sample
 112 *c* + 4 *k* + *s*. The slice index *k* is part of the configuration.
@@ -435,9 +440,9 @@ t + 2  products *S* x *g*\ :sub:`p` and *S* x *g*\ :sub:`i`
 t + 3  shifts, anti-windup, *I*' and *E*' (one stage, so that sums in
        consecutive cycles see each other's results)
 t + 4  Δ
-t + 5  Δ x 9362 with the rounding offset toward zero
-t + 6  *u* by the ramp length, lane offsets (4 *k* + *s* + 1) x *u*,
-       and the per-cycle step 112 *u*
+t + 5  *u*: Δ x 9362 with the offset toward zero, shifted by the ramp
+       length
+t + 6  lane offsets (4 *k* + *s* + 1) x *u* and the per-cycle step 112 *u*
 t + 7  lane phase registers and their clones
 =====  =================================================================
 

@@ -106,7 +106,10 @@ module jc_phase #(
     // U3  shifts, anti-windup, integrator and estimate
     // ========================================================================
 
+    // The second copy of the estimate feeds the limit sums and compares, so
+    // that no bit of the estimate drives more than 24 loads.
     logic signed [31:0] estimate_q;
+    logic signed [31:0] estimate_copy_q;
     logic signed [31:0] integ_q;
 
     logic signed [39:0] prop_step;
@@ -141,8 +144,8 @@ module jc_phase #(
 
     assign integ_up   = ~integ_step[39] & (|integ_step);
     assign integ_down = integ_step[39];
-    assign hold       = (estimate_q == PHASE_MAX && integ_up)
-                     || (estimate_q == PHASE_MIN && integ_down);
+    assign hold       = (estimate_copy_q == PHASE_MAX && integ_up)
+                     || (estimate_copy_q == PHASE_MIN && integ_down);
 
     // integrator
     logic signed [40:0] integ_sum;
@@ -168,8 +171,8 @@ module jc_phase #(
 
     assign est_held = estimate_q + prop_step + integ_q;
     assign est_free = estimate_q + prop_step + integ_q + integ_step;
-    assign est_high = estimate_q + prop_step + PHASE_MAX;
-    assign est_low  = estimate_q + prop_step + PHASE_MIN;
+    assign est_high = estimate_copy_q + prop_step + PHASE_MAX;
+    assign est_low  = estimate_copy_q + prop_step + PHASE_MIN;
 
     always_comb begin
         if (hold)
@@ -197,16 +200,18 @@ module jc_phase #(
 
     always_ff @(posedge u3_clk) begin
         if (rst) begin
-            estimate_q <= '0;
-            integ_q    <= '0;
+            estimate_q      <= '0;
+            estimate_copy_q <= '0;
+            integ_q         <= '0;
         end else begin
-            estimate_q <= est_next;
-            integ_q    <= integ_next;
+            estimate_q      <= est_next;
+            estimate_copy_q <= est_next;
+            integ_q         <= integ_next;
         end
     end
 
     always_ff @(posedge u3_clk) begin
-        u3_before_q <= estimate_q;
+        u3_before_q <= estimate_copy_q;
         u3_slice_q  <= u2_slice_q;
         u3_len_q    <= u2_len_q;
     end
@@ -286,9 +291,10 @@ module jc_phase #(
 
     assign ramp_unit = {unit_part[2][22:15], unit_part[1][14:7], unit_part[0][6:0]};
 
-    // Copy 0 of the step feeds the slice rows, copies 1 and 2 two lanes each
+    // Copy 0 of the step feeds the slice rows, copies 1 and 2 two lanes each,
+    // and copies 2 and 3 the two terms of the per-cycle step
     logic               u5_clk;
-    logic signed [22:0] u5_unit_copy_q [3];
+    logic signed [22:0] u5_unit_copy_q [4];
     logic signed [31:0] u5_before_q;
     logic signed [31:0] u5_after_q;
     logic [4:0]         u5_slice_q;
@@ -303,7 +309,7 @@ module jc_phase #(
     );
 
     always_ff @(posedge u5_clk) begin
-        u5_unit_copy_q <= '{3{ramp_unit}};
+        u5_unit_copy_q <= '{4{ramp_unit}};
         u5_before_q    <= u4_before_q;
         u5_after_q     <= u4_after_q;
         u5_slice_q     <= u4_slice_q;
@@ -338,7 +344,8 @@ module jc_phase #(
         assign lane_offset[s] = slice_part + 32'(u5_unit_copy_q[1 + s / 2]) * (s + 1);
     end
 
-    assign cycle_step = u5_unit_copy_q[2] * 32'sd112;
+    // 112 u as 128 u - 16 u
+    assign cycle_step = (32'(u5_unit_copy_q[2]) <<< 7) - (32'(u5_unit_copy_q[3]) <<< 4);
 
     logic                  u6_clk;
     logic signed [31:0]    u6_offset_q [4];
