@@ -1,0 +1,91 @@
+# ----------------------------------------------------------------------------
+# sims.mk  Scan shift, reset and clock tree checks
+# ----------------------------------------------------------------------------
+
+SIM_STAGES   ?= scan_stitch cts
+CLOCK_STAGE  ?= cts
+SIM_THREADS  ?= 2
+SPEF         ?=
+
+SIMS_DIR      = $(BUILD)/sims
+SCAN_CHAINS   = $(BUILD)/scan_stitch/chains.txt
+
+.PHONY: sims scan-shift reset-xcheck reset-xcheck-rtl clock-tree
+.PHONY: test-sims test-scan-shift test-reset-xcheck test-clock-tree
+
+sims: scan-shift reset-xcheck clock-tree
+
+test-sims: test-scan-shift test-reset-xcheck test-clock-tree
+
+# The four-state simulator is named in tools/tools.mk, as a function of the
+# top module, the file list and the thread count.
+four_state = $(call FOUR_STATE_SIM,$(1),$(2),$(SIM_THREADS))
+
+need_simulator = @test -n "$(strip $(call four_state,top,files.f))" || \
+    { echo "FAIL  FOUR_STATE_SIM is not set (tools/tools.mk)"; exit 1; }
+
+# ============================================================================
+# Netlists of the layout stages
+# ============================================================================
+
+# Both clocks pulse together with scan_en high, and every chain must return
+# its patterns after exactly its length, with the inversion chains.txt gives.
+define sim_stage
+scan-shift-$(1): $(BUILD)/$(1)/$(1).odb $(BUILD)/scan_stitch/scan_stitch.odb
+	$$(need_simulator)
+	python3 scripts/scan_shift/scan_shift.py --netlist $(BUILD)/$(1)/$(1).v --chains $(SCAN_CHAINS) \
+	    --out $(SIMS_DIR)/scan_shift/$(1) -- $$(call four_state,scan_shift_tb,$(SIMS_DIR)/scan_shift/$(1)/files.f)
+
+reset-xcheck-$(1): $(BUILD)/$(1)/$(1).odb
+	$$(need_simulator)
+	python3 scripts/reset_xcheck/reset_xcheck.py --netlist $(BUILD)/$(1)/$(1).v \
+	    --out $(SIMS_DIR)/reset_xcheck/$(1) -- $$(call four_state,reset_xcheck_tb,$(SIMS_DIR)/reset_xcheck/$(1)/files.f)
+
+.PHONY: scan-shift-$(1) reset-xcheck-$(1)
+endef
+
+$(foreach stage,$(SIM_STAGES),$(eval $(call sim_stage,$(stage))))
+
+scan-shift: $(addprefix scan-shift-,$(SIM_STAGES))
+
+reset-xcheck: reset-xcheck-rtl $(addprefix reset-xcheck-,$(SIM_STAGES))
+
+# ============================================================================
+# RTL
+# ============================================================================
+
+reset-xcheck-rtl:
+	$(need_simulator)
+	python3 scripts/reset_xcheck/reset_xcheck.py --design $(DESIGN_JSON) \
+	    --out $(SIMS_DIR)/reset_xcheck/rtl -- $(call four_state,reset_xcheck_tb,$(SIMS_DIR)/reset_xcheck/rtl/files.f)
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# SPEF=FILE uses extracted parasitics in place of the placement estimate.
+clock-tree: $(BUILD)/$(CLOCK_STAGE)/$(CLOCK_STAGE).odb
+	@mkdir -p $(SIMS_DIR)/clock_tree
+	CLOCK_TREE_STAGE=$(CLOCK_STAGE) SPEF=$(SPEF) THREADS=$(SIM_THREADS) \
+	    $(LAYOUT) scripts/clock_tree.tcl > $(SIMS_DIR)/clock_tree/$(CLOCK_STAGE).log 2>&1 || \
+	    { tail -20 $(SIMS_DIR)/clock_tree/$(CLOCK_STAGE).log; exit 1; }
+	@cat $(SIMS_DIR)/clock_tree/$(CLOCK_STAGE).rpt
+	@tail -1 $(SIMS_DIR)/clock_tree/$(CLOCK_STAGE).log
+
+# ============================================================================
+# Bad inputs
+# ============================================================================
+
+# Each passes only when its script fails on the case, for the stated reason.
+test-scan-shift:
+	$(need_simulator)
+	python3 tests/cases/scan_shift/run.py $(SIMS_DIR)/scan_shift/broken_chain \
+	    -- $(call four_state,scan_shift_tb,$(SIMS_DIR)/scan_shift/broken_chain/files.f)
+
+test-reset-xcheck:
+	$(need_simulator)
+	python3 tests/cases/reset_xcheck/run.py $(SIMS_DIR)/reset_xcheck/ungated_reset \
+	    -- $(call four_state,reset_xcheck_tb,$(SIMS_DIR)/reset_xcheck/ungated_reset/files.f)
+
+test-clock-tree:
+	THREADS=$(SIM_THREADS) python3 tests/cases/clock_tree/run.py $(LAYOUT)

@@ -1,0 +1,83 @@
+// ----------------------------------------------------------------------------
+// deep_tree.v  Clock behind thirty buffers in series
+// ----------------------------------------------------------------------------
+
+module deep_tree (clk, ring_clk, d, ring_d, q, ring_q);
+ input clk;
+ input ring_clk;
+ input [3:0] d;
+ input ring_d;
+ output [3:0] q;
+ output ring_q;
+
+ wire clk_0;
+ wire clk_1;
+ wire clk_2;
+ wire clk_3;
+ wire clk_4;
+ wire clk_5;
+ wire clk_6;
+ wire clk_7;
+ wire clk_8;
+ wire clk_9;
+ wire clk_10;
+ wire clk_11;
+ wire clk_12;
+ wire clk_13;
+ wire clk_14;
+ wire clk_15;
+ wire clk_16;
+ wire clk_17;
+ wire clk_18;
+ wire clk_19;
+ wire clk_20;
+ wire clk_21;
+ wire clk_22;
+ wire clk_23;
+ wire clk_24;
+ wire clk_25;
+ wire clk_26;
+ wire clk_27;
+ wire clk_28;
+ wire clk_29;
+ wire clk_30;
+ wire ring_clk_0;
+
+ assign clk_0 = clk;
+ BUFx2_ASAP7_75t_L clock_buffer_0 (.A(clk_0), .Y(clk_1));
+ BUFx2_ASAP7_75t_L clock_buffer_1 (.A(clk_1), .Y(clk_2));
+ BUFx2_ASAP7_75t_L clock_buffer_2 (.A(clk_2), .Y(clk_3));
+ BUFx2_ASAP7_75t_L clock_buffer_3 (.A(clk_3), .Y(clk_4));
+ BUFx2_ASAP7_75t_L clock_buffer_4 (.A(clk_4), .Y(clk_5));
+ BUFx2_ASAP7_75t_L clock_buffer_5 (.A(clk_5), .Y(clk_6));
+ BUFx2_ASAP7_75t_L clock_buffer_6 (.A(clk_6), .Y(clk_7));
+ BUFx2_ASAP7_75t_L clock_buffer_7 (.A(clk_7), .Y(clk_8));
+ BUFx2_ASAP7_75t_L clock_buffer_8 (.A(clk_8), .Y(clk_9));
+ BUFx2_ASAP7_75t_L clock_buffer_9 (.A(clk_9), .Y(clk_10));
+ BUFx2_ASAP7_75t_L clock_buffer_10 (.A(clk_10), .Y(clk_11));
+ BUFx2_ASAP7_75t_L clock_buffer_11 (.A(clk_11), .Y(clk_12));
+ BUFx2_ASAP7_75t_L clock_buffer_12 (.A(clk_12), .Y(clk_13));
+ BUFx2_ASAP7_75t_L clock_buffer_13 (.A(clk_13), .Y(clk_14));
+ BUFx2_ASAP7_75t_L clock_buffer_14 (.A(clk_14), .Y(clk_15));
+ BUFx2_ASAP7_75t_L clock_buffer_15 (.A(clk_15), .Y(clk_16));
+ BUFx2_ASAP7_75t_L clock_buffer_16 (.A(clk_16), .Y(clk_17));
+ BUFx2_ASAP7_75t_L clock_buffer_17 (.A(clk_17), .Y(clk_18));
+ BUFx2_ASAP7_75t_L clock_buffer_18 (.A(clk_18), .Y(clk_19));
+ BUFx2_ASAP7_75t_L clock_buffer_19 (.A(clk_19), .Y(clk_20));
+ BUFx2_ASAP7_75t_L clock_buffer_20 (.A(clk_20), .Y(clk_21));
+ BUFx2_ASAP7_75t_L clock_buffer_21 (.A(clk_21), .Y(clk_22));
+ BUFx2_ASAP7_75t_L clock_buffer_22 (.A(clk_22), .Y(clk_23));
+ BUFx2_ASAP7_75t_L clock_buffer_23 (.A(clk_23), .Y(clk_24));
+ BUFx2_ASAP7_75t_L clock_buffer_24 (.A(clk_24), .Y(clk_25));
+ BUFx2_ASAP7_75t_L clock_buffer_25 (.A(clk_25), .Y(clk_26));
+ BUFx2_ASAP7_75t_L clock_buffer_26 (.A(clk_26), .Y(clk_27));
+ BUFx2_ASAP7_75t_L clock_buffer_27 (.A(clk_27), .Y(clk_28));
+ BUFx2_ASAP7_75t_L clock_buffer_28 (.A(clk_28), .Y(clk_29));
+ BUFx2_ASAP7_75t_L clock_buffer_29 (.A(clk_29), .Y(clk_30));
+ DFFHQNx1_ASAP7_75t_L flop_0 (.CLK(clk_30), .D(d[0]), .QN(q[0]));
+ DFFHQNx1_ASAP7_75t_L flop_1 (.CLK(clk_30), .D(d[1]), .QN(q[1]));
+ DFFHQNx1_ASAP7_75t_L flop_2 (.CLK(clk_30), .D(d[2]), .QN(q[2]));
+ DFFHQNx1_ASAP7_75t_L flop_3 (.CLK(clk_30), .D(d[3]), .QN(q[3]));
+ BUFx4_ASAP7_75t_L ring_clock_buffer (.A(ring_clk), .Y(ring_clk_0));
+ DFFHQNx1_ASAP7_75t_L ring_flop (.CLK(ring_clk_0), .D(ring_d), .QN(ring_q));
+endmodule
