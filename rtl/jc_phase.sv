@@ -291,10 +291,10 @@ module jc_phase #(
 
     assign ramp_unit = {unit_part[2][22:15], unit_part[1][14:7], unit_part[0][6:0]};
 
-    // Copy 0 of the step feeds the slice rows, copies 1 and 2 two lanes each,
-    // and copies 2 and 3 the two terms of the per-cycle step
+    // Copy 0 of the step feeds the slice rows, copies 1 to 4 one lane each,
+    // and copies 5 and 6 the two terms of the per-cycle step
     logic               u5_clk;
-    logic signed [22:0] u5_unit_copy_q [4];
+    logic signed [22:0] u5_unit_copy_q [7];
     logic signed [31:0] u5_before_q;
     logic signed [31:0] u5_after_q;
     logic [4:0]         u5_slice_q;
@@ -309,7 +309,7 @@ module jc_phase #(
     );
 
     always_ff @(posedge u5_clk) begin
-        u5_unit_copy_q <= '{4{ramp_unit}};
+        u5_unit_copy_q <= '{7{ramp_unit}};
         u5_before_q    <= u4_before_q;
         u5_after_q     <= u4_after_q;
         u5_slice_q     <= u4_slice_q;
@@ -341,11 +341,11 @@ module jc_phase #(
     assign slice_part = slice_row[0] + slice_row[1] + slice_row[2] + slice_row[3] + slice_row[4];
 
     for (genvar s = 0; s < 4; s++) begin : g_offset
-        assign lane_offset[s] = slice_part + 32'(u5_unit_copy_q[1 + s / 2]) * (s + 1);
+        assign lane_offset[s] = slice_part + 32'(u5_unit_copy_q[1 + s]) * (s + 1);
     end
 
     // 112 u as 128 u - 16 u
-    assign cycle_step = (32'(u5_unit_copy_q[2]) <<< 7) - (32'(u5_unit_copy_q[3]) <<< 4);
+    assign cycle_step = (32'(u5_unit_copy_q[5]) <<< 7) - (32'(u5_unit_copy_q[6]) <<< 4);
 
     logic                  u6_clk;
     logic signed [31:0]    u6_offset_q [4];
