@@ -17,4 +17,11 @@ PICTURE      = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 # large and shrunk for the documents.
 SHRINK       = convert -resize 600x -colors 16
 
-TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version; openroad -version
+# Four-state simulation: $(call FOUR_STATE_SIM,TOP,FILE_LIST,THREADS)
+SIM_TOOL       = poppy
+FOUR_STATE_SIM = $(SIM_TOOL) sim --top $(1) -f $(2) --threads $(3) --build-threads $(3)
+
+# Equivalence: tools/eqcheck.py writes the job and runs the checker.
+include tools/eqcheck.mk
+
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version; openroad -version; $(EQUIV_TOOL) --version; $(SIM_TOOL) --version
