@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# Makefile  Synthesis and layout of parakou_jc through placement
+# Makefile  Synthesis and layout of parakou_jc to GDS
 # ----------------------------------------------------------------------------
 
 include tools/tools.mk
@@ -14,14 +14,15 @@ export BUILD_DIR = $(BUILD)
 export THREADS
 
 include scripts/checks.mk
+include scripts/sims.mk
 
 DESIGN  = parakou_jc
 RTL     = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
-STAGES  = floorplan pdn scan_swap place scan_stitch detail_place
+STAGES  = floorplan pdn scan_swap place scan_stitch detail_place cts global_route detail_route eco finish
 SETTINGS = flow/settings.tcl constraints/func.sdc
 
-.PHONY: all synth $(STAGES) picture check-floorplan test-check-floorplan ci-flow test-ci-flow clean FORCE
-all: detail_place check-floorplan picture
+.PHONY: all synth $(STAGES) gds picture check-floorplan test-check-floorplan ci-flow test-ci-flow clean FORCE
+all: gds check-floorplan picture
 
 # ============================================================================
 # Content stamps
@@ -69,6 +70,29 @@ $(eval $(call layout_stage,scan_swap,$(BUILD)/pdn/pdn.odb))
 $(eval $(call layout_stage,place,$(BUILD)/scan_swap/scan_swap.odb))
 $(eval $(call layout_stage,scan_stitch,$(BUILD)/place/place.odb))
 $(eval $(call layout_stage,detail_place,$(BUILD)/scan_stitch/scan_stitch.odb))
+$(eval $(call layout_stage,cts,$(BUILD)/detail_place/detail_place.odb))
+$(eval $(call layout_stage,global_route,$(BUILD)/cts/cts.odb))
+$(eval $(call layout_stage,detail_route,$(BUILD)/global_route/global_route.odb))
+$(eval $(call layout_stage,eco,$(BUILD)/detail_route/detail_route.odb))
+$(eval $(call layout_stage,finish,$(BUILD)/eco/eco.odb))
+
+# ============================================================================
+# GDS
+# ============================================================================
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE  ?= python3
+CELL_LEFS    = $(addprefix $(PLATFORM_DIR)/lef/asap7sc7p5t_28_,L_1x_220121a.lef SL_1x_220121a.lef R_1x_220121a.lef)
+CELL_GDS     = $(addprefix $(PLATFORM_DIR)/gds/asap7sc7p5t_28_,L_220121a.gds SL_220121a.gds R_220121a.gds)
+
+# The kit has no layout of the SRAM, so it stays the abstract of its LEF.
+gds: $(BUILD)/final/$(DESIGN).gds
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/finish/finish.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final/$(DESIGN).def --top $(DESIGN) \
+	    --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	    --gds $(CELL_GDS) --abstract fakeram_256x64 --out $@ > $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; exit 1; }
 
 # ============================================================================
 # Picture and checks
@@ -99,4 +123,6 @@ test-ci-flow: $(BUILD)/scan_stitch/scan_stitch.odb
 	python3 tests/cases/ci_checks/run.py $(LAYOUT) flow/ci_checks.tcl
 
 clean:
-	rm -rf $(BUILD)/synth $(addprefix $(BUILD)/,$(STAGES))
+	rm -rf $(BUILD)/synth $(addprefix $(BUILD)/,$(STAGES)) $(BUILD)/final
+
+include ci.mk

@@ -128,8 +128,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     # scan_in through a buffer beside its pin
     set in_port [$block findBTerm "scan_in\[$chain\]"]
     set in_net  [$in_port getNet]
-    set first_si [new_net "scan_in_buffered\[$chain\]"]
-    set in_buffer [buffer "scan_in_buffer\[$chain\]" $in_net $first_si]
+    set first_si [new_net "scan_in_buffered_$chain"]
+    set in_buffer [buffer "scan_in_buffer_$chain" $in_net $first_si]
     lassign [port_location $in_port] x y
     $in_buffer setLocation $x [expr {max($y, [[$block getCoreArea] yMin])}]
     $in_buffer setPlacementStatus PLACED
@@ -140,10 +140,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         if {$previous_inst ne "" && $inst eq [lindex $core 0] && [llength $ring]} {
             # A latch open while ring_clk is low holds the last ring bit over
             # the next rising edge, so the clk flop takes it without a race.
-            set latch [odb::dbInst_create $block [$db findMaster $lockup_master] "scan_lockup\[$chain\]"]
+            set latch [odb::dbInst_create $block [$db findMaster $lockup_master] "scan_lockup_$chain"]
             [$latch findITerm D] connect $previous
             [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
-            set latched [new_net "scan_lockup_q\[$chain\]"]
+            set latched [new_net "scan_lockup_q_$chain"]
             [$latch findITerm Q] connect $latched
             place_near $latch [list [$previous_inst findITerm QN] [$inst findITerm CLK]]
             set previous $latched
@@ -168,7 +168,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         [$driver_inst findITerm A] connect $previous
     } else {
         if {$driver ne ""} { $driver disconnect }
-        set out_buffer [buffer "scan_out_buffer\[$chain\]" $previous $out_net]
+        set out_buffer [buffer "scan_out_buffer_$chain" $previous $out_net]
         lassign [port_location $out_port] x y
         $out_buffer setLocation $x [expr {max($y, [[$block getCoreArea] yMin])}]
         $out_buffer setPlacementStatus PLACED

@@ -1,0 +1,91 @@
+# ----------------------------------------------------------------------------
+# ci.mk  Checks that run on every landing
+# ----------------------------------------------------------------------------
+
+CI_DIR          = $(BUILD)/ci
+CI_SIGNOFF      = signoff/$(DESIGN).toml
+CI_FUNCTION     = lock,design,bench,coverage,mutants
+CI_PLACED       = $(BUILD)/scan_stitch/scan_stitch
+CI_LAYOUT_FILES = --def $(CI_PLACED).def --start-def $(BUILD)/place/place.def \
+                  --chains $(BUILD)/scan_stitch/chains.txt --settings flow/settings.tcl --edge-pins flow/edge_pins.csv
+
+.PHONY: check ci-model ci-function ci-equivalence ci-early ci-floorplan test-ci-floorplan test-ci-equivalence
+
+# ============================================================================
+# Steps
+# ============================================================================
+
+ci-model:
+	python3 -m pytest -q -p no:cacheprovider tests/model
+
+ci-function:
+	signoff run $(CI_SIGNOFF) -j $(THREADS) --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci-function
+
+# The chains are stitched in this netlist, so scan_en is held low and the
+# scan outputs, which the RTL ties to zero, are left out on both sides.
+ci-equivalence: $(CI_PLACED).odb
+	$(EQUIV) $(CI_DIR)/eqcheck $(CI_PLACED).v $(BUILD)/synth/stages --hold scan_en=0 --remove-output scan_out
+
+ci-early: $(CI_PLACED).odb
+	signoff run $(CI_SIGNOFF) -j $(THREADS) --early $(CI_PLACED).def --out $(BUILD)/signoff/ci-early
+
+ci-floorplan: $(CI_PLACED).odb
+	python3 scripts/check_floorplan.py $(CI_LAYOUT_FILES)
+
+# ============================================================================
+# Bad inputs
+# ============================================================================
+
+# The floorplan check must reject the CI placement with one edge pin moved.
+test-ci-floorplan: $(CI_PLACED).odb
+	python3 tests/cases/check_floorplan/run.py $(CI_LAYOUT_FILES)
+
+# The proof must find a netlist with one AND gate made an OR gate unequal.
+test-ci-equivalence: $(CI_PLACED).odb
+	@mkdir -p $(CI_DIR)
+	sed '0,/ AND2x2_ASAP7_75t_L /s// OR2x2_ASAP7_75t_L /' $(CI_PLACED).v > $(CI_DIR)/broken.v
+	$(EQUIV) $(CI_DIR)/eqcheck-broken $(CI_DIR)/broken.v $(BUILD)/synth/stages --hold scan_en=0 --remove-output scan_out \
+	    | tee $(CI_DIR)/broken.log; \
+	grep -q '^equivalence: FAIL, not equivalent (exit 1)' $(CI_DIR)/broken.log \
+	    && echo "test-ci-equivalence: PASS (the changed gate is found)"
+
+# ============================================================================
+# All steps
+# ============================================================================
+
+# $(call ci_step,TARGET,NEEDED_STEP) runs one target and adds its verdict and
+# time to the summary. A step whose needed step failed is not run and fails.
+CI_SUMMARY = $(CI_DIR)/summary.txt
+
+define ci_step
+	@start=$$(date +%s); \
+	if [ -n "$(2)" ] && ! grep -q '^$(2) .* pass$$' $(CI_SUMMARY); then \
+	    verdict="FAIL (not run, $(2) failed)"; \
+	elif $(MAKE) --no-print-directory $(1); then \
+	    verdict=pass; \
+	else \
+	    verdict=FAIL; \
+	fi; \
+	printf '%-22s %6d s  %s\n' $(1) $$(( $$(date +%s) - start )) "$$verdict" | tee -a $(CI_SUMMARY)
+endef
+
+check:
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_SUMMARY)
+	@date +%s > $(CI_DIR)/start.txt
+	$(call ci_step,ci-model)
+	$(call ci_step,ci-function)
+	$(call ci_step,ci-flow)
+	$(call ci_step,test-script-checks)
+	$(call ci_step,test-sims)
+	$(call ci_step,test-ci-floorplan,ci-flow)
+	$(call ci_step,test-ci-flow,ci-flow)
+	$(call ci_step,ci-equivalence,ci-flow)
+	$(call ci_step,ci-early,ci-flow)
+	$(call ci_step,ci-floorplan,ci-flow)
+	@echo; cat $(CI_SUMMARY); \
+	printf '%-22s %6d s\n' total $$(( $$(date +%s) - $$(cat $(CI_DIR)/start.txt) )); \
+	passed=$$(grep -c ' pass$$' $(CI_SUMMARY)); \
+	failed=$$(grep -c ' FAIL' $(CI_SUMMARY)); \
+	echo "check: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
