@@ -2,8 +2,8 @@
 # sims.mk  Scan shift, reset and clock tree checks
 # ----------------------------------------------------------------------------
 
-SIM_STAGES   ?= scan_stitch cts
-CLOCK_STAGE  ?= cts
+SIM_STAGES   ?= scan_stitch finish
+CLOCK_STAGE  ?= finish
 SIM_THREADS  ?= 2
 SPEF         ?=
 

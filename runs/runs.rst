@@ -1,0 +1,29 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst  Table of the implementation runs
+.. ----------------------------------------------------------------------------
+
+=================
+Parakou-JC runs
+=================
+
+Every run that decided something has a record beside this file. The table
+gives the stage each reached and its figures at SS (setup) and FF (hold).
+Figures before the clock tree use ideal clocks and the placement estimate
+of the wires, and those after routing extracted parasitics.
+
+===  =======  ============  =========  =======  =======  ========  =====  ========
+Run  Commit   Stage         WNS ps     TNS ps   Hold ps  Overflow  DRC    Area um2
+===  =======  ============  =========  =======  =======  ========  =====  ========
+01   e4fbf76  detail place  -8.6       -112.5   -        0.10      -      -
+02   0c82fcf  detail place  +9.9       0        -        0.10      -      7,874
+03   35f5c98  detail place  +40.5      0        -        0.10      -      8,175
+04   35f5c98  synthesis     -          -        -        -         -      -
+05   f18c961  GDS           +15.2      0        +5.4     0         0      8,426
+06   a833f01  sign-off      +21.4      0        +5.2     0         0      8,425
+===  =======  ============  =========  =======  =======  ========  =====  ========
+
+Run 01 is the 9-bit row of the phase-width sweep (8 and 10 bits in its
+record). Run 03 is the netlist synthesized with a 150 ps margin. Run 04
+compared synthesized netlists. Run 06 is sign-off's own
+timing with its extracted parasitics, and ``signoff.csv`` holds its
+recorded figures (written by ``signoff run --record``).
