@@ -530,3 +530,73 @@ flops are the only flops left out, and no chain ends on a first
 synchronizer stage. A lockup latch sits where a chain passes from
 ``ring_clk`` flops to ``clk`` flops. Clock gates (``jc_clock_gate``) are
 used throughout, with their test enable on ``scan_en``.
+
+11 Floorplan
+============
+
+The core is 172.53 x 115.02 um inside a die of 175.77 x 117.18 um, exactly
+1.5 times as wide as it is tall. The floorplan script sizes it from the
+synthesized netlist so that the standard cells (flops counted as their
+scan twins), the port buffers, the taps and the SRAMs fill 54% of the core
+at the start of placement. At the built netlist that is 7,789 um2 of cells
+and port buffers, the taps, and 2,809 um2 of SRAMs, which the placed
+layout measures at 54.17%. The data flow from south to north sets
+the plan:
+
+* the sample inputs, the ring and the scan ports lie on the south edge,
+  the sample outputs, decision errors, combiner ports, ``clk`` (at the
+  centre) and ``rst_n`` on the north edge, all on M5
+* the neighbor edge samples lie in the southern half of the east and west
+  edges on M4, ``east_out_data``\ [*b*] level with ``west_in_data``\ [*b*]
+  and ``east_in_data``\ [*b*] level with ``west_out_data``\ [*b*]
+* the four lanes form columns west to east in time order, and SRAM *k*
+  stands flush with the top of the core at the top of column *k*, SRAMs 0
+  and 1 in MY at the west side of their columns and SRAMs 2 and 3 in R0 at
+  the east side, so that each pin edge faces its lane and the north centre
+  stays free for the detector and the recursion
+* every SRAM has a 2 um keep-out, and no row piece beside an SRAM is
+  shorter than 14 um, so every row gets its taps
+
+Signals route on M2 to M7, and M8 and M9 carry only power.
+
+12 Power grid
+=============
+
+The standard-cell rails run on M1 and M2. Straps on M5 to M9 reach down to
+the rails and to the SRAMs' M4 supply pins, and the M9 straps are the
+block's supply pins. The table gives the straps.
+
+=====  ========  ==========  ========
+Layer  Width um  Spacing um  Pitch um
+=====  ========  ==========  ========
+M5     0.120     0.072       2.70
+M6     0.288     0.096       5.40
+M7     0.544     0.480       5.40
+M8     1.600     1.600       8.64
+M9     1.600     1.600       8.64
+=====  ========  ==========  ========
+
+The grid was sized for 150 mW with 2 mW per SRAM. The workload measures
+60 mW, and the static drop fed over the M9 pins is 0.35% of the supply
+(run 06), which leaves the top's grid most of the 2% per rail.
+
+13 Clock tree
+=============
+
+The ``clk`` tree is built from LVT buffers with clock wires estimated on
+M5, a skew target of 30 ps and a slew limit of 50 ps. The SRAM clock pins
+are taken off the net before the tree is built and hung on the register
+tree afterwards, each behind its own buffer, about 60 ps ahead of the mean
+flop latency, because the SRAM inputs need about 50 ps of hold while their
+setup paths have over 500 ps in hand. ``ring_clk`` has its own small tree,
+delayed at its port until its mean latency meets that of ``clk``, because
+the two are pulsed in phase in ``shift``. At SS the latency at the
+registers is 149 to 236 ps against the 350 ps cap, and the port registers
+lie within 16 ps of the mean arrival that every port budget counts from.
+
+14 RTL freeze
+=============
+
+The RTL is frozen at commit f18c961. Any later change to ``rtl/`` needs a
+reason from a report, a review or a failing test, and its run record names
+that reason.
