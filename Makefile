@@ -10,6 +10,10 @@ THREADS         ?= 8
 BUILD           ?= build
 DESIGN_JSON     ?= design.json
 
+FLOW_HOME  ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
+export FLOW_HOME PYTHON_EXE
+
 export BUILD_DIR = $(BUILD)
 export THREADS
 
@@ -81,7 +85,6 @@ $(eval $(call layout_stage,finish,$(BUILD)/eco/eco.odb))
 # ============================================================================
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
-PYTHON_EXE  ?= python3
 CELL_LEFS    = $(addprefix $(PLATFORM_DIR)/lef/asap7sc7p5t_28_,L_1x_220121a.lef SL_1x_220121a.lef R_1x_220121a.lef)
 CELL_GDS     = $(addprefix $(PLATFORM_DIR)/gds/asap7sc7p5t_28_,L_220121a.gds SL_220121a.gds R_220121a.gds)
 
