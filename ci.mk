@@ -24,7 +24,7 @@ ci-function:
 # The chains are stitched in this netlist, so scan_en is held low and the
 # scan outputs, which the RTL ties to zero, are left out on both sides.
 ci-equivalence: $(CI_PLACED).odb
-	$(EQUIV) $(CI_DIR)/eqcheck $(CI_PLACED).v $(BUILD)/synth/stages --hold scan_en=0 --remove-output scan_out
+	$(EQUIV) $(CI_DIR)/equivalence $(CI_PLACED).v $(BUILD)/synth/stages --hold scan_en=0 --remove-output scan_out
 
 ci-early: $(CI_PLACED).odb
 	signoff run $(CI_SIGNOFF) -j $(THREADS) --early $(CI_PLACED).def --out $(BUILD)/signoff/ci-early
@@ -44,7 +44,7 @@ test-ci-floorplan: $(CI_PLACED).odb
 test-ci-equivalence: $(CI_PLACED).odb
 	@mkdir -p $(CI_DIR)
 	sed '0,/ AND2x2_ASAP7_75t_L /s// OR2x2_ASAP7_75t_L /' $(CI_PLACED).v > $(CI_DIR)/broken.v
-	$(EQUIV) $(CI_DIR)/eqcheck-broken $(CI_DIR)/broken.v $(BUILD)/synth/stages --hold scan_en=0 --remove-output scan_out \
+	$(EQUIV) $(CI_DIR)/equivalence-broken $(CI_DIR)/broken.v $(BUILD)/synth/stages --hold scan_en=0 --remove-output scan_out \
 	    | tee $(CI_DIR)/broken.log; \
 	grep -q '^equivalence: FAIL, not equivalent (exit 1)' $(CI_DIR)/broken.log \
 	    && echo "test-ci-equivalence: PASS (the changed gate is found)"
