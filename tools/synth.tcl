@@ -64,6 +64,7 @@ link_design parakou_jc
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
 read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc constraints/synthesis.sdc
 
 # ============================================================================
 # Build and write
