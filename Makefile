@@ -47,7 +47,7 @@ endef
 synth: $(BUILD)/synth/$(DESIGN).v
 
 $(BUILD)/synth/inputs.sha256: FORCE
-	$(call stamp,$(DESIGN_JSON) $(RTL) tools/synth.tcl tools/tools.mk constraints/func.sdc,PHASE_FRAC_BITS=$(PHASE_FRAC_BITS))
+	$(call stamp,$(DESIGN_JSON) $(RTL) tools/synth.tcl tools/tools.mk constraints/func.sdc constraints/synthesis.sdc,PHASE_FRAC_BITS=$(PHASE_FRAC_BITS))
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256
 	rm -rf $(BUILD)/synth/stages
@@ -129,3 +129,4 @@ clean:
 	rm -rf $(BUILD)/synth $(addprefix $(BUILD)/,$(STAGES)) $(BUILD)/final
 
 include ci.mk
+include signoff.mk

@@ -9,7 +9,9 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
-global_placement -timing_driven -density $place_density
+# The placer's own resizing would trade the slack that synthesis built into
+# the sample pipeline for area, so the netlist is left as synthesized here.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 
 estimate_parasitics -placement
 file mkdir $build_dir/place

@@ -206,8 +206,10 @@ set clock_max_slew         50
 set sram_clock_lead        60
 set ring_clock_tolerance   8
 
-# Repair after the tree
-set setup_margin           0
+# Repair after the tree. Setup repair gives away any slack above its
+# margin for area, so the margin holds the inner sample stages near the
+# port stages (per-stage spread of at most 150 ps).
+set setup_margin           130
 set hold_margin            5
 
 # Repair takes out buffers that it finds idle, port buffers too, and the
