@@ -1,0 +1,143 @@
+# ----------------------------------------------------------------------------
+# signoff.mk  Hand-off views and the full sign-off run
+# ----------------------------------------------------------------------------
+
+HANDOFF_DIR     = $(BUILD)/handoff
+HANDOFF_WORK    = $(HANDOFF_DIR)/work
+HANDOFF_THREADS ?= 4
+SIGNOFF_CONFIG  = signoff/$(DESIGN).toml
+SIGNOFF_DIR     = $(BUILD)/signoff/$(DESIGN)
+SIGNOFF_SPEF    = $(SIGNOFF_DIR)/parasitics
+HANDOFF_CORNERS = ss ff
+
+# $(call handoff_session,STEP,LOG,VARIABLES) runs one step of flow/handoff.tcl.
+define handoff_session
+	@mkdir -p $(HANDOFF_WORK)
+	$(3) HANDOFF_STEP=$(1) HANDOFF_DIR=$(HANDOFF_DIR) THREADS=$(HANDOFF_THREADS) \
+	    $(LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/$(2).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(2).log; exit 1; }
+endef
+
+.PHONY: handoff handoff-check signoff test-handoff
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+HANDOFF_COPIES = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .v _func.sdc _shift.sdc _edge_pins.csv)
+HANDOFF_SPEFS  = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef)
+HANDOFF_LIBS   = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
+
+handoff: handoff-check
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).gds
+$(HANDOFF_DIR)/$(DESIGN).v: $(BUILD)/final/$(DESIGN).v
+$(HANDOFF_DIR)/$(DESIGN)_func.sdc: constraints/func.sdc
+$(HANDOFF_DIR)/$(DESIGN)_shift.sdc: constraints/shift.sdc
+$(HANDOFF_DIR)/$(DESIGN)_edge_pins.csv: flow/edge_pins.csv
+$(HANDOFF_COPIES):
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The layout's own extraction serves its timing reports only, so each corner
+# takes the sign-off run's SPEF of that corner. The run must have read the
+# final DEF, by its checksum in the run's report.
+same_layout = grep -q "\"$(BUILD)/final/$(DESIGN).def\": \"$$(sha256sum < $(BUILD)/final/$(DESIGN).def | cut -c1-64)\"" $(SIGNOFF_DIR)/report.json || \
+    { echo "FAIL  $(SIGNOFF_DIR) was run on another layout than $(BUILD)/final/$(DESIGN).def"; exit 1; }
+
+define spef_copy
+$(HANDOFF_DIR)/$(DESIGN)_$(1).spef: $(SIGNOFF_SPEF)/$(2).spef $(BUILD)/final/$(DESIGN).def
+	@mkdir -p $$(@D)
+	@$$(same_layout)
+	cp $$< $$@
+endef
+$(eval $(call spef_copy,ss,SS))
+$(eval $(call spef_copy,ff,FF))
+
+$(HANDOFF_DIR)/$(DESIGN).lef: $(BUILD)/finish/finish.odb flow/handoff.tcl
+	$(call handoff_session,abstract,abstract)
+
+# write_timing_model counts an input's driving cell into every arc, so the
+# views are written from the functional constraints without those lines.
+$(HANDOFF_WORK)/views_func.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell ' $< > $@
+	@! grep -n 'set_driving_cell' $@ || { echo "FAIL  $@ still sets a driving cell"; exit 1; }
+
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(BUILD)/finish/finish.odb $(HANDOFF_DIR)/$(DESIGN)_%.spef $(HANDOFF_WORK)/views_func.sdc flow/handoff.tcl
+	$(call handoff_session,model,model_$*,HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_WORK)/views_func.sdc)
+
+# Every view read back in a fresh session, and the copies against their sources
+handoff-check: $(HANDOFF_COPIES) $(HANDOFF_SPEFS) $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(DESIGN).lef
+	$(call handoff_session,check_views,check_views)
+	$(call handoff_session,check_netlist,check_func,HANDOFF_SDC=$(HANDOFF_DIR)/$(DESIGN)_func.sdc)
+	$(call handoff_session,check_netlist,check_shift,HANDOFF_SDC=$(HANDOFF_DIR)/$(DESIGN)_shift.sdc)
+	@! grep -H '^\[\(WARNING\|ERROR\)' $(addprefix $(HANDOFF_WORK)/,check_views.log check_func.log check_shift.log) \
+	    || { echo "FAIL  warnings reading the views back"; exit 1; }
+	@cmp $(BUILD)/final/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).gds
+	@cmp $(SIGNOFF_SPEF)/SS.spef $(HANDOFF_DIR)/$(DESIGN)_ss.spef
+	@cmp $(SIGNOFF_SPEF)/FF.spef $(HANDOFF_DIR)/$(DESIGN)_ff.spef
+	@for log in check_views check_func check_shift; do tail -2 $(HANDOFF_WORK)/$$log.log; done
+
+# The check must reject a Liberty view with one pin renamed.
+test-handoff: $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_edge_pins.csv
+	@rm -rf $(HANDOFF_WORK)/renamed_pin
+	@mkdir -p $(HANDOFF_WORK)/renamed_pin
+	cp $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_edge_pins.csv $(HANDOFF_DIR)/$(DESIGN)_ss.lib $(HANDOFF_WORK)/renamed_pin/
+	sed 's/pin("ring_out")/pin("ring_output")/' $(HANDOFF_DIR)/$(DESIGN)_ff.lib > $(HANDOFF_WORK)/renamed_pin/$(DESIGN)_ff.lib
+	HANDOFF_STEP=check_views HANDOFF_DIR=$(HANDOFF_WORK)/renamed_pin THREADS=$(HANDOFF_THREADS) \
+	    $(LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/renamed_pin/check_views.log 2>&1; \
+	status=$$?; grep 'HANDOFF FAIL' $(HANDOFF_WORK)/renamed_pin/check_views.log; \
+	test $$status -ne 0 && grep -q 'LEF pins missing from $(DESIGN)_ff: ring_out' $(HANDOFF_WORK)/renamed_pin/check_views.log \
+	    && echo "test-handoff: PASS (the renamed pin is found)"
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+SIGNOFF_LOGS    = $(HANDOFF_DIR)/signoff
+SIGNOFF_SUMMARY = $(SIGNOFF_LOGS)/summary.txt
+SIGNOFF_SS_SPEF = $(SIGNOFF_SPEF)/SS.spef
+SIGNOFF_RUN    ?= signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+# $(call signoff_step,NAME,NEEDED_STEP,COMMAND) runs one step into its log and
+# adds its verdict and time to the summary. A step whose needed step failed
+# is not run and fails.
+define signoff_step
+	@start=$$(date +%s); \
+	if [ -n "$(2)" ] && ! grep -q '^$(2) .* pass$$' $(SIGNOFF_SUMMARY); then \
+	    verdict="FAIL (not run, $(2) failed)"; \
+	elif ( $(3) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then \
+	    verdict=pass; \
+	else \
+	    verdict="FAIL (see $(SIGNOFF_LOGS)/$(1).log)"; \
+	fi; \
+	printf '%-16s %6d s  %s\n' $(1) $$(( $$(date +%s) - start )) "$$verdict" | tee -a $(SIGNOFF_SUMMARY)
+endef
+
+# SUBMAKE_FLAGS='-o FILE ..' keeps the steps from remaking those files, which
+# make passes to no sub-make by itself.
+SUBMAKE_FLAGS ?=
+SUBMAKE        = $(MAKE) --no-print-directory $(SUBMAKE_FLAGS)
+
+# Every stage to GDS, the sign-off run, the project's own checks on the
+# final layout, then the hand-off views. It goes on past a failure.
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_SUMMARY)
+	@date +%s > $(SIGNOFF_LOGS)/start.txt
+	$(call signoff_step,flow,,$(SUBMAKE) gds)
+	$(call signoff_step,signoff-run,flow,$(SIGNOFF_RUN) && grep -q '"verdict": "PASS"' $(SIGNOFF_DIR)/report.json)
+	$(call signoff_step,stage-slack,flow,$(same_layout); $(SUBMAKE) stage-slack STAGE=finish SPEF=$(SIGNOFF_SS_SPEF) && cat $(CHECK_DIR)/stage_slack.txt)
+	$(call signoff_step,broadcast-loads,flow,$(SUBMAKE) broadcast-loads STAGE=finish && cat $(CHECK_DIR)/broadcast_loads.txt)
+	$(call signoff_step,vt-share,flow,$(SUBMAKE) vt-share STAGE=finish && cat $(CHECK_DIR)/vt_share.txt)
+	$(call signoff_step,check-floorplan,flow,$(SUBMAKE) check-floorplan)
+	$(call signoff_step,scan-shift,flow,$(SUBMAKE) scan-shift SIM_STAGES=finish)
+	$(call signoff_step,reset-xcheck,flow,$(SUBMAKE) reset-xcheck SIM_STAGES=finish)
+	$(call signoff_step,clock-tree,flow,$(same_layout); $(SUBMAKE) clock-tree CLOCK_STAGE=finish SPEF=$(SIGNOFF_SS_SPEF))
+	$(call signoff_step,handoff,flow,$(SUBMAKE) handoff)
+	@echo; cat $(SIGNOFF_SUMMARY); \
+	printf '%-16s %6d s\n' total $$(( $$(date +%s) - $$(cat $(SIGNOFF_LOGS)/start.txt) )); \
+	passed=$$(grep -c ' pass$$' $(SIGNOFF_SUMMARY)); \
+	failed=$$(grep -c ' FAIL' $(SIGNOFF_SUMMARY)); \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
