@@ -217,6 +217,9 @@ the 889 ps period less 27 ps of setup uncertainty, 5% derate, clock to
 output and setup, about 750 ps. The internal stages are budgeted at about
 450 ps of logic, which leaves them near the slack of the port stages, whose
 external budgets take 315 to 400 ps of the period.
+Synthesis left to the period trims every inner stage to a few
+picoseconds, so it builds them with 150 ps of margin and the layout keeps
+that slack (run 07).
 
 =====  ==================================================  ===============
 Stage  Work ending in this register                        Depth budget
@@ -534,13 +537,13 @@ used throughout, with their test enable on ``scan_en``.
 11 Floorplan
 ============
 
-The core is 172.53 x 115.02 um inside a die of 175.77 x 117.18 um, exactly
+The core is 174.96 x 116.64 um inside a die of 178.20 x 118.80 um, exactly
 1.5 times as wide as it is tall. The floorplan script sizes it from the
 synthesized netlist so that the standard cells (flops counted as their
 scan twins), the port buffers, the taps and the SRAMs fill 54% of the core
-at the start of placement. At the built netlist that is 7,789 um2 of cells
+at the start of placement. At the built netlist that is 8,169 um2 of cells
 and port buffers, the taps, and 2,809 um2 of SRAMs, which the placed
-layout measures at 54.17%. The data flow from south to north sets
+layout measures at 54.15%. The data flow from south to north sets
 the plan:
 
 * the sample inputs, the ring and the scan ports lie on the south edge,
@@ -577,8 +580,8 @@ M9     1.600     1.600       8.64
 =====  ========  ==========  ========
 
 The grid was sized for 150 mW with 2 mW per SRAM. The workload measures
-60 mW, and the static drop fed over the M9 pins is 0.35% of the supply
-(run 06), which leaves the top's grid most of the 2% per rail.
+62 mW, and the static drop fed over the M9 pins is 0.41% of the supply
+(run 07), which leaves the top's grid most of the 2% per rail.
 
 13 Clock tree
 =============
@@ -591,8 +594,9 @@ flop latency, because the SRAM inputs need about 50 ps of hold while their
 setup paths have over 500 ps in hand. ``ring_clk`` has its own small tree,
 delayed at its port until its mean latency meets that of ``clk``, because
 the two are pulsed in phase in ``shift``. At SS the latency at the
-registers is 149 to 236 ps against the 350 ps cap, and the port registers
-lie within 16 ps of the mean arrival that every port budget counts from.
+registers is 159 to 255 ps against the 350 ps cap (run 07), and the port
+registers lie within 20 ps of the mean arrival that every port budget
+counts from.
 
 14 RTL freeze
 =============

@@ -20,10 +20,11 @@ Run  Commit   Stage         WNS ps     TNS ps   Hold ps  Overflow  DRC    Area u
 04   35f5c98  synthesis     -          -        -        -         -      -
 05   f18c961  GDS           +15.2      0        +5.4     0         0      8,426
 06   a833f01  sign-off      +21.4      0        +5.2     0         0      8,425
+07   fde923f  sign-off      +76.7      0        +6.0     0         0      8,966
 ===  =======  ============  =========  =======  =======  ========  =====  ========
 
 Run 01 is the 9-bit row of the phase-width sweep (8 and 10 bits in its
 record). Run 03 is the netlist synthesized with a 150 ps margin. Run 04
-compared synthesized netlists. Run 06 is sign-off's own
-timing with its extracted parasitics, and ``signoff.csv`` holds its
-recorded figures (written by ``signoff run --record``).
+compared synthesized netlists. Runs 06 and 07 are sign-off's own
+timing with its extracted parasitics, and ``signoff.csv`` holds the
+recorded figures of run 07 (written by ``signoff run --record``).
