@@ -6,7 +6,7 @@ include tools/tools.mk
 
 # Empty keeps the RTL's own PHASE_FRAC_BITS.
 PHASE_FRAC_BITS ?=
-THREADS         ?= 8
+THREADS         ?= 12
 BUILD           ?= build
 DESIGN_JSON     ?= design.json
 
