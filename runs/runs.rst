@@ -21,10 +21,12 @@ Run  Commit   Stage         WNS ps     TNS ps   Hold ps  Overflow  DRC    Area u
 05   f18c961  GDS           +15.2      0        +5.4     0         0      8,426
 06   a833f01  sign-off      +21.4      0        +5.2     0         0      8,425
 07   fde923f  sign-off      +76.7      0        +6.0     0         0      8,966
+08   129241c  sign-off      +76.7      0        +6.0     0         0      8,966
 ===  =======  ============  =========  =======  =======  ========  =====  ========
 
 Run 01 is the 9-bit row of the phase-width sweep (8 and 10 bits in its
 record). Run 03 is the netlist synthesized with a 150 ps margin. Run 04
 compared synthesized netlists. Runs 06 and 07 are sign-off's own
 timing with its extracted parasitics, and ``signoff.csv`` holds the
-recorded figures of run 07 (written by ``signoff run --record``).
+recorded figures of run 07 (written by ``signoff run --record``). Run 08
+rebuilt run 07 from a clean checkout with ``make signoff``.
