@@ -39,7 +39,7 @@ R6    ring handshakes have no outcome while the   medium    reset state synchron
       core is in reset                                      refusal, stale word with status bit, armed    capture and an update, access right after)
                                                             requests, 6-cycle withdrawal
 R7    integrator winds up while the estimate is   medium    integrator holds only while its own           bench run ``extremes``; model test
-      saturated                                             increment points further out (see S1)         ``test_anti_windup``
+      saturated                                             increment points further out (see S1)         ``test_saturated_estimate_recovers_without_windup``
 R8    combined-sum latency cannot be measured at  medium    fixed depth of 8 from the lane phase          bench run ``latency`` (FIGURE
       the port                                              registers to the output; RTL assertion        sum_latency_cycles) and the assertion in
                                                             at the register                               ``jc_phase``
@@ -56,17 +56,17 @@ run. Each was checked against the specification and the model.
 ====  ==========================================  ========  ============================================  ==========================================
 ID    Failing case                                Severity  Fix or reason for none                        Covered by
 ====  ==========================================  ========  ============================================  ==========================================
-S1    the plan's anti-windup rule locks the       high      hold only when the integral increment has     model test ``test_anti_windup``; bench run
+S1    the plan's anti-windup rule locks the       high      hold only when the integral increment has     model test ``test_saturated_estimate_recovers_without_windup``; bench run
       estimate at +2 when the error reverses                the sign of the limit; increments back        ``extremes``
       with small sums (estimate update still                toward the range always taken
       outward, so the integrator never falls)
-S2    one-sided slope of symbol 0 has a bias      high      symbol 1 uses x0 - 5 x1 + 3 x2 + x3, whose    model test ``test_slope_bias``; bench run
+S2    one-sided slope of symbol 0 has a bias      high      symbol 1 uses x0 - 5 x1 + 3 x2 + x3, whose    model test ``test_gain_error_terms_cancel_between_symbols``; bench run
       under an equalizer gain error (lanes 1, 0,            bias is exactly the negative of symbol 0's;   ``lanes``
       -1, 0 give -0.1 for both signs)                       all four lanes still read
-S3    ramp by own sample index jumps by 3 steps   medium    slice index in the configuration; lane *s*    model test ``test_ramp_across_slices``
-      at every slice boundary (0.023 sample for             of slice *k* uses (112 *c* + 4 *k* + *s* + 1)  (28 model slices); bench run ``latency``
-      a 0.5-sample update)                                  / (112 *L*)                                   (slice index 27)
+S3    ramp by own sample index jumps by 3 steps   medium    slice index in the configuration; lane *s*    model test ``test_ramp_is_continuous_across_slices``
+      at every slice boundary (0.023 sample for             of slice *k* uses the fraction                (28 model slices); bench run ``latency``
+      a 0.5-sample update)                                  (112 *c* + 4 *k* + *s* + 1) / (112 *L*)       (slice index 27)
 S4    core reset during an update leaves slices   medium    pending copy cleared by the core reset;       bench run ``ring``; model test
-      with different pending gains, then one                capture word reports whether the pending      ``test_pending_reset``
+      with different pending gains, then one                capture word reports whether the pending      ``test_pending_copy_cleared_by_core_reset``
       commit splits the recursion                           copy was written; master repeats the update
 ====  ==========================================  ========  ============================================  ==========================================

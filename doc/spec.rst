@@ -226,7 +226,7 @@ Stage  Work ending in this register                        Depth budget
 =====  ==================================================  ===============
 S1     input register; edge samples to both neighbors      489 ps from port
 S2     window select (neighbor taps straight from ports)   574 ps from port
-S3     Lagrange coefficients *C*\ :sub:`0` to *C*\ :sub:`3`  450 ps
+S3     Lagrange coefficients                               450 ps
 S4     *H*\ :sub:`1`, upper digit of *μ*                   450 ps
 S5     *H*\ :sub:`1`, lower digit of *μ*                   450 ps
 S6     *H*\ :sub:`2`, upper digit of *μ*                   450 ps

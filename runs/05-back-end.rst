@@ -12,16 +12,16 @@ groups were run on the result. The table gives the figures of the last
 rebuild of this round (RTL of commit f18c961), with setup at SS and hold
 at FF as the flow's timer saw them.
 
-=============  ===============  =======  ===========  ======  ========
-Stage          Setup SS WNS/TNS  Hold FF  Shift hold   Cells   Area um2
-=============  ===============  =======  ===========  ======  ========
-detail_place   +20.1 / 0        ideal    -            50,822  7,883
-cts            +15.4 / 0        +5.2     +5.2         55,400  8,358
-global_route   +11.3 / 0        +6.6     +6.6         56,176  8,426
-detail_route   +15.2 / 0        +5.4     +5.4         56,176  8,426
-eco            +15.2 / 0        +5.4     +5.4         56,176  8,426
-finish         +15.2 / 0        +5.4     +5.4         56,176  8,426
-=============  ===============  =======  ===========  ======  ========
+==============  ================  =======  ==========  ======  ========
+Stage           Setup SS WNS/TNS  Hold FF  Shift hold  Cells   Area um2
+==============  ================  =======  ==========  ======  ========
+detail_place    +20.1 / 0         ideal    -           50,822  7,883
+cts             +15.4 / 0         +5.2     +5.2        55,400  8,358
+global_route    +11.3 / 0         +6.6     +6.6        56,176  8,426
+detail_route    +15.2 / 0         +5.4     +5.4        56,176  8,426
+eco             +15.2 / 0         +5.4     +5.4        56,176  8,426
+finish          +15.2 / 0         +5.4     +5.4        56,176  8,426
+==============  ================  =======  ==========  ======  ========
 
 Global routing ended with no overflow (the tightest gcell at 87%) and
 detailed routing with no marker.
