@@ -231,10 +231,10 @@ S4     *H*\ :sub:`1`, upper digit of *μ*                   450 ps
 S5     *H*\ :sub:`1`, lower digit of *μ*                   450 ps
 S6     *H*\ :sub:`2`, upper digit of *μ*                   450 ps
 S7     *H*\ :sub:`2`, lower digit of *μ*                   450 ps
-S8     *Y*, upper digit of *μ*, with *C*\ :sub:`0` and the
+S8     *Y*, upper digit, with *C*\ :sub:`0` and the
        rounding constant as addends                        450 ps
 S9     *Y*, lower digit; rounding, saturation, zeroing of
-       invalid words; output register and delay-line data  450 ps
+       invalid words; output and delay-line data           450 ps
 out    S9 to ``smp_out_data``                              489 ps to port
 =====  ==================================================  ===============
 
