@@ -13,67 +13,16 @@ set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set db    [ord::get_db]
 
-# ============================================================================
-# Area at the start of placement
-# ============================================================================
-
 proc master_area {master} {
     expr {[$master getWidth] * [$master getHeight] / double($::dbu) / $::dbu}
 }
-
-# Flops other than synchronizer stages become their scan twins before
-# placement, so they are counted at the twin's size.
-set cell_area 0.0
-set sram_area 0.0
-set srams {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set name   [$master getName]
-    if {$name eq $sram_master} {
-        lappend srams $inst
-        set sram_area [expr {$sram_area + [master_area $master]}]
-        continue
-    }
-    if {[dict exists $scan_twins $name] && ![regexp $sync_pattern [$inst getName]]} {
-        set master [$db findMaster [dict get $scan_twins $name]]
-    }
-    set cell_area [expr {$cell_area + [master_area $master]}]
-}
-
-# Port buffers come before placement too.
-set buffer_area [master_area [$db findMaster $port_buffer]]
-set port_count 0
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ne "CLOCK" && [$bterm getName] ni {clk ring_clk}} { incr port_count }
-}
-set cell_area [expr {$cell_area + $port_count * $buffer_area}]
-
-# Taps: endcaps at both ends of each row, and alternating taps in between.
-set tap_area [master_area [$db findMaster $tap_master]]
-set core_height 0.0
-for {set pass 0} {$pass < 3} {incr pass} {
-    set rows [expr {$core_height / $row_height}]
-    set taps [expr {$rows * (2 + $aspect_ratio * $core_height / (2.0 * $tap_distance) + 1)}]
-    set needed [expr {($cell_area + $sram_area + $taps * $tap_area) / $start_utilization}]
-    set core_height [expr {sqrt($needed / $aspect_ratio)}]
-}
-
-# An even row count keeps the width an exact 1.5 times the height on the site grid.
-set rows [expr {2 * int(round($core_height / $row_height / 2.0))}]
-set core_height [expr {$rows * $row_height}]
-set core_width  [expr {$aspect_ratio * $core_height}]
-set margin_y    [expr {$core_margin_rows * $row_height}]
-set margin_x    [expr {$aspect_ratio * $margin_y}]
-set die_width   [expr {$core_width + 2 * $margin_x}]
-set die_height  [expr {$core_height + 2 * $margin_y}]
-
-puts [format "Floorplan: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um" \
-          $cell_area $sram_area $core_width $core_height]
 
 # ============================================================================
 # Outline and rows
 # ============================================================================
 
+set margin_x [expr {($die_width - $core_width) / 2.0}]
+set margin_y [expr {($die_height - $core_height) / 2.0}]
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
@@ -93,6 +42,7 @@ set core_y1 [expr {[$core yMax] / double($dbu)}]
 # lanes 0 and 1 get MY at the west side of their column and lanes 2 and 3 R0
 # at the east side, so every pin edge faces its lane and the north centre
 # stays free for the detector and the recursion.
+set srams [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $sram_master ? $inst : [continue]} }]
 if {[llength $srams] != $lane_count} {
     error "expected $lane_count instances of $sram_master, found [llength $srams]"
 }
@@ -223,6 +173,13 @@ if {$y > $die_height / 2.0} { error "edge pins reach above the middle of the eas
 # Reports and save
 # ============================================================================
 
+# Flops other than synchronizer stages become their scan twins, and every
+# port but the clocks gets a buffer, before placement.
+set buffer_area [master_area [$db findMaster $port_buffer]]
+set port_count 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getName] ni {clk ring_clk}} { incr port_count }
+}
 set placed_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]

@@ -131,9 +131,14 @@ proc report_cells {file} {
 # Floorplan
 # ============================================================================
 
+# Outline frozen with the RTL: the floorplan takes these sizes as they
+# stand, and the start utilization becomes a measured figure.
+set die_width         178.200
+set die_height        118.800
+set core_width        174.960
+set core_height       116.640
 set start_utilization 0.54
 set aspect_ratio      1.5
-set core_margin_rows  4
 set site_name         asap7sc7p5t
 set row_height        0.270
 set site_width        0.054

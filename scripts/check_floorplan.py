@@ -153,6 +153,14 @@ def check_utilization(report, layout, sizes, settings):
 
 def check_outline(report, layout, settings):
     die = layout["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    wanted = float(settings["die_width"]), float(settings["die_height"])
+    report.check(abs(width - wanted[0]) < 1e-3 and abs(height - wanted[1]) < 1e-3,
+                 "die %.3f x %.3f um against the frozen %.3f x %.3f um" % (width, height, wanted[0], wanted[1]))
+    x0, y0, x1, y1 = core_box(layout)
+    wanted = float(settings["core_width"]), float(settings["core_height"])
+    report.check(abs(x1 - x0 - wanted[0]) < 1e-3 and abs(y1 - y0 - wanted[1]) < 1e-3,
+                 "core %.3f x %.3f um against the frozen %.3f x %.3f um" % (x1 - x0, y1 - y0, wanted[0], wanted[1]))
     aspect = (die[2] - die[0]) / (die[3] - die[1])
     target = float(settings["aspect_ratio"])
     report.check(abs(aspect - target) <= 0.005 * target, "die aspect %.4f against %.1f" % (aspect, target))

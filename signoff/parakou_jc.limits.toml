@@ -140,3 +140,11 @@ max    = 10
 [[goal]]
 figure = "bench_max_sum_latency_cycles"
 max    = 8
+
+# Outline, frozen with the RTL: die 178.20 x 118.80 um (core 174.96 x 116.64 um,
+# 1.5:1, 54% at the start of placement)
+
+[[goal]]
+figure = "die_area_um2"
+min    = 21170.1
+max    = 21170.2

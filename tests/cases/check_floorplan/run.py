@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# run.py  The floorplan check rejects a moved edge pin
+# run.py  The floorplan check rejects a moved pin and a resized die
 # ----------------------------------------------------------------------------
 
 import os
@@ -38,20 +38,34 @@ def main():
     if count != 1:
         print("test-check-floorplan: pin %s not found in %s" % (MOVED_PIN, def_file))
         return 1
-    with tempfile.NamedTemporaryFile("w", suffix=".def", delete=False) as handle:
-        handle.write(moved)
-        bad_def = handle.name
-    try:
-        code, output = run(rest, bad_def)
-    finally:
-        os.unlink(bad_def)
-    failed_on_pin = "FAIL  east and west pins in mirror order" in output and MOVED_PIN in output
-    print("\n".join(line for line in output.splitlines() if line.startswith("FAIL") or "FLOORPLAN" in line))
-    if code == 0 or not failed_on_pin:
+    if not rejected(rest, moved, "FAIL  east and west pins in mirror order", MOVED_PIN):
         print("test-check-floorplan: the moved pin %s was not caught" % MOVED_PIN)
         return 1
-    print("test-check-floorplan: PASS (good layout passes, moved pin %s fails)" % MOVED_PIN)
+
+    # The die of another size: 10.8 um wider and 7.2 um taller, still 1.5:1
+    resized, count = re.subn(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)",
+                             lambda m: "DIEAREA ( 0 0 ) ( %d %d )" % (int(m.group(1)) + 10800, int(m.group(2)) + 7200),
+                             text, count=1)
+    if count != 1:
+        print("test-check-floorplan: no DIEAREA in %s" % def_file)
+        return 1
+    if not rejected(rest, resized, "FAIL  die ", "against the frozen"):
+        print("test-check-floorplan: the resized die was not caught")
+        return 1
+    print("test-check-floorplan: PASS (good layout passes, moved pin %s and resized die fail)" % MOVED_PIN)
     return 0
+
+
+def rejected(args, text, failure, detail):
+    with tempfile.NamedTemporaryFile("w", suffix=".def", delete=False) as handle:
+        handle.write(text)
+        bad_def = handle.name
+    try:
+        code, output = run(args, bad_def)
+    finally:
+        os.unlink(bad_def)
+    print("\n".join(line for line in output.splitlines() if line.startswith("FAIL") or "FLOORPLAN" in line))
+    return code != 0 and any(line.startswith(failure) and detail in line for line in output.splitlines())
 
 
 if __name__ == "__main__":
