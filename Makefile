@@ -68,6 +68,16 @@ $(BUILD)/$(1)/$(1).odb: $(BUILD)/$(1)/inputs.sha256
 	$(LAYOUT) flow/$(1).tcl > $(BUILD)/$(1)/$(1).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }
 endef
 
+# The ECO is timed with the sign-off command's own extraction of the
+# routed layout, at both corners.
+ECO_PARASITICS = $(BUILD)/eco_parasitics
+export ECO_SPEF_DIR = $(ECO_PARASITICS)/parasitics
+ECO_SPEF = $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef
+
+$(ECO_SPEF) &: $(BUILD)/detail_route/detail_route.odb
+	signoff run signoff/$(DESIGN).toml --only parasitics -D layout=$(BUILD)/detail_route/detail_route.def \
+	    --out $(ECO_PARASITICS) -j $(THREADS) > $(BUILD)/detail_route/parasitics.log 2>&1 || { tail -20 $(BUILD)/detail_route/parasitics.log; exit 1; }
+
 $(eval $(call layout_stage,floorplan,$(BUILD)/synth/$(DESIGN).v))
 $(eval $(call layout_stage,pdn,$(BUILD)/floorplan/floorplan.odb))
 $(eval $(call layout_stage,scan_swap,$(BUILD)/pdn/pdn.odb))
@@ -77,7 +87,7 @@ $(eval $(call layout_stage,detail_place,$(BUILD)/scan_stitch/scan_stitch.odb))
 $(eval $(call layout_stage,cts,$(BUILD)/detail_place/detail_place.odb))
 $(eval $(call layout_stage,global_route,$(BUILD)/cts/cts.odb))
 $(eval $(call layout_stage,detail_route,$(BUILD)/global_route/global_route.odb))
-$(eval $(call layout_stage,eco,$(BUILD)/detail_route/detail_route.odb))
+$(eval $(call layout_stage,eco,$(BUILD)/detail_route/detail_route.odb $(ECO_SPEF)))
 $(eval $(call layout_stage,finish,$(BUILD)/eco/eco.odb))
 
 # ============================================================================

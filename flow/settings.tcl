@@ -78,8 +78,11 @@ proc read_constraints {{with_shift 0}} {
     if {!$with_shift} return
 
     read_sdc -mode shift constraints/shift.sdc
+    # Parasitics read by name (read_spef -name) serve the shift scenes too.
     dict for {corner process} $::timing_corners {
-        define_scene shift_$corner -mode shift -liberty [corner_libraries $process]
+        set spef {}
+        if {[info exists ::scene_spef] && [dict exists $::scene_spef $corner]} { set spef [list -spef [dict get $::scene_spef $corner]] }
+        define_scene shift_$corner -mode shift -liberty [corner_libraries $process] {*}$spef
     }
     set_mode shift
     if {$built} { set_propagated_clock [all_clocks] }
@@ -245,9 +248,64 @@ set filler_masters         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP
 set eco_setup_margin       0
 set eco_hold_margin        0
 
+# The routed table keeps the port stages near their external budgets (in
+# about 240 ps, out about 255 ps), so every inner sample stage is lifted
+# to this slack by threshold-voltage swaps, which need no new routing.
+set eco_stage_target       125
+set eco_slvt_ceiling       0.30
+
 # ============================================================================
 # Timing reports
 # ============================================================================
+
+# Register D pins of the sample pipeline by stage, all lanes together. Each
+# lane's valid bit is counted in its own stage.
+set sample_stage_patterns {
+    in  {^u_input\.s1_}
+    S2  {^u_lane\d\.(u_window\.s2_|stage_valid_q\[2\])}
+    S3  {^u_lane\d\.(g_interp\[\d\]\.u_farrow\.s3_|stage_valid_q\[3\])}
+    S4  {^u_lane\d\.(g_interp\[\d\]\.u_farrow\.s4_|stage_valid_q\[4\])}
+    S5  {^u_lane\d\.(g_interp\[\d\]\.u_farrow\.s5_|stage_valid_q\[5\])}
+    S6  {^u_lane\d\.(g_interp\[\d\]\.u_farrow\.s6_|stage_valid_q\[6\])}
+    S7  {^u_lane\d\.(g_interp\[\d\]\.u_farrow\.s7_|stage_valid_q\[7\])}
+    S8  {^u_lane\d\.(g_interp\[\d\]\.u_farrow\.s8_|stage_valid_q\[8\])}
+    S9  {^u_lane\d\.(g_interp\[\d\]\.u_farrow\.(s9_|y_q)|stage_valid_q\[9\])}
+}
+
+proc sample_stage_endpoints {} {
+    set endpoints [dict create]
+    foreach {name pattern} $::sample_stage_patterns { dict set endpoints $name {} }
+    foreach pin [all_registers -data_pins] {
+        if {[get_property $pin name] ne "D"} continue
+        set instance [get_full_name [get_property $pin instance]]
+        foreach {name pattern} $::sample_stage_patterns {
+            if {[regexp $pattern $instance]} {
+                dict lappend endpoints $name $pin
+                break
+            }
+        }
+    }
+    dict set endpoints out [get_ports {smp_out_data* smp_out_valid}]
+    return $endpoints
+}
+
+# Worst setup slack of each stage at one corner, one line a stage
+proc report_stage_slack {file {corner slow}} {
+    set handle [open $file w]
+    dict for {name pins} [sample_stage_endpoints] {
+        set worst 1e30
+        set worst_pin ""
+        foreach pin $pins {
+            set slack [get_property $pin slack_max]
+            if {$slack < $worst} {
+                set worst $slack
+                set worst_pin [get_full_name $pin]
+            }
+        }
+        puts $handle [format "%-4s %8.1f  %5d  %s" $name $worst [llength $pins] $worst_pin]
+    }
+    close $handle
+}
 
 # Late and early arrival of a rising clock edge at a pin, from the edge
 proc pin_latency {pin corner} {

@@ -28,37 +28,7 @@ if {$spef ne ""} {
     estimate_parasitics -placement
 }
 
-# ============================================================================
-# Stage endpoints
-# ============================================================================
-
-# Register D pins by instance name, all lanes together. Each lane's valid
-# bit is counted in its own stage.
-set stage_patterns {
-    in  {^u_input\.s1_}
-    S2  {^u_lane\d\.(u_window\.s2_|stage_valid_q\[2\])}
-    S3  {^u_lane\d\.(g_interp\[\d\]\.u_farrow\.s3_|stage_valid_q\[3\])}
-    S4  {^u_lane\d\.(g_interp\[\d\]\.u_farrow\.s4_|stage_valid_q\[4\])}
-    S5  {^u_lane\d\.(g_interp\[\d\]\.u_farrow\.s5_|stage_valid_q\[5\])}
-    S6  {^u_lane\d\.(g_interp\[\d\]\.u_farrow\.s6_|stage_valid_q\[6\])}
-    S7  {^u_lane\d\.(g_interp\[\d\]\.u_farrow\.s7_|stage_valid_q\[7\])}
-    S8  {^u_lane\d\.(g_interp\[\d\]\.u_farrow\.s8_|stage_valid_q\[8\])}
-    S9  {^u_lane\d\.(g_interp\[\d\]\.u_farrow\.(s9_|y_q)|stage_valid_q\[9\])}
-}
-
-set endpoints [dict create]
-foreach {name pattern} $stage_patterns { dict set endpoints $name {} }
-foreach pin [all_registers -data_pins] {
-    if {[get_property $pin name] ne "D"} continue
-    set instance [get_full_name [get_property $pin instance]]
-    foreach {name pattern} $stage_patterns {
-        if {[regexp $pattern $instance]} {
-            dict lappend endpoints $name $pin
-            break
-        }
-    }
-}
-dict set endpoints out [get_ports {smp_out_data* smp_out_valid}]
+set endpoints [sample_stage_endpoints]
 
 # ============================================================================
 # Worst slack per stage
