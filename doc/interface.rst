@@ -51,9 +51,15 @@ Port                        Width  Dir  Edge   Budget  Clock
 ``ring_capture``            1      in   south  4 ns    ``ring_clk``
 ``ring_out``                1      out  south  4 ns    ``ring_clk``
 ``scan_en``                 1      in   south  400 ps  held 0 in ``func``
-``scan_in``                 16     in   south  400 ps  ``clk``
+``scan_in``                 16     in   south  400 ps  ``clk``, ``ring_clk``
 ``scan_out``                16     out  south  400 ps  ``clk``
 ==========================  =====  ===  =====  ======  =====================
+
+Where two clocks are named, the budget counts from the first, and the port
+may be taken by a register of either. A scan chain that starts among the
+ring's flops takes its ``scan_in`` bit on ``ring_clk``, and the stitching
+decides which bits those are. The smallest external delay is zero in both
+directions, so hold counts from the same mean arrival.
 
 The words are laid out as follows. Every sample and error part is two's
 complement.
