@@ -17,7 +17,7 @@ define handoff_session
 	    $(LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/$(2).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(2).log; exit 1; }
 endef
 
-.PHONY: handoff handoff-check signoff test-handoff
+.PHONY: handoff handoff-check handoff-budgets signoff test-handoff test-handoff-check test-handoff-budgets
 
 # ============================================================================
 # Hand-off views
@@ -26,8 +26,9 @@ endef
 HANDOFF_COPIES = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .v _func.sdc _shift.sdc _edge_pins.csv)
 HANDOFF_SPEFS  = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef)
 HANDOFF_LIBS   = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
+HANDOFF_CLOCKS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner)_clocks.csv)
 
-handoff: handoff-check
+handoff: handoff-check handoff-budgets
 
 $(HANDOFF_DIR)/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).gds
 $(HANDOFF_DIR)/$(DESIGN).v: $(BUILD)/final/$(DESIGN).v
@@ -63,7 +64,7 @@ $(HANDOFF_WORK)/views_func.sdc: constraints/func.sdc
 	grep -v '^set_driving_cell ' $< > $@
 	@! grep -n 'set_driving_cell' $@ || { echo "FAIL  $@ still sets a driving cell"; exit 1; }
 
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(BUILD)/finish/finish.odb $(HANDOFF_DIR)/$(DESIGN)_%.spef $(HANDOFF_WORK)/views_func.sdc flow/handoff.tcl
+$(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%_clocks.csv: $(BUILD)/finish/finish.odb $(HANDOFF_DIR)/$(DESIGN)_%.spef $(HANDOFF_WORK)/views_func.sdc flow/handoff.tcl
 	$(call handoff_session,model,model_$*,HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_WORK)/views_func.sdc)
 
 # Every view read back in a fresh session, and the copies against their sources
@@ -78,8 +79,27 @@ handoff-check: $(HANDOFF_COPIES) $(HANDOFF_SPEFS) $(HANDOFF_LIBS) $(HANDOFF_DIR)
 	@cmp $(SIGNOFF_SPEF)/FF.spef $(HANDOFF_DIR)/$(DESIGN)_ff.spef
 	@for log in check_views check_func check_shift; do tail -2 $(HANDOFF_WORK)/$$log.log; done
 
+# Both timing views against the port table, the budgets and the insertion cap
+DRIVER_LIB    = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
+MODEL_VIEWS   = $(foreach corner,$(HANDOFF_CORNERS),--model $(corner) $(HANDOFF_DIR)/$(DESIGN)_$(corner).lib \
+                    $(HANDOFF_DIR)/$(DESIGN)_$(corner)_clocks.csv $(call DRIVER_LIB,$(HANDOFF_PROCESS_$(corner))))
+MODEL_BUDGETS = python3 scripts/model_budgets.py --spec doc/interface.rst --limits signoff/$(DESIGN).limits.toml \
+                    --sdc constraints/func.sdc --slow ss
+HANDOFF_PROCESS_ss = SS
+HANDOFF_PROCESS_ff = FF
+
+handoff-budgets: $(HANDOFF_LIBS) $(HANDOFF_CLOCKS)
+	$(MODEL_BUDGETS) --out $(HANDOFF_WORK)/model_budgets.txt --margins $(HANDOFF_WORK)/model_margins.tsv $(MODEL_VIEWS)
+
+# ============================================================================
+# Bad inputs
+# ============================================================================
+
+# They need the routed layout's views, so they run with the hand-off, not in CI.
+test-handoff: test-handoff-check test-handoff-budgets
+
 # The check must reject a Liberty view with one pin renamed.
-test-handoff: $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_edge_pins.csv
+test-handoff-check: $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_edge_pins.csv
 	@rm -rf $(HANDOFF_WORK)/renamed_pin
 	@mkdir -p $(HANDOFF_WORK)/renamed_pin
 	cp $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_edge_pins.csv $(HANDOFF_DIR)/$(DESIGN)_ss.lib $(HANDOFF_WORK)/renamed_pin/
@@ -88,7 +108,12 @@ test-handoff: $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESI
 	    $(LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/renamed_pin/check_views.log 2>&1; \
 	status=$$?; grep 'HANDOFF FAIL' $(HANDOFF_WORK)/renamed_pin/check_views.log; \
 	test $$status -ne 0 && grep -q 'LEF pins missing from $(DESIGN)_ff: ring_out' $(HANDOFF_WORK)/renamed_pin/check_views.log \
-	    && echo "test-handoff: PASS (the renamed pin is found)"
+	    && echo "test-handoff-check: PASS (the renamed pin is found)"
+
+# The budget check must reject the slow view with an arc removed, an arc
+# beyond its budget, an arc on the wrong clock, a deep clock tree, or cut short.
+test-handoff-budgets: $(HANDOFF_LIBS) $(HANDOFF_CLOCKS)
+	python3 tests/cases/model_budgets/run.py $(HANDOFF_WORK)/bad_models -- $(MODEL_BUDGETS) $(MODEL_VIEWS)
 
 # ============================================================================
 # Sign-off
@@ -120,7 +145,8 @@ SUBMAKE_FLAGS ?=
 SUBMAKE        = $(MAKE) --no-print-directory $(SUBMAKE_FLAGS)
 
 # Every stage to GDS, the sign-off run, the project's own checks on the
-# final layout, then the hand-off views. It goes on past a failure.
+# final layout, then the hand-off views and their bad-input tests. It goes on
+# past a failure.
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_SUMMARY)
@@ -135,6 +161,7 @@ signoff:
 	$(call signoff_step,reset-xcheck,flow,$(SUBMAKE) reset-xcheck SIM_STAGES=finish)
 	$(call signoff_step,clock-tree,flow,$(same_layout); $(SUBMAKE) clock-tree CLOCK_STAGE=finish SPEF=$(SIGNOFF_SS_SPEF))
 	$(call signoff_step,handoff,flow,$(SUBMAKE) handoff)
+	$(call signoff_step,test-handoff,handoff,$(SUBMAKE) test-handoff)
 	@echo; cat $(SIGNOFF_SUMMARY); \
 	printf '%-16s %6d s\n' total $$(( $$(date +%s) - $$(cat $(SIGNOFF_LOGS)/start.txt) )); \
 	passed=$$(grep -c ' pass$$' $(SIGNOFF_SUMMARY)); \

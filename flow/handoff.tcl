@@ -46,7 +46,39 @@ if {$step eq "model"} {
     file mkdir $reports
     report_checks -corner $corner -path_delay max -digits 1 > $reports/${corner}_setup.rpt
     report_checks -corner $corner -path_delay min -digits 1 > $reports/${corner}_hold.rpt
+
+    # The SRAM has one typical view at every corner, so its paths are estimates.
+    set srams [get_cells -quiet -filter "ref_name == $sram_master" *]
+    set sram_inputs [get_pins -of_objects $srams -filter "direction == input"]
+    report_checks -corner $corner -to $sram_inputs -path_delay max -format end -digits 1 > $reports/${corner}_sram.rpt
+    report_checks -corner $corner -to $sram_inputs -path_delay min -format end -digits 1 >> $reports/${corner}_sram.rpt
+    report_checks -corner $corner -from $srams -path_delay max -format end -digits 1 >> $reports/${corner}_sram.rpt
+    report_checks -corner $corner -from $srams -path_delay min -format end -digits 1 >> $reports/${corner}_sram.rpt
     write_timing_model -corner $corner -library_name ${design}_$corner $handoff/${design}_$corner.lib
+
+    # Mean arrival at the registers, from which every port budget counts.
+    # The model carries only the earliest and latest arrival, without derates.
+    set handle [open $handoff/${design}_${corner}_clocks.csv w]
+    puts $handle "# Written by flow/handoff.tcl with ${design}_$corner.lib: rising-edge arrival in ps at the\n# registers from an ideal edge at the clock pin, OCV derates included; SRAMs and clock gates left out."
+    puts $handle "clock,registers,early_ps,mean_ps,late_ps"
+    foreach clock $clock_ports {
+        set early {}
+        set late {}
+        foreach pin [get_pins -quiet [all_registers -rise_clock $clock -edge_triggered -clock_pins]] {
+            set ref [get_property [$pin instance] ref_name]
+            if {$ref eq $sram_master || [string match ICG* $ref]} continue
+            set times [pin_latency $pin $corner]
+            if {![llength $times]} { error "no arrival of $clock at [get_full_name $pin]" }
+            lappend early [lindex $times 0]
+            lappend late [lindex $times 1]
+        }
+        if {![llength $early]} { error "no register on $clock" }
+        set count [llength $early]
+        set early [expr {[tcl::mathop::+ {*}$early] / $count}]
+        set late  [expr {[tcl::mathop::+ {*}$late] / $count}]
+        puts $handle [format "%s,%d,%.2f,%.2f,%.2f" $clock $count $early [expr {($early + $late) / 2}] $late]
+    }
+    close $handle
     exit
 }
 
