@@ -9,80 +9,441 @@ Parakou-JC integration notes
 1 Design
 ========
 
-The DSP top holds 28 copies of ``parakou_jc`` side by side, west to east
-in slice order, with the equalizer and the combiner to the north. Each
-slice is a hard block with its own power grid, clock tree and scan chains.
-It is delivered as GDS, LEF, a gate-level netlist, SPEF, the constraints of
-both modes, and Liberty timing models at SS and FF.
+The DSP top holds 28 copies of ``parakou_jc`` in one row, west to east in
+slice order, with the sample source to the south and the equalizer and the
+combiner to the north. Each slice is a hard block with its own power grid,
+clock trees and scan chains. Neighbors exchange edge samples through pins
+that meet where the slices abut, so the row needs no wiring between them.
+Section 9 lists the hand-off views and what their timing models leave
+out.
 
-2 Abutment and pins
-===================
+Every measured figure names its run. The figures marked (run 07) come from
+the layout and sign-off report of run 07 (commit fde923f), which run 08
+(commit 129241c) rebuilt exactly from a clean checkout. Those read from the
+hand-off views were written from that layout by ``make handoff``. All of
+them will move with the release layout, and ``make handoff`` prints the
+ones of the views again.
 
-The east and west edges carry the neighbor edge samples at equal heights,
-so that ``east_out_data``\ [*b*] of slice *n* meets ``west_in_data``\ [*b*]
-of slice *n* + 1, and ``west_out_data``\ [*b*] of slice *n* + 1 meets
-``east_in_data``\ [*b*] of slice *n*. The pin order file written by the
-floorplan (``flow/edge_pins.csv``) gives every edge pin with its layer and
-height. East and west pins are on M4 and north and south pins on M5. The
-slices at the ends of the row have no neighbor on one side, and the top
-ties those inputs to zero.
+2 Placement and abutment
+========================
 
-The table gives the side of each port group.
+2.1 Row
+-------
 
-=====  ===============================================================
-Edge   Ports
-=====  ===============================================================
-south  ``smp_in_*``, ``ring_*``, ``scan_en``, ``scan_in``, ``scan_out``
-north  ``smp_out_*``, ``err_in_*``, ``psum_out_*``, ``csum_in_*``,
-       ``clk`` (centre), ``rst_n``
-west   ``west_in_data``, ``west_out_data``
-east   ``east_in_data``, ``east_out_data``
-=====  ===============================================================
+The die is 178.20 x 118.80 um. All 28 slices stand in R0, die edge against
+die edge, so the row is 28 x 178.20 = 4,989.6 um long. Slice index *k* of
+the configuration (section 5) counts from 0 at the west end. A slice must
+not be mirrored, because that would swap its east and west pins. The
+abstract blocks M1 to M9 and the threshold-voltage layers over the whole
+die, so the top routes nothing across a slice and reaches it only at its
+edge pins and its supply straps.
 
-3 Clock and reset
-=================
+2.2 Edge pins
+-------------
 
-``clk`` enters at the centre of the north edge. Every port budget counts
-from the mean clock arrival at the slice's registers, so the top balances
-its spine to that mean arrival, which the slice's Liberty model carries.
-The insertion delay stays at or below 350 ps at SS.
+The neighbor edge samples use M4 pins 24 nm wide and 84 nm deep, on the
+west edge (x = 0) and the east edge (x = 178.20 um), in 192 slots between
+3.084 and 39.756 um from the south edge. The floorplan writes the slots to
+the pin order file, which the hand-off copies as
+``parakou_jc_edge_pins.csv``. The table gives the rule, with *b* from 0 to
+95 and heights at the pin centres.
 
-``rst_n`` must leave reset in the same ``clk`` cycle at all 28 slices,
-since the block counters start from its release. It is a synchronous
-input with a 400 ps budget. ``ring_rst_n`` is synchronous to
-``ring_clk``.
+============  ====================  =====================  ====================
+Slot          Height um             West edge              East edge
+============  ====================  =====================  ====================
+2\ *b*        3.084 + 0.384 *b*     ``west_in_data[b]``    ``east_out_data[b]``
+2\ *b* + 1    3.276 + 0.384 *b*     ``west_out_data[b]``   ``east_in_data[b]``
+============  ====================  =====================  ====================
 
-4 Configuration ring
+When slice *n* + 1 abuts slice *n*, the pins of each slot meet on the shared
+edge, so ``east_out_data[b]`` of slice *n* drives ``west_in_data[b]`` of
+slice *n* + 1 and ``west_out_data[b]`` of slice *n* + 1 drives
+``east_in_data[b]`` of slice *n*. Section 9.3 gives the slack of these
+paths.
+
+2.3 Row ends
+------------
+
+The westmost slice has no west neighbor and the eastmost no east neighbor.
+The top ties ``west_in_data`` of slice 0 and ``east_in_data`` of slice 27
+low, with tie cells beside those pins on M4, and leaves ``west_out_data``
+of slice 0 and ``east_out_data`` of slice 27 open. Slice 0 then takes
+zeros for samples -3 to -1 of its window and slice 27 for samples 4 to 6,
+so the outer lanes of the two end slices resample against zero.
+
+2.4 North and south pins
+------------------------
+
+The north and south pins are on M5, 24 nm wide and 84 nm deep. The table
+gives the span of each group along its edge in the abstract of run 07,
+from the west edge.
+
+================================================  =====  ================
+Pins                                              Edge   x um
+================================================  =====  ================
+``smp_in_data``                                   south  20.508 to 157.692
+``smp_in_valid``, ``ring_*``                      south  85.260 to 86.604
+``scan_en``, ``scan_in``, ``scan_out``            south  86.796 to 92.940
+``smp_out_data``                                  north  28.908 to 149.340
+``err_in_data``, ``err_in_valid``                 north  73.260 to 88.620
+``clk``                                           north  89.100
+``rst_n``, ``csum_in_*``                          north  89.580 to 96.108
+``psum_out_*``, ``smp_out_valid``                 north  96.300 to 101.100
+================================================  =====  ================
+
+3 Clocks
+========
+
+3.1 Core clock
+--------------
+
+``clk`` enters at the centre of the north edge. The top's spine delivers it
+to the ``clk`` pins of all 28 slices at the same time. Every port budget
+counts from the mean arrival of ``clk`` at the slice's registers, so the
+top clocks its own registers that talk to the slices that much later than
+the slice pins. This mean arrival is the latency the top balances to. The
+model step of ``make handoff`` writes it for each corner, with the early
+and late arrivals under the 5% OCV derate, to
+``parakou_jc_ss_clocks.csv`` and ``parakou_jc_ff_clocks.csv``. The table
+gives them for an ideal edge at the pin, with the earliest and latest clock
+tree delay that the models carry (run 07).
+
+======  ========  =========  ========  ===================  ==============
+Corner  Mean ps   Early ps   Late ps   Model tree ps        Registers
+======  ========  =========  ========  ===================  ==============
+SS      204.3     185.8      222.8     125.4 to 237.3       8,840
+FF      125.4     114.8      136.0     79.7 to 150.6        8,840
+======  ========  =========  ========  ===================  ==============
+
+The earliest tree delay is at an SRAM clock pin, which the tree clocks
+ahead of the flops (specification, section 13). The models' tree delays
+carry no derate. With the late derate the latest arrival at SS is 249.2 ps,
+within the 350 ps cap (run 07). The tree delay grows with the transition of
+the spine at the pin, at SS by 8.9 ps for a rising and 10.9 ps for a falling
+edge of 40 ps (the models' tables, run 07).
+
+The block's own sign-off drives ``clk`` through a BUFx4_ASAP7_75t_R, as the
+constraints drive every input, so its figures read later than these by the
+driver's delay and transition into the 12.1 fF of the ``clk`` pin. It gives
+a mean arrival of 236.0 ps at SS, and 159.2 to 255.2 ps at the sinks with
+the latest late arrival at 276.3 ps (run 07).
+
+3.2 Ring clock
+--------------
+
+``ring_clk`` enters on the south edge at x = 85.452 um and runs at 100 MHz,
+asynchronous to ``clk`` in ``func``. Its mean arrival at the ring's 121
+registers is 243.6 ps at SS and 141.7 ps at FF from an ideal edge
+(run 07). The ring passes from slice to slice, so the top balances
+``ring_clk`` along the row as it does ``clk`` (section 9.3).
+
+3.3 Modes
+---------
+
+In ``func`` the two clocks are asynchronous, and the top declares them so.
+Every crossing between them lies inside the slice. In ``shift`` the tester
+pulses both clocks in phase at 100 MHz, and the top delivers them to each
+slice in phase. The block's sign-off timed ``shift`` with both clocks
+driven by BUFx4_ASAP7_75t_R at their pins.
+
+4 Resets
+========
+
+4.1 Core reset
+--------------
+
+``rst_n`` is active low and synchronous to ``clk``, with a 400 ps budget,
+on the north edge. The core is in reset in cycle *n* exactly when ``rst_n``
+was low in cycle *n* - 2. The block counters start from the release, so
+``rst_n`` must rise in the same ``clk`` cycle at all 28 slices, or their
+blocks stay misaligned. A core reset alone clears the datapath, the
+detector, the recursion and the pending and active configuration, and
+leaves the ring's shift register and shadow copy as they were. An input
+with its valid flag high in the first cycle out of reset is accepted.
+After any core reset the ring master repeats the configuration round of
+section 5 before the top asserts the next commit.
+
+4.2 Ring reset
+--------------
+
+``ring_rst_n`` is active low and synchronous to ``ring_clk``, with a 4 ns
+budget, on the south edge. A ring register takes its reset value at the
+ring edge that samples it low, and ring commands in that cycle are
+ignored. A ring reset alone returns the shift register and the shadow copy
+to the reset values of the update word and leaves the core's
+configuration, estimate and traffic untouched.
+
+4.3 Power-up sequence
+---------------------
+
+5 Configuration ring
 ====================
 
-The top chains ``ring_out`` of each slice to ``ring_in`` of the next and
-broadcasts ``ring_shift``, ``ring_update`` and ``ring_capture``. A round of
-configuration is as follows:
+The top chains ``ring_out`` of each slice to ``ring_in`` of the next
+and broadcasts ``ring_shift``, ``ring_update`` and
+``ring_capture`` to all 28. Each slice holds a 64-bit shift register that
+moves toward bit 0, so every word goes least significant bit first, and
+the word of the slice at the far end of the chain goes first in both
+directions. Each update word carries the slice's own index *k*
+(interface description, section 4.1), which places its lanes on the
+chip's common ramp. The table gives a configuration round in ring cycles
+of 10 ns.
 
-1. shift in 28 x 64 bits, least significant bit first, the word of the
-   slice farthest from the master first
-2. pulse ``ring_update`` and wait 8 ring cycles plus 4 core cycles
-3. assert ``csum_in_commit`` with the next ``csum_in_valid`` at every
-   slice in the same core cycle
+====  ===========================================  =====================
+Step  Action                                       Wait after it
+====  ===========================================  =====================
+1     ``ring_shift`` high for 28 x 64 = 1,792      none
+      cycles with the 28 update words
+2     ``ring_update`` high for one cycle           8 ring cycles plus 4
+                                                   core cycles
+3     ``csum_in_commit`` with the next accepted    none
+      ``csum_in_valid``, at every slice in the
+      same core cycle
+====  ===========================================  =====================
 
-Each slice's word carries its own slice index (0 for the westmost), which
-places its lanes on the chip's common ramp. After any core reset the round
-must be repeated before the next commit, because a core reset clears the
-pending copy. Bit 62 of a captured word tells whether the pending copy was
-written since the last core reset.
+A round thus takes about 18.0 us. A readback raises ``ring_capture`` for one
+cycle, waits 8 ring cycles and shifts the 28 capture words out over 1,792
+cycles. Bit 63 of a capture word tells that the core answered, and bit 62
+that the pending copy was written since the last core reset. The master
+leaves 8 ring cycles between any two of ``ring_update`` and
+``ring_capture``. While a core is in reset its update is refused and its
+capture loads a word of zeros, so a readback after a core reset also shows
+which slices were in reset.
 
-5 Combiner
+6 Combiner
 ==========
 
-Each slice sends one 24-bit partial sum per block on ``psum_out_*``. The
-combiner adds the 28 partial sums and returns the 32-bit combined sum to
-every slice in the same cycle on ``csum_in_*``, a fixed number of cycles
-later. The slices stay identical only if every slice receives the same
-combined sums and commits in the same cycles.
+Every slice ends its blocks in the same cycles, because all start at the
+same release of ``rst_n`` and take new block lengths at the same commits.
+Each sends one 24-bit partial sum per block, with ``psum_out_valid`` high
+for one cycle 7 cycles after the block's last cycle, and drives
+``psum_out_data`` to zero in every other cycle. The combiner adds the 28
+partial sums and returns the 32-bit combined sum with ``csum_in_valid`` to
+every slice in the same cycle. The table gives what a combined sum
+accepted in cycle *t* does in each slice.
 
-6 Power
+============================  ===============================================
+Cycle                         Effect
+============================  ===============================================
+*t* + 1                       port register; a commit with it makes the
+                              pending configuration active
+*t* + 3                       integrator and estimate updated
+*t* + 7                       lane phase registers start the ramp
+*t* + 15                      first output sample resampled with the new ramp
+============================  ===============================================
+
+Sums may arrive in any cycles, back to back included, and a sum that
+arrives before a ramp ends restarts the ramp from its end point. The
+slices stay identical only while every slice receives the same combined
+sums, valid flags and commits in the same cycles. The partial sum and the
+combined sum each have a 485 ps budget, and section 9.2 gives the margin
+left to the slice beyond it.
+
+7 Scan
+======
+
+Full scan uses 16 chains from ``scan_in[i]`` to ``scan_out[i]``. In the
+run-07 netlist they hold 8,951 scan flops, 559 or 560 a chain. The 10
+synchronizer flops are the only flops left out. Chains 6 to 9 start with
+the 115 scan flops of the ring domain and pass to ``clk`` flops through a
+lockup latch each, a DLLx1_ASAP7_75t_L open while ``ring_clk`` is low.
+Every scan flop returns the inverse of its scan input, so a chain of odd
+length (559) shifts out the complement of what went in. The stitch picks
+the chains by location, so the lengths and the ring chains can change from
+one layout to the next.
+
+For shift the tester holds ``scan_en`` high, pulses ``clk`` and
+``ring_clk`` in phase at 100 MHz, and drives and samples the scan ports
+within their 4 ns budgets. The clock gates pass the clock while
+``scan_en`` is high, and the resets act through the functional inputs of
+the flops, so neither matters during shift. A chain is loaded or unloaded
+in 560 cycles. The constraints define ``func`` and ``shift`` only, and a
+capture cycle with ``scan_en`` low is timed as ``func``. The synchronizer
+flops hold unknown values after a shift.
+
+8 Power
 =======
 
-The M9 straps are the block's supply pins. The block's own static drop is
-measured from those pins, so the top's grid must keep its drop to the pins
-within what remains of the 2% per rail.
+The supply pins are the M9 straps, 1.6 um wide at an 8.64 um pitch, which
+run north and south from 1.071 um to 118.400 um (``VDD``) or 117.729 um
+(``VSS``). ``VSS`` has 21 straps at x = 1.82 + 8.64 *i* um and ``VDD`` 20
+straps at x = 5.02 + 8.64 *i* um, measured to the west edge of each strap.
+The die width is no multiple of the pitch, so the straps of neighboring
+slices do not fall on one grid, and the top meets each slice's straps
+where they are.
+
+The slice draws 61.9 mW on the testbench's sustained workload at TT
+(run 07). Its own static drop, with ideal supplies at every strap and 2 mW
+counted for each SRAM, is 0.33% of the supply on ``VDD`` and 0.41% on
+``VSS`` (2.28 and 2.87 mV, run 07). The drops of the two levels add, so
+the top's grid must keep its own drop at the slice's straps within 1.67%
+on ``VDD`` and 1.59% on ``VSS``. The slice's share grows with its
+current.
+
+9 Hand-off views
+================
+
+9.1 Views
+---------
+
+``make handoff`` writes the views from the final database, reads each back
+in a fresh session and checks the timing models against the
+specification. The table lists the views in ``build/handoff``.
+
+===================================  ==========================================
+View                                 Content
+===================================  ==========================================
+``parakou_jc.gds``                   layout, with each SRAM as the abstract of
+                                     its LEF
+``parakou_jc.lef``                   abstract: pins, supply straps, obstruction
+                                     over the die on M1 to M9
+``parakou_jc.v``                     routed gate netlist without fillers
+``parakou_jc_ss.spef``,              parasitics of the block's sign-off
+``parakou_jc_ff.spef``               extraction
+``parakou_jc_ss.lib``,               timing models at SS (0.63 V, 100 C) and FF
+``parakou_jc_ff.lib``                (0.77 V, 0 C) in ``func``
+``parakou_jc_ss_clocks.csv``,        mean, early and late clock arrival at the
+``parakou_jc_ff_clocks.csv``         registers (section 3.1)
+``parakou_jc_func.sdc``,             constraints of both modes
+``parakou_jc_shift.sdc``
+``parakou_jc_edge_pins.csv``         edge pin order (section 2.2)
+===================================  ==========================================
+
+Each timing model is written in a session of its own, which loads only
+that corner's libraries and SPEF, because with both corners loaded the
+fast model takes the slow clock-to-output. The session reads the ``func``
+constraints without their ``set_driving_cell`` lines, since the model
+writer would count the driver into every arc, and so it sees an ideal
+clock edge at the pin. The logs of both sessions name only their own
+corner's libraries (run 07).
+
+9.2 Budget check
+----------------
+
+The check reads both models, the port table of the interface description
+(section 2), the clock periods, uncertainties, port driver and load of the
+sign-off limits, and the OCV derate of the ``func`` constraints. Every port
+must be in the model with its width and direction, every arc must be
+related to a clock that the table names for the port, and every input must
+have a setup and a hold arc and every output a clock-to-output arc.
+``scan_en``, held at 0 in ``func``, must carry no arc, and ``clk`` and
+``ring_clk`` must be clock pins with tree delays and a minimum period
+within their own.
+
+Within the budget means that each of the conditions in the table holds at
+both corners, in ps. *P*, *U*\ :sub:`s` and *U*\ :sub:`h` are the period
+and the setup and hold uncertainty of the port's first clock (889, 27 and
+10 for ``clk``, 10,000, 27 and 10 for ``ring_clk``), *B* the port's budget,
+*L*\ :sub:`e` and *L*\ :sub:`l` the early and late mean arrival of the arc's
+clock, *S* and *H* the model's setup and hold constraint, *C* its
+clock-to-output delay at the 5 fF load, and *d* = 0.05 the OCV derate. *D*
+and *t* are the delay and transition of a BUFx4_ASAP7_75t_R driving the
+pin from an ideal edge, where *D* counts only the delay above the driver's
+own at no load, as ``set_driving_cell`` does. Every table is read at an
+ideal clock edge, and rise and fall are each taken at their worst.
+
+==================  ==========================================================
+Check               Condition
+==================  ==========================================================
+input setup         *P* - *U*\ :sub:`s` - *L*\ :sub:`l` - *B* - *D* -
+                    *S*\ (*t*) ≥ 0
+input hold          *L*\ :sub:`e` + *D* - *U*\ :sub:`h` - *H*\ (*t*) ≥ 0
+output setup        *P* - *U*\ :sub:`s` - *B* + *L*\ :sub:`e` -
+                    (1 + *d*) *C*\ :sub:`late` ≥ 0
+output hold         (1 - *d*) *C*\ :sub:`early` - *L*\ :sub:`l` -
+                    *U*\ :sub:`h` ≥ 0
+insertion (SS)      (1 + *d*) x latest tree delay ≤ 350, mean arrival ≤ 350
+==================  ==========================================================
+
+The register outside stands at the mean arrival, launching late and
+capturing early, as in the block's constraints. The models' setup and hold
+constraints already hold the block's own derates, while their
+clock-to-output and tree delays carry none, so the check derates those as
+the top's timing will. The block's sign-off counts from one register near
+the mean instead, so its port slacks differ from these margins by a few
+picoseconds (``csum_in_valid`` has 92.2 ps of setup slack at SS there and
+a margin of 97.0 ps here, run 07). The table gives the smallest margin of
+each port group, setup at SS and hold at FF, where each is tightest
+(run 07).
+
+======================================  ========  ==============  ===========
+Ports                                   Budget    Setup SS ps     Hold FF ps
+======================================  ========  ==============  ===========
+``smp_in_*``, ``rst_n``                 400 ps    238.7           20.7
+``smp_out_*``                           400 ps    221.8           22.7
+``err_in_*``                            445 ps    187.9           32.6
+``psum_out_*``                          485 ps    215.5           26.7
+``csum_in_*``                           485 ps    97.0            24.0
+``west_in_data``, ``east_in_data``      315 ps    206.9           17.9
+``west_out_data``, ``east_out_data``    315 ps    218.6           23.5
+``ring_*`` inputs                       4 ns      5,583.4         10.9
+``ring_out``                            4 ns      5,781.5         39.3
+``scan_in``                             400 ps    261.0           22.1
+``scan_out``                            400 ps    264.0           19.4
+======================================  ========  ==============  ===========
+
+``make handoff`` writes the full table to
+``build/handoff/work/model_budgets.txt`` and the margin of every port bit to
+``model_margins.tsv`` beside it. ``make signoff`` then runs
+``test-handoff``, which feeds the check a slow model with an arc removed,
+arcs beyond their budgets, an arc on the wrong clock, a clock tree over the
+cap and a cut file, and passes only when each is rejected.
+
+9.3 Neighbors
+-------------
+
+The check also times each output against the input of the next slice that
+it drives, with both slices clocked at the same time at their pins and the
+output loaded by the input's capacitance. The table gives the smallest
+slacks (run 07).
+
+=====================================  ============  ============
+Path                                   Setup SS ps   Hold FF ps
+=====================================  ============  ============
+``east_out_data`` to ``west_in_data``  373.7         73.4
+``west_out_data`` to ``east_in_data``  377.8         76.8
+``ring_out`` to ``ring_in``            9,651.4       82.6
+=====================================  ============  ============
+
+The skew of the top's spine between the pins of neighboring slices must
+stay within these hold slacks, ``clk`` for the edge samples and
+``ring_clk`` for the ring.
+
+9.4 What the models leave out
+-----------------------------
+
+The list gives what the top does not receive in the models, or receives
+only as an estimate.
+
+* The SRAM has a typical-only timing view (0.70 V, 25 C), which serves at
+  SS and FF with twice the OCV derate, 10%. Every figure that rests on an SRAM path
+  is an estimate. No port arc passes through an SRAM, because every port
+  is registered, but the SRAM clock pins set the models' earliest tree
+  delay. At run 07 the SRAM paths keep 527.1 ps of setup slack in and
+  645.3 ps out at SS, and 12.4 ps of hold slack in and 118.5 ps out at FF,
+  as estimates. The model session writes them to
+  ``build/handoff/work/ss_sram.rpt`` and ``ff_sram.rpt``.
+* The GDS holds no layout of the SRAM, only the abstract of its LEF, since
+  the kit has none. Checks of the top's GDS see the SRAMs as pins and
+  obstructions only.
+* The models hold no path exception. The one-period bounds and the untimed
+  hold between ``clk`` and ``ring_clk`` are left out, so a ``scan_in`` bit
+  whose chain starts in the ring carries a plain setup check against
+  ``ring_clk``. In ``func`` that input is held off by ``scan_en``.
+* The ring's arcs are timed against ``ring_clk`` alone, at its 10 ns
+  period and 4 ns budgets. The handshake between the ring and the core
+  lies inside the slice and is not in the models.
+* There is no model of ``shift``. ``scan_en`` carries no arc, and the scan
+  ports are modelled only as ``func`` sees them. Shift timing at the top
+  comes from the netlist, the SPEF and ``parakou_jc_shift.sdc``.
+* The models hold no path inside the slice. Its own sign-off gave +76.7 ps
+  of setup slack at SS and +6.0 ps of hold slack at FF (run 07). The
+  minimum period of ``clk`` in the SS model, 798.1 ps, is set by the
+  detector's path from its products to the cycle term (run 07).
+* Both SPEF files hold the same extraction, because the kit's extraction
+  rules have one corner. The corners differ in their cells alone.
+* There is no TT model. The block's power and IR figures of section 8 are
+  at TT.
+* Each output has two clock-to-output arcs, the early one marked by an
+  ``sdf_cond`` of ``1'b1``. A reader that takes them as two arcs gets the
+  early and the late delay right.

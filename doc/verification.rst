@@ -59,6 +59,13 @@ and the floorplan check are the project's own scripts under
 ``scripts/``. Each has a bad input under ``tests/cases/`` on which it is
 seen to fail, and ``make check`` runs those cases.
 
+The hand-off views have two checks of their own: the read-back of every
+view, and the check of both timing models against the port table and its
+budgets (integration notes, section 9.2). Their bad inputs are a model
+with a renamed pin and doctored copies of the slow model. They need the
+routed layout, which CI does not build, so ``make signoff`` runs them as
+``test-handoff`` after the views.
+
 3 Known gaps
 ============
 
