@@ -219,7 +219,10 @@ output and setup, about 750 ps. The internal stages are budgeted at about
 external budgets take 315 to 400 ps of the period.
 Synthesis left to the period trims every inner stage to a few
 picoseconds, so it builds them with 150 ps of margin and the layout keeps
-that slack (run 07).
+that slack (run 07). After routing, the ECO stage times the layout with
+the sign-off extraction and moves the low-Vt cells on the worst path into
+every inner stage endpoint below 125 ps to SLVT cells of the same
+footprint, which leaves the routes as they are (run 10).
 
 =====  ==================================================  ===============
 Stage  Work ending in this register                        Depth budget
@@ -538,13 +541,15 @@ used throughout, with their test enable on ``scan_en``.
 ============
 
 The core is 174.96 x 116.64 um inside a die of 178.20 x 118.80 um, exactly
-1.5 times as wide as it is tall. The floorplan script sizes it from the
-synthesized netlist so that the standard cells (flops counted as their
-scan twins), the port buffers, the taps and the SRAMs fill 54% of the core
-at the start of placement. At the built netlist that is 8,169 um2 of cells
-and port buffers, the taps, and 2,809 um2 of SRAMs, which the placed
-layout measures at 54.15%. The data flow from south to north sets
-the plan:
+1.5 times as wide as it is tall. The outline was sized from the netlist of
+run 07 so that the standard cells (flops counted as their scan twins), the
+port buffers, the taps and the SRAMs fill 54% of the core at the start of
+placement, and it is frozen with the RTL. The floorplan takes these sizes
+as fixed values, and the start utilization is a measured figure that the
+floorplan check holds to 54% within one point. At the built netlist that
+is 8,169 um2 of cells and port buffers, the taps, and 2,809 um2 of SRAMs,
+which the placed layout measures at 54.15%. The data flow from south to
+north sets the plan:
 
 * the sample inputs, the ring and the scan ports lie on the south edge,
   the sample outputs, decision errors, combiner ports, ``clk`` (at the
