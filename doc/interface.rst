@@ -181,7 +181,9 @@ plus 4 core cycles after the last update.
 ==========
 
 The table gives the outcome wherever two requests can meet on one address
-or resource.
+or resource. No outcome on the ring depends on where a crossing resolves,
+because the core answers within the ring cycle of each request
+(specification, section 9.3).
 
 ===========================================  ===============================
 Case                                         Outcome
@@ -201,6 +203,18 @@ update or capture while the core is in       update refused; capture loads
 reset                                        the stale word
 core reset during a handshake                request withdrawn after 6 ring
                                              cycles; pending copy cleared
+ring reset during an update handshake        pending copy keeps an update
+                                             sampled before the first reset
+                                             edge; shadow at reset values
+ring reset during a capture handshake        answer lost; shift register
+                                             holds the reset word
+command in the two ring cycles after a       ignored when its kind's request
+ring reset of 1 or 2 ring cycles             was high 3 ring cycles before,
+                                             taken otherwise
+capture while a capture is busy              ignored 1 to 5 ring edges after
+                                             the capture taken; from 6 edges
+                                             on a new capture, answered 3
+                                             edges later
 commit in the cycle a block starts           that block keeps the old
                                              length; the next takes the new
 commit and a combined sum                    the sum uses the new gains,

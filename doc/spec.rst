@@ -98,12 +98,15 @@ counters, the detector, the block counter, the recursion, the ramp, the
 pending and active configuration, the capture snapshot and the crossing
 handshake state on the core side. It does not touch the ring domain: the
 ring's shift register and shadow configuration keep their contents. Work
-in flight when the core enters reset is dropped: a sample, error or
-combined sum accepted before the reset whose result falls due while the
-core is in reset leaves no trace. Data registers of the sample and error
-pipelines have no reset. They are never visible at a port without a valid
-flag, because every data output is
-forced to zero while its valid flag is low.
+in flight when the core enters reset is dropped, whatever the cycle in
+which its result would fall due: a sample, error or combined sum accepted
+before the reset leaves no trace, even after a reset of one cycle that ends
+before that result. A partial sum is dropped when the core is in reset in
+any cycle from the last cycle *t*\ :sub:`L` of its block to *t*\ :sub:`L`
++ 6, so that ``psum_out_valid`` and ``psum_out_data`` stay low in cycle
+*t*\ :sub:`L` + 7. Data registers of the sample and error pipelines have
+no reset. They are never visible at a port without a valid flag, because
+every data output is forced to zero while its valid flag is low.
 
 3.2 Ring reset
 --------------
@@ -113,7 +116,9 @@ register takes its reset value at the ring edge that samples
 ``ring_rst_n`` low, and ring commands sampled in that cycle are ignored. A
 ring reset alone returns the ring shift register and the shadow configuration
 to the reset values of the update word (interface description, section
-4.1) and clears the ring side of both handshakes. It leaves the core's configuration, estimate and traffic untouched.
+4.1) and lowers both handshake requests. It leaves the core's
+configuration, estimate and traffic untouched, and section 9.3 gives what
+becomes of a handshake that it meets.
 
 3.3 Acceptance
 --------------
@@ -272,8 +277,14 @@ of words shown in cycles *c* - 1 and *c* is written at address
 ((*c* - 1)/2) mod 256, from a staging register and the S9 register. In even
 *c* the address floor((*c* + 2 - *D*)/2) mod 256 is read. The SRAM drives
 the word in cycle *c* + 1, and the read side captures it at the end of that
-cycle and keeps it and the word before it. Each SRAM therefore sees exactly
-one access per cycle.
+cycle and keeps it and the word before it.
+
+The SRAMs' chip enable is low in cycle *n* exactly when the core was in
+reset in cycle *n* - 1, which includes *T0*, and high in every other cycle,
+whether or not the words are valid. While it is high, the write enable is
+high in odd *c* and low in even *c*. Each SRAM therefore sees exactly one
+access per cycle from *c* = 1 on, and none in *T0* or while the core is in
+reset.
 
 With this schedule the word for an error that arrives in cycle *t* is
 read 1 (odd *D*) or 2 (even *D*) cycles before the error, and it was
@@ -500,18 +511,57 @@ reset. A request that has no acknowledge 6 ring cycles after it rose is
 withdrawn. A withdrawn update changes nothing on the ring side, and a
 withdrawn capture loads the stale word.
 
-A command that arrives while its own handshake is still busy is ignored. An
-update and a capture may run at the same time. A ring cycle that loads the
+A command that arrives while its own handshake is still busy (section 9.3)
+is ignored. An update and a capture may run at the same time. A ring cycle that loads the
 shift register (a capture answer or a stale word) takes priority over a
 shift in that cycle, and ``ring_update`` copies the shift register as it
 stood before that cycle.
 
-9.3 Waits
+9.3 Handshake timing
+--------------------
+
+Ring edge *q* is the rising edge of ``ring_clk`` that samples a command,
+and ring cycle *q* the interval that follows it. While the core is out of
+reset, it takes a request within 4 core cycles of the edge that raised it
+and acknowledges at once, and it drops the acknowledge within 4 core cycles
+of the edge that lowered the request. Both changes fall in the same ring
+cycle, at most 3.6 ns after its edge, so the synchronizer on the ring side
+samples a settled acknowledge, and the ring side acts on the acknowledge of
+ring cycle *q* at edge *q* + 3. No outcome at a ring edge therefore depends
+on where either crossing resolves. Only the core cycle in which the pending
+copy or the snapshot loads does, within those 4 core cycles.
+
+A handshake is busy at edge *e* when its request was high in ring cycle
+*e* - 1, or was high in ring cycle *e* - 3 and the core acknowledged it.
+An acknowledged request falls at the first edge at which its acknowledge is
+seen, and a capture's answer loads the shift register at that edge. The
+table gives the timing of a command taken at edge *q* with no reset in
+either domain.
+
+================================  ==========================
+Event                             Ring edge or cycle
+================================  ==========================
+request rises                     edge *q*
+core takes the request            ring cycle *q*
+answer loads, request falls       edge *q* + 3
+command of the same kind ignored  edges *q* + 1 to *q* + 5
+command of the same kind taken    edge *q* + 6 and later
+================================  ==========================
+
+A ring reset lowers both requests at its first edge. An update that
+``ring_update`` raised at an earlier edge has then reached the pending copy
+and stays there. A capture answer that falls due at or after the first
+reset edge is lost, and the shift register holds the reset word when the
+reset ends. The busy rule runs on through the reset: after a reset of one
+or two ring cycles, a command at one of the next two edges is ignored when
+its kind's request was high three ring cycles before that edge. After a
+reset of three ring cycles or more both handshakes are free.
+
+9.4 Waits
 ---------
 
-The core answers within 4 core cycles, so a request's acknowledge reaches
-the ring side within 4 ring cycles, and a withdrawal happens at the latest
-7 ring cycles after the command. The ring master must wait 8 ring cycles
+A request that the core does not acknowledge is withdrawn at the latest 7
+ring cycles after the command. The ring master must wait 8 ring cycles
 after ``ring_update`` or ``ring_capture`` before it gives the next
 command of either kind, and 8 ring cycles after a capture before it shifts
 the result out. After the last update of a round it must wait those 8 ring

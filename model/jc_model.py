@@ -311,6 +311,82 @@ class Ramp:
 
 
 # ----------------------------------------------------------------------------
+# Ring side of the handshakes
+# ----------------------------------------------------------------------------
+
+RING_WORD_BITS = 64
+ACKNOWLEDGE_EDGES = 3
+WITHDRAW_CYCLES = 6
+
+
+class RingSide:
+    """Shift register and handshakes of the ring, one ring edge at a time.
+
+    The core is out of reset and armed. It takes every request within 4 core
+    cycles of the ring edge that raised it and drops the acknowledge as
+    quickly, both inside one ring cycle, so the ring side sees the
+    acknowledge of a request that was high in ring cycle q at edge q + 3.
+    """
+
+    KINDS = ('update', 'capture')
+
+    def __init__(self, shift_register=None):
+        self.shift_register = update_word() if shift_register is None else shift_register
+        self.shadow = update_word()
+        self.high = {kind: [False] * ACKNOWLEDGE_EDGES for kind in self.KINDS}
+
+    def busy(self, kind):
+        """Busy while the request is high or its acknowledge is still seen."""
+        high = self.high[kind]
+        return high[-1] or high[-ACKNOWLEDGE_EDGES]
+
+    def edge(self, reset=False, shift=False, data=0, update=False, capture=False, snapshot=0):
+        """Apply the commands sampled at one ring edge and return its events.
+
+        snapshot is the capture word that the core holds. The events are
+        'update' (the shadow word that the core will take), 'capture' (a
+        capture request rose) and 'answer' (the snapshot loaded).
+        """
+        events = {}
+        before = self.shift_register
+        if reset:
+            self.shift_register = update_word()
+            self.shadow = update_word()
+            for kind in self.KINDS:
+                self.high[kind].append(False)
+            return events
+
+        commands = {'update': update, 'capture': capture}
+        for kind in self.KINDS:
+            high = self.high[kind]
+            seen = high[-ACKNOWLEDGE_EDGES]
+            if commands[kind] and not self.busy(kind):
+                events[kind] = True
+                high.append(True)
+            elif high[-1] and seen:
+                if kind == 'capture':
+                    events['answer'] = True
+                high.append(False)
+            else:
+                high.append(high[-1])
+            if all(high[-WITHDRAW_CYCLES:]):
+                raise RuntimeError(f'{kind} request without acknowledge')
+
+        if events.get('update'):
+            self.shadow = before
+            events['update'] = before
+        if events.get('answer'):
+            self.shift_register = snapshot
+        elif shift:
+            self.shift_register = ((data & 1) << (RING_WORD_BITS - 1)) | (before >> 1)
+        return events
+
+    @property
+    def ring_out(self):
+        return self.shift_register & 1
+
+
+# ----------------------------------------------------------------------------
 # Slice
 # ----------------------------------------------------------------------------
 
@@ -327,6 +403,7 @@ class Slice:
         self.sent_words = {}
         self._clear_core()
         self.outputs = self._outputs(0, 0, 0, 0)
+        self.outputs.update(sram_enable=0, sram_write=0)
         self.outputs.update(error_counted=False, block_index=-1, block_offset=-1)
 
     def _clear_core(self):
@@ -347,6 +424,7 @@ class Slice:
         self.block_sum = 0
         self.next_block_start = None
         self.fill_origin = None
+        self.schedule_origin = None
 
     def _schedule(self, cycle, kind, value):
         self.scheduled.setdefault(cycle, {})[kind] = value
@@ -403,6 +481,7 @@ class Slice:
             if self.reset_before:
                 self.fill_origin = n
                 self.next_block_start = n
+                self.schedule_origin = n
 
             # sample in the input register
             if self.input_valid:
@@ -465,6 +544,7 @@ class Slice:
         psum = events.get('psum')
         self.outputs = self._outputs(sample_word or 0, sample_valid, west, east,
                                      psum)
+        self.outputs.update(self._sram_pins(n + 1, in_reset))
         self.outputs['error_counted'] = counted
         self.outputs['block_index'] = block_index
         self.outputs['block_offset'] = block_offset
@@ -491,6 +571,17 @@ class Slice:
         ramp = Ramp(n + RAMP_LATENCY, begin, end, self.block_length,
                     config.slice_clamped)
         self._schedule(n + RAMP_LATENCY, 'ramp', ramp)
+
+    def _sram_pins(self, cycle, reset_before):
+        """Chip and write enable of the four SRAMs in a cycle.
+
+        The SRAMs are idle in every cycle that follows a cycle in reset, T0
+        included, and accessed in every other cycle, valid words or not: a
+        write in odd cycles after T0 and a read in even ones.
+        """
+        if reset_before:
+            return {'sram_enable': 0, 'sram_write': 0}
+        return {'sram_enable': 1, 'sram_write': (cycle - self.schedule_origin) % 2}
 
     def _outputs(self, sample_word, sample_valid, west, east, psum=None):
         return {

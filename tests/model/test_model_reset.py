@@ -76,3 +76,40 @@ def test_first_cycle_after_reset_accepts():
     valid = {cycle - 9: outputs['smp_out_data']
              for cycle, outputs in trace.items() if outputs['smp_out_valid']}
     assert valid == {refused + 1: 6}
+
+
+def test_sram_idle_in_reset_and_accessed_every_other_cycle():
+    model = Slice()
+    trace = {}
+    for cycle in range(60):
+        outputs = model.step({'rst_n': int(not 20 <= cycle < 23)})
+        trace[model.cycle] = outputs
+    in_reset = {cycle for cycle, outputs in trace.items() if outputs['core_reset']}
+    t0 = max(in_reset) + 1
+    for cycle, outputs in trace.items():
+        enabled = (cycle - 1) not in in_reset and cycle > 1
+        assert outputs['sram_enable'] == int(enabled)
+        if enabled and cycle > t0:
+            assert outputs['sram_write'] == (cycle - t0) % 2
+    assert trace[t0]['sram_enable'] == 0
+    assert trace[t0 + 1]['sram_write'] == 1
+
+
+def test_partial_sum_dropped_by_reset_before_it_leaves():
+    for offset in range(0, 9):
+        model = start()
+        configure(model, 0, proportional_gain=1)
+        while model.next_block_start is None or model.cycle < 40:
+            model.step({'err_in_data': 0x12345, 'err_in_valid': 1,
+                        'smp_in_data': 0x7f01, 'smp_in_valid': 1})
+        last = model.next_block_start - 1
+        trace = {}
+        while model.cycle < last + 12:
+            cycle = model.cycle
+            # rst_n low in cycle t_L + offset - 2 puts the core in reset in t_L + offset
+            outputs = model.step({'rst_n': int(cycle != last + offset - 2)})
+            trace[model.cycle] = outputs
+        assert trace[last + offset]['core_reset']
+        kept = offset >= 7
+        assert trace[last + 7]['psum_out_valid'] == int(kept)
+        assert (trace[last + 7]['psum_out_data'] != 0) == kept
