@@ -30,6 +30,10 @@ module parakou_jc_tb;
     localparam int OP_CAPTURE_WITH_UPDATE = 6;
     localparam int OP_CAPTURE_AT_ONCE     = 7;
 
+    // A script op gives its ring edges one by one: 6 bits an edge, ring_rst_n,
+    // ring_shift, ring_in, ring_update, ring_capture and ring_out after it.
+    localparam logic [7:0] OP_KIND_SCRIPT = 8'd1;
+
     logic [ROW_BITS-1:0] rows [0:MAX_ROWS-1];
 
     // ------------------------------------------------------------------------
@@ -111,6 +115,11 @@ module parakou_jc_tb;
     bit          core_done   = 1'b0;
     bit          ring_done   = 1'b0;
 
+    // SRAM pins expected in the next cycle, read by jc_sram_watch
+    logic        sram_check_next = 1'b0;
+    logic        sram_enable_next;
+    logic        sram_write_next;
+
     // Ring shift register as the bench expects it
     logic [63:0] ring_expect;
     bit          ring_known;
@@ -175,6 +184,30 @@ module parakou_jc_tb;
 
     always @(posedge clk) begin
         cyc <= cyc + 1;
+    end
+
+    // Phase of the first edge of each ring script against the clk edge
+    // before it, in quarters of the clk period
+    realtime last_clk_rise = 0.0;
+    int      script_pending = -1;
+    int      script_quarters [4] = '{0, 0, 0, 0};
+
+    always @(posedge clk) begin
+        last_clk_rise = $realtime;
+    end
+
+    always @(posedge ring_clk) begin
+        if (script_pending >= 0) begin
+            real after_ns;
+            int  quarter;
+            after_ns = $realtime - last_clk_rise;
+            quarter  = int'($floor(4.0 * after_ns / period_ns));
+            quarter  = quarter < 0 ? 0 : quarter > 3 ? 3 : quarter;
+            script_quarters[quarter]++;
+            $display("HANDSHAKE ring operation %0d: first edge %0.3f ns after a clk edge",
+                     script_pending, after_ns);
+            script_pending = -1;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -251,6 +284,10 @@ module parakou_jc_tb;
         east_in_data   <= row[367:272];
         err_in_data    <= row[271:192];
         csum_in_data   <= row[191:160];
+
+        sram_check_next  <= row[597];
+        sram_enable_next <= row[154];
+        sram_write_next  <= row[155];
     endtask
 
     task automatic check_edges(input logic [127:0] sent);
@@ -357,6 +394,8 @@ module parakou_jc_tb;
                 drive_row(row);
                 measure(row, j);
                 sent = row[591:464];
+            end else begin
+                sram_check_next <= 1'b0;
             end
         end
         core_done = 1'b1;
@@ -408,6 +447,32 @@ module parakou_jc_tb;
         end
     endtask
 
+    // Every edge of a script has its expected ring_out, and the word left in
+    // the shift register is the op's expected word.
+    task automatic ring_script(input logic [ROW_BITS-1:0] op, input int index);
+        int         steps;
+        logic [5:0] step;
+
+        steps = int'(op[375:368]);
+        script_pending = index;
+        for (int i = 0; i < steps; i++) begin
+            step = op[6*i +: 6];
+            ring_rst_n   <= step[0];
+            ring_shift   <= step[1];
+            ring_in      <= step[2];
+            ring_update  <= step[3];
+            ring_capture <= step[4];
+            @(negedge ring_clk);
+            if (ring_out !== step[5]) begin
+                mismatch($sformatf("ring_out %b, expected %b at edge %0d of ring operation %0d",
+                                   ring_out, step[5], i, index));
+            end
+        end
+        ring_expect  = op[463:400];
+        ring_known   = 1'b1;
+        capture_hold = 0;
+    endtask
+
     task automatic ring_operation(input logic [ROW_BITS-1:0] op, input int index);
         logic [7:0]  flags;
         int          start;
@@ -432,6 +497,15 @@ module parakou_jc_tb;
         if (begin_cycle > start + 13) begin
             finish_fail($sformatf("ring operation %0d began at cycle %0d, planned %0d",
                                   index, begin_cycle, start));
+        end
+
+        if (op[383:376] == OP_KIND_SCRIPT) begin
+            ring_script(op, index);
+            if (cyc + COMMIT_WAIT > deadline) begin
+                finish_fail($sformatf("ring operation %0d ended at cycle %0d, needed by %0d",
+                                      index, cyc, deadline - COMMIT_WAIT));
+            end
+            return;
         end
 
         if (flags[OP_RESET]) begin
@@ -522,6 +596,11 @@ module parakou_jc_tb;
             $display("FIGURE sample_latency_cycles %0d", first_sample_out - first_sample_in);
             $display("FIGURE error_latency_cycles %0d", first_psum_after - last_error_in);
             $display("FIGURE sum_latency_cycles %0d", first_moved_out - first_sum_in - SUM_DEPTH);
+        end
+        if (script_quarters.sum() > 0) begin
+            $display("HANDSHAKE %0d ring scripts, first edges by quarter of the clk period: %0d %0d %0d %0d",
+                     script_quarters.sum(), script_quarters[0], script_quarters[1],
+                     script_quarters[2], script_quarters[3]);
         end
         $display("FIGURE cycles %0d", cycle_count);
 

@@ -14,9 +14,10 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 if ROOT not in sys.path:
     sys.path.insert(0, ROOT)
 
-from model.jc_model import (Slice, edge_words, lagrange_terms, pack_errors,  # noqa: E402
-                            pack_samples, phase_fields, round_half_away, to_signed, to_unsigned,
-                            unpack_samples, update_word)
+from model.jc_model import (RingSide, Slice, edge_words, lagrange_terms,  # noqa: E402
+                            pack_errors, pack_samples, partial_sum, phase_fields,
+                            round_half_away, to_signed, to_unsigned, unpack_samples,
+                            update_word)
 
 CASE_DIR = os.path.join(ROOT, 'tests', 'cases')
 
@@ -51,6 +52,11 @@ OP_UPDATE_ON_LAST = 1 << 4
 OP_REPEAT_UPDATE = 1 << 5
 OP_CAPTURE_WITH_UPDATE = 1 << 6
 OP_CAPTURE_AT_ONCE = 1 << 7
+
+# A script op gives its ring edges one by one, with ring_out after each.
+OP_KIND_SCRIPT = 1
+SCRIPT_STEP_BITS = 6
+SCRIPT_MAX_STEPS = 61
 
 # ----------------------------------------------------------------------------
 # Timing assumptions of the testbench
@@ -249,7 +255,8 @@ class Case:
         control = (inputs['rst_n'] & 1) | (inputs['smp_in_valid'] & 1) << 1 \
             | (inputs['err_in_valid'] & 1) << 2 | (inputs['csum_in_valid'] & 1) << 3 \
             | (inputs['csum_in_commit'] & 1) << 4 | int(check) << 5
-        expect = out['smp_out_valid'] | out['psum_out_valid'] << 1
+        expect = out['smp_out_valid'] | out['psum_out_valid'] << 1 \
+            | out['sram_enable'] << 2 | out['sram_write'] << 3
         value = control << 592
         value |= inputs['smp_in_data'] << 464
         value |= inputs['west_in_data'] << 368
@@ -377,6 +384,71 @@ class Case:
                 self.commit_ready = deadline
         return deadline
 
+    def script(self, commands, start=None):
+        """Schedule ring edges one by one and return the cycle by which they are done.
+
+        Each command holds the arguments of RingSide.edge. The shift register
+        must be known and the core out of reset, and the captured words are
+        filled in by finish().
+        """
+        if start is None:
+            start = max(self.cycle, self.ring_free)
+        if start < self.cycle or start < self.ring_free:
+            raise RuntimeError(f'{self.name}: script at {start} overlaps')
+        if not self.ring_exact:
+            raise RuntimeError(f'{self.name}: script on an unknown shift register')
+        if len(commands) > SCRIPT_MAX_STEPS:
+            raise RuntimeError(f'{self.name}: script of {len(commands)} edges')
+
+        # The ring's decisions do not depend on the captured word, so a trial
+        # run gives them now, and a second one tells whether the final word does.
+        trial = RingSide(self.ring_word)
+        events = [trial.edge(**command) for command in commands]
+        other = RingSide(self.ring_word)
+        for command in commands:
+            other.edge(snapshot=(1 << 64) - 1, **command)
+
+        deadline = start + math.ceil((len(commands) + 1) * RING) + COMMIT_WAIT + 3
+        op = {'flags': 0, 'kind': OP_KIND_SCRIPT, 'start': start, 'deadline': deadline,
+              'word': 0, 'expect': 0, 'reset': 0, 'bits': 0, 'capture': None,
+              'refused': False, 'at_once': False, 'script': list(commands),
+              'first_word': self.ring_word, 'takes': []}
+        self.ops.append(op)
+        self.ring_free = deadline + 1
+
+        for index, event in enumerate(events):
+            if 'capture' in event:
+                first = max(self.cycle, start + math.floor(index * RING) - 2)
+                last = start + math.ceil((index + 2) * RING) + 12
+                watch = {'op': op, 'first': first, 'last': last, 'values': []}
+                op['takes'].append((index, watch))
+                op.setdefault('windows', []).append(('capture', first, last))
+                self.watches.append(watch)
+                self.quiet.append((first - 4, last))
+            if 'update' in event:
+                first = max(self.cycle, start + math.floor(index * RING) - 2)
+                op.setdefault('windows', []).append(('update', first, deadline))
+        updates = [event['update'] for event in events if 'update' in event]
+        if updates:
+            self.events.setdefault(deadline, []).append(
+                lambda word=updates[-1]: self.model.load_pending(word))
+            self.commit_ready = deadline
+        self.ring_exact = trial.shift_register == other.shift_register
+        self.ring_word = trial.shift_register
+        return deadline
+
+    def resolve_script(self, op):
+        """Ring_out after each edge of a script and its final word."""
+        ring = RingSide(op['first_word'])
+        takes = [(index, watch['value']) for index, watch in op['takes']]
+        outs = []
+        for index, command in enumerate(op['script']):
+            earlier = [value for take, value in takes if take < index]
+            ring.edge(snapshot=earlier[-1] if earlier else 0, **command)
+            outs.append(ring.ring_out)
+        op['outs'] = outs
+        op['expect'] = ring.shift_register
+
     # ------------------------------------------------------------------------
     # Checks of the run itself
     # ------------------------------------------------------------------------
@@ -388,9 +460,13 @@ class Case:
             values = set(watch['values'])
             if len(watch['values']) != watch['last'] - watch['first'] + 1 or len(values) != 1:
                 raise RuntimeError(f'{self.name}: capture at {watch["first"]} is not stable')
-            watch['op']['expect'] = values.pop()
+            watch['value'] = values.pop()
+            watch['op']['expect'] = watch['value']
             if watch['op']['flags'] & OP_CAPTURE_WITH_UPDATE and not watch['op']['expect'] >> 62 & 1:
                 raise RuntimeError(f'{self.name}: capture with update needs a written pending copy')
+        for op in self.ops:
+            if op.get('kind') == OP_KIND_SCRIPT:
+                self.resolve_script(op)
         for op in self.ops:
             if op['deadline'] > self.cycle:
                 raise RuntimeError(f'{self.name}: ring operation runs past the end')
@@ -454,6 +530,13 @@ class Case:
             value = op['flags'] << 592 | op['start'] << 560 | op['deadline'] << 528 \
                 | op['word'] << 464 | op['expect'] << 400 | op['reset'] << 392 \
                 | op['bits'] << 384
+            if op.get('kind') == OP_KIND_SCRIPT:
+                value |= OP_KIND_SCRIPT << 376 | len(op['script']) << 368
+                for index, (command, out) in enumerate(zip(op['script'], op['outs'])):
+                    step = int(not command.get('reset', False)) | int(command.get('shift', False)) << 1 \
+                        | (command.get('data', 0) & 1) << 2 | int(command.get('update', False)) << 3 \
+                        | int(command.get('capture', False)) << 4 | out << 5
+                    value |= step << (SCRIPT_STEP_BITS * index)
             lines.append(f'{value:0{ROW_DIGITS}x}')
         lines.extend(f'{row:0{ROW_DIGITS}x}' for row in self.rows)
         path = os.path.join(directory, f'{self.name}.hex')
@@ -553,6 +636,21 @@ def run_reset_core():
     case.ring(capture='fresh')
     case.ring(shift=case.rng.getrandbits(64))
     case.advance_to(case.ring_free + 20)
+
+    # Shortest resets that the core is in while a partial sum is under way,
+    # in the cycles t_L + 4 to t_L + 7 after the last cycle t_L of its block
+    for offset in (4, 5, 6, 7):
+        case.advance(30)
+        while True:
+            while case.model.next_block_start != case.cycle:
+                case.step()
+            if partial_sum(case.model.block_sum, case.model.block_length) != 0:
+                break
+            case.step()
+        case.advance(offset - 3)
+        t0 = case.reset(1)
+        case.advance_to(t0 + 10)
+    case.advance(60)
     return case
 
 
@@ -677,6 +775,67 @@ def run_ring():
     settle_commit(case)
     case.advance(80)
     case.ring(capture='fresh')
+    case.ring(shift=case.rng.getrandbits(64))
+    case.advance_to(case.ring_free + 10)
+    return case
+
+
+def run_handshakes():
+    case = Case('handshakes', 111, 0, 'ring resets and captures that meet a handshake')
+    case.reset(12)
+
+    # The estimate is set once to a word whose low bits alternate, so that
+    # ring_out tells a loaded snapshot from the reset word and from a shift.
+    case.ring(shift=update_word(proportional_gain=1, delay=9, slice=6), update=True)
+    case.advance_to(case.commit_ready)
+    case.combined_sum(0x0123_45a5, commit=1)
+    case.advance(20)
+    case.ring(shift=case.rng.getrandbits(63) << 1)
+
+    idle = {}
+    update = {'update': True}
+    capture = {'capture': True}
+    reset = {'reset': True}
+    shift = {'shift': True, 'data': 1}
+
+    def first_command(command, offset):
+        """The command, then idle edges up to the reset at offset (0 is the same edge)."""
+        if offset == 0:
+            return [dict(command, reset=True)]
+        return [command] + [idle] * (offset - 1) + [reset]
+
+    # Capture, then a capture at each offset while the first is still busy.
+    # Shifts after the answer show whether a second answer loads.
+    for offset in range(1, 8):
+        steps = [dict(capture)] + [idle] * 3 + [dict(shift, data=0)] * 10 + [idle] * 3
+        steps[offset] = dict(steps[offset], capture=True)
+        case.script(steps)
+        case.ring(shift=case.rng.getrandbits(63) << 1)
+
+    # Ring reset during a capture, then a capture in the first ring cycle
+    # after the reset
+    for offset, length in ((0, 1), (1, 1), (2, 1), (3, 1), (4, 1), (5, 1), (1, 2), (2, 2),
+                           (3, 3)):
+        steps = first_command(capture, offset) + [reset] * (length - 1)
+        steps += [capture] + [idle] * 5 + [dict(shift, data=0)] * 3
+        case.script(steps)
+        case.ring(shift=case.rng.getrandbits(63) << 1)
+
+    # Ring reset during an update, then a shift and an update in the two
+    # ring cycles after it. A commit and a capture show the pending copy.
+    for index, (offset, length) in enumerate(((0, 1), (1, 1), (2, 1), (3, 1), (4, 1),
+                                              (1, 2), (2, 2), (2, 3))):
+        word = update_word(proportional_gain=17 + index, proportional_shift=2,
+                           integral_gain=5 * index, integral_shift=7, length_code=index % 4,
+                           delay=100 + 7 * index, freeze=index % 2, slice=index + 1)
+        case.ring(shift=word)
+        steps = first_command(update, offset) + [reset] * (length - 1)
+        steps += [shift, update] + [idle] * 8
+        case.script(steps)
+        case.advance_to(case.commit_ready)
+        case.combined_sum(0, commit=1)
+        case.advance(12)
+        case.ring(capture='fresh')
     case.ring(shift=case.rng.getrandbits(64))
     case.advance_to(case.ring_free + 10)
     return case
@@ -1062,6 +1221,7 @@ RUNS = {
     'extremes': run_extremes,
     'freeze_invalid': run_freeze_invalid,
     'lanes': run_lanes,
+    'handshakes': run_handshakes,
 }
 
 
