@@ -76,6 +76,7 @@ check:
 	$(call ci_step,ci-model)
 	$(call ci_step,ci-function)
 	$(call ci_step,ci-flow)
+	$(call ci_step,bench-runs)
 	$(call ci_step,test-script-checks)
 	$(call ci_step,test-sims)
 	$(call ci_step,test-ci-floorplan,ci-flow)

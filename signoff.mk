@@ -133,6 +133,7 @@ signoff:
 	$(call signoff_step,check-floorplan,flow,$(SUBMAKE) check-floorplan)
 	$(call signoff_step,scan-shift,flow,$(SUBMAKE) scan-shift SIM_STAGES=finish)
 	$(call signoff_step,reset-xcheck,flow,$(SUBMAKE) reset-xcheck SIM_STAGES=finish)
+	$(call signoff_step,bench-runs,,$(SUBMAKE) bench-runs)
 	$(call signoff_step,clock-tree,flow,$(same_layout); $(SUBMAKE) clock-tree CLOCK_STAGE=finish SPEF=$(SIGNOFF_SS_SPEF))
 	$(call signoff_step,handoff,flow,$(SUBMAKE) handoff)
 	@echo; cat $(SIGNOFF_SUMMARY); \

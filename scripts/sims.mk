@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# sims.mk  Scan shift, reset and clock tree checks
+# sims.mk  Scan shift, reset, clock tree and bench checks
 # ----------------------------------------------------------------------------
 
 SIM_STAGES   ?= scan_stitch finish
@@ -7,15 +7,18 @@ CLOCK_STAGE  ?= finish
 SIM_THREADS  ?= 2
 SPEF         ?=
 
+# ring_clk starts at eight points spread over one clk period
+BENCH_PHASES ?= 0.000 0.111 0.222 0.333 0.444 0.556 0.667 0.778
+
 SIMS_DIR      = $(BUILD)/sims
 SCAN_CHAINS   = $(BUILD)/scan_stitch/chains.txt
 
-.PHONY: sims scan-shift reset-xcheck reset-xcheck-rtl clock-tree
-.PHONY: test-sims test-scan-shift test-reset-xcheck test-clock-tree
+.PHONY: sims scan-shift reset-xcheck reset-xcheck-rtl clock-tree bench-runs
+.PHONY: test-sims test-scan-shift test-reset-xcheck test-clock-tree test-bench-runs
 
 sims: scan-shift reset-xcheck clock-tree
 
-test-sims: test-scan-shift test-reset-xcheck test-clock-tree
+test-sims: test-scan-shift test-reset-xcheck test-clock-tree test-bench-runs
 
 # The four-state simulator is named in tools/tools.mk, as a function of the
 # top module, the file list and the thread count.
@@ -59,6 +62,14 @@ reset-xcheck-rtl:
 	python3 scripts/reset_xcheck/reset_xcheck.py --design $(DESIGN_JSON) \
 	    --out $(SIMS_DIR)/reset_xcheck/rtl -- $(call four_state,reset_xcheck_tb,$(SIMS_DIR)/reset_xcheck/rtl/files.f)
 
+# Every run of the testbench with the SRAM pin watch and the clone check of
+# jc_phase bound in, then the handshake run from eight ring_clk phases.
+bench-runs:
+	$(need_simulator)
+	python3 scripts/bench_runs.py --out $(SIMS_DIR)/bench --design-runs --run handshakes \
+	    $(addprefix --phase ,$(BENCH_PHASES)) \
+	    -- $(call four_state,parakou_jc_tb,$(abspath $(SIMS_DIR)/bench/files.f))
+
 # ============================================================================
 # Clock tree
 # ============================================================================
@@ -86,6 +97,11 @@ test-reset-xcheck:
 	$(need_simulator)
 	python3 tests/cases/reset_xcheck/run.py $(SIMS_DIR)/reset_xcheck/ungated_reset \
 	    -- $(call four_state,reset_xcheck_tb,$(SIMS_DIR)/reset_xcheck/ungated_reset/files.f)
+
+test-bench-runs:
+	$(need_simulator)
+	python3 tests/cases/bench_runs/run.py $(SIMS_DIR)/bench_bad_inputs \
+	    -- $(call four_state,parakou_jc_tb,$(abspath $(SIMS_DIR)/bench_bad_inputs/files.f))
 
 test-clock-tree:
 	THREADS=$(SIM_THREADS) python3 tests/cases/clock_tree/run.py $(LAYOUT)

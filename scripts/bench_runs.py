@@ -1,0 +1,127 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# bench_runs.py  Testbench runs with the pin and clone watches
+# ----------------------------------------------------------------------------
+
+import argparse
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.normpath(os.path.join(HERE, ".."))
+
+# The macro and clock-gate models stand in for the kit's cells, as in every
+# simulation of the project. The watches are bound into the design, which
+# the sign-off bench may not do, so only these runs carry them.
+MODELS = ["sim/fakeram_256x64.v", "sim/ICGx1_ASAP7_75t_L.v"]
+WATCHES = ["tb/jc_sram_watch.sv", "tb/jc_phase_clones.sv"]
+SRAM_COUNT = 4
+CORE_PERIOD_NS = 0.889
+TIME_OUT_S = 300
+
+
+def file_list(source):
+    design = json.load(open(os.path.join(source, "design.json")))
+    names = MODELS + design["files"] + design["bench"]["files"] + WATCHES
+    return [os.path.join(source, name) for name in names]
+
+
+def design_runs(source):
+    design = json.load(open(os.path.join(source, "design.json")))
+    return [shlex.split(entry) for entry in design["bench"]["plusargs"]]
+
+
+def verdict(lines, code):
+    """Reasons why a run failed; none when it passed."""
+    reasons = []
+    bench = [line for line in lines if line.startswith("BENCH")]
+    if code != 0:
+        reasons.append("the simulator ended with code %d" % code)
+    if not bench or bench[-1] != "BENCH PASS" or any(line.startswith("BENCH FAIL") for line in bench):
+        reasons.append("no BENCH PASS as the last verdict")
+
+    # Each watch reports how often it compared, so a missing bind fails.
+    clones = [line for line in lines if line.startswith("CLONES")]
+    lanes = [int(found.group(1)) for found in (re.search(r"lane phases (\d+)", line) for line in clones) if found]
+    if len(lanes) != 1 or lanes[0] == 0:
+        reasons.append("the clone check of jc_phase did not report compares")
+    watched = [line for line in lines if line.startswith("SRAM WATCH")]
+    if len(watched) != SRAM_COUNT:
+        reasons.append("%d of %d SRAM pin watches reported" % (len(watched), SRAM_COUNT))
+    return reasons
+
+
+def run_one(command, source, log_path, plusargs):
+    with open(log_path, "w") as log:
+        try:
+            code = subprocess.run(command + plusargs, cwd=source, stdout=log, stderr=subprocess.STDOUT,
+                                  timeout=TIME_OUT_S).returncode
+        except subprocess.TimeoutExpired:
+            code = -1
+    return open(log_path).read().splitlines(), code
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the testbench on the RTL with the watches bound in.")
+    parser.add_argument("--out", required=True, help="build folder, which gets files.f and the logs")
+    parser.add_argument("--source", default=ROOT, help="checkout or copy that holds the RTL and the run files")
+    parser.add_argument("--design-runs", action="store_true", help="every run that design.json lists")
+    parser.add_argument("--run", action="append", default=[], help="a run file of tests/cases (repeatable)")
+    parser.add_argument("--phase", type=float, action="append", default=[],
+                        help="ring_clk start in ns for each --run (repeatable)")
+    parser.add_argument("command", nargs=argparse.REMAINDER, help="-- and the simulator command that reads OUT/files.f")
+    args = parser.parse_args()
+    command = args.command[1:] if args.command[:1] == ["--"] else args.command
+
+    if not command:
+        print("BENCH RUNS FAIL: no simulator command")
+        return 1
+    source = os.path.abspath(args.source)
+    runs = design_runs(source) if args.design_runs else []
+    for name in args.run:
+        if args.phase:
+            runs.extend(["+test=" + name, "+ring_phase_ns=%.3f" % phase] for phase in args.phase)
+        else:
+            runs.append(["+test=" + name])
+    if not runs:
+        print("BENCH RUNS FAIL: no run given")
+        return 1
+
+    os.makedirs(args.out, exist_ok=True)
+    paths = file_list(source)
+    missing = [path for path in paths if not os.path.isfile(path)]
+    if missing:
+        print("BENCH RUNS FAIL: missing %s" % ", ".join(missing))
+        return 1
+    with open(os.path.join(args.out, "files.f"), "w") as handle:
+        handle.write("\n".join(paths) + "\n")
+
+    failed = 0
+    for plusargs in runs:
+        label = " ".join(argument.lstrip("+") for argument in plusargs)
+        log_path = os.path.join(os.path.abspath(args.out), re.sub(r"[^\w.=-]+", "_", label) + ".log")
+        lines, code = run_one(command, source, log_path, plusargs + ["+period_ns=%.3f" % CORE_PERIOD_NS])
+        reasons = verdict(lines, code)
+        failed += bool(reasons)
+        quarters = [line.split(": ")[-1] for line in lines if line.startswith("HANDSHAKE") and "quarter" in line]
+        print("%s  %s%s" % ("FAIL" if reasons else "PASS", label,
+                            ("  (ring scripts by quarter of the clk period: %s)" % quarters[-1]) if quarters else ""))
+        if reasons:
+            shown = [line for line in lines if line.startswith(("MISMATCH", "BENCH FAIL"))]
+            for line in reasons + shown[:10]:
+                print("      " + line)
+            print("      see %s" % log_path)
+
+    if failed:
+        print("BENCH RUNS FAIL: %d of %d runs failed" % (failed, len(runs)))
+        return 1
+    print("BENCH RUNS PASS: %d runs" % len(runs))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
