@@ -52,6 +52,25 @@ since the block counters start from its release. It is a synchronous
 input with a 400 ps budget. ``ring_rst_n`` is synchronous to
 ``ring_clk``.
 
+At power-up both clocks run and both resets are asserted together. The
+top then holds them as follows:
+
+* ``ring_rst_n`` low for at least 3 rising edges of ``ring_clk``
+* ``rst_n`` low for at least 1 ``clk`` cycle, and until at least 1 rising
+  edge of ``ring_clk`` has sampled ``ring_rst_n`` low
+
+The second rule exists because the handshake synchronizers have no reset,
+so that the first low that arms the core is a real sample of the ring's
+request. Before the first ring edge the ring's request flops hold their
+power-up values. Any steady value is harmless in the chip, since the core
+takes a request only after it has seen it low, but a four-state simulation
+carries the unknown request through the synchronizers into the pending
+copy. The rule makes power-up checkable in four states and costs the top
+nothing, because a reset at power-up lasts far longer than one ring cycle
+(10 ns). The four-state reset check of the slice uses exactly this
+sequence, with ``rst_n`` released at the first ``clk`` edge that the rule
+allows. Resets after power-up need neither rule.
+
 4 Configuration ring
 ====================
 

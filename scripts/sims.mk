@@ -95,8 +95,8 @@ test-scan-shift:
 
 test-reset-xcheck:
 	$(need_simulator)
-	python3 tests/cases/reset_xcheck/run.py $(SIMS_DIR)/reset_xcheck/ungated_reset \
-	    -- $(call four_state,reset_xcheck_tb,$(SIMS_DIR)/reset_xcheck/ungated_reset/files.f)
+	python3 tests/cases/reset_xcheck/run.py $(SIMS_DIR)/reset_xcheck/bad_inputs \
+	    -- $(call four_state,reset_xcheck_tb,$(SIMS_DIR)/reset_xcheck/bad_inputs/files.f)
 
 test-bench-runs:
 	$(need_simulator)

@@ -17,21 +17,26 @@ sys.path.insert(0, os.path.join(ROOT, "scripts", "scan_shift"))
 import cell_models  # noqa: E402
 
 
+TESTBENCH = "scripts/reset_xcheck/reset_xcheck_tb.sv"
+
+
 def rtl_sources(design_path, patch, out):
+    """Models, RTL and testbench, from a patched copy when a patch is given."""
     design = json.load(open(design_path))
-    files = [os.path.join(ROOT, name) for name in design["files"]]
+    names = design["files"] + [TESTBENCH]
+    files = [os.path.join(ROOT, name) for name in names]
     if patch:
         # The patch applies to a copy, so that the checkout stays as it is.
         copy = os.path.join(out, "source")
         shutil.rmtree(copy, ignore_errors=True)
-        for name in design["files"]:
+        for name in names:
             os.makedirs(os.path.dirname(os.path.join(copy, name)), exist_ok=True)
             shutil.copy(os.path.join(ROOT, name), os.path.join(copy, name))
         result = subprocess.run(["git", "apply", "-p1", os.path.abspath(patch)], cwd=copy,
                                 capture_output=True, text=True)
         if result.returncode != 0:
             raise RuntimeError("%s does not apply:\n%s%s" % (patch, result.stdout, result.stderr))
-        files = [os.path.join(copy, name) for name in design["files"]]
+        files = [os.path.join(copy, name) for name in names]
     models = [os.path.join(ROOT, path) for path in cell_models.PROJECT_MODELS.values()]
     return models + files
 
@@ -44,7 +49,7 @@ def netlist_sources(netlist, out):
     if result.returncode != 0:
         raise RuntimeError("cell models: " + result.stdout + result.stderr)
     listed = [line.strip() for line in open(os.path.join(out, "cells.f")) if line.strip()]
-    return listed + [os.path.abspath(netlist)]
+    return listed + [os.path.abspath(netlist), os.path.join(ROOT, TESTBENCH)]
 
 
 def main():
@@ -77,7 +82,7 @@ def main():
         return 1
 
     with open(os.path.join(args.out, "files.f"), "w") as handle:
-        for path in sources + [os.path.join(HERE, "reset_xcheck_tb.sv")]:
+        for path in sources:
             handle.write(path + "\n")
     log_path = os.path.join(args.out, "xcheck.log")
     with open(log_path, "w") as log:

@@ -15,12 +15,16 @@ module reset_xcheck_tb;
     // from cycle 3 on.
     localparam int  RESET_LATENCY = 3;
 
-    // The core reset outlasts the first ring edge. Released earlier, the core
-    // samples request synchronizers that are still unknown, and the pessimism
-    // of four states clocks the pending copy through its gate.
-    localparam int  CORE_RESET    = 40;
-    localparam int  RING_RESET    = 3;
-    localparam int  RING_WAIT     = 8;
+    // Power-up as the integration notes give it: both resets low from the
+    // start, ring_rst_n for 3 ring_clk edges, and rst_n for at least 1 clk
+    // cycle and until 1 ring_clk edge has sampled ring_rst_n low. rst_n is
+    // released at the first falling clk edge that the rule allows. Released
+    // before that ring edge, the core samples ring requests that are still
+    // unknown, and the pessimism of four states clocks the pending copy.
+    localparam int  CORE_RESET_CYCLES = 1;
+    localparam int  CORE_RESET_EDGES  = 1;
+    localparam int  RING_RESET        = 3;
+    localparam int  RING_WAIT         = 8;
 
     // Fresh, decision delay 4, every other field 0
     localparam logic [63:0] CAPTURE_RESET = 64'h8000_0004_0000_0000;
@@ -243,7 +247,11 @@ module reset_xcheck_tb;
                 ring_rst_n = 1'b1;
             end
             begin
-                core_cycles(CORE_RESET);
+                fork
+                    core_cycles(CORE_RESET_CYCLES);
+                    repeat (CORE_RESET_EDGES) @(posedge ring_clk);
+                join
+                @(negedge clk);
                 idle_inputs();
                 rst_n = 1'b1;
             end
