@@ -128,7 +128,7 @@ input with a valid flag (``smp_in_valid``, ``err_in_valid``,
 ``csum_in_valid``) is accepted in cycle *n* only when its flag is high and
 the core is out of reset in cycle *n*. ``csum_in_commit`` counts only with
 an accepted combined sum. Ring commands are taken only when the ring is
-out of reset, and updates and captures only as section 8 allows.
+out of reset, and updates and captures only as section 9 allows.
 
 4 Sample path
 =============
