@@ -22,6 +22,8 @@ Run  Commit   Stage         WNS ps     TNS ps   Hold ps  Overflow  DRC    Area u
 06   a833f01  sign-off      +21.4      0        +5.2     0         0      8,425
 07   fde923f  sign-off      +76.7      0        +6.0     0         0      8,966
 08   129241c  sign-off      +76.7      0        +6.0     0         0      8,966
+09   fde695e  global route  +12.8      0        +1.7     -         -      8,951
+10   0a644b9  sign-off      +76.7      0        +6.0     0         0      8,966
 ===  =======  ============  =========  =======  =======  ========  =====  ========
 
 Run 01 is the 9-bit row of the phase-width sweep (8 and 10 bits in its
@@ -29,4 +31,6 @@ record). Run 03 is the netlist synthesized with a 150 ps margin. Run 04
 compared synthesized netlists. Runs 06 and 07 are sign-off's own
 timing with its extracted parasitics, and ``signoff.csv`` holds the
 recorded figures of run 07 (written by ``signoff run --record``). Run 08
-rebuilt run 07 from a clean checkout with ``make signoff``.
+rebuilt run 07 from a clean checkout with ``make signoff``. Run 09 built
+commit fde695e with the synthesis margin that its record gives, which was
+never committed, and stopped at global route. Run 10 added the ECO stage.
