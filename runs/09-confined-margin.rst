@@ -36,8 +36,19 @@ S9     88.2                 38.5
 out    229.1                179.6
 =====  ===================  ===================
 
-The SLVT share at global route fell from 24% to 13.1%, which shows the
-same trade. The tightest stage lost 68 ps and the spread grew to 248 ps,
+The table gives the other figures at global route, from the global
+routes' own parasitics.
+
+=====================  ===========  ===========
+Figure                 Run 07       Run 09
+=====================  ===========  ===========
+setup WNS at SS        +24.5 ps     +8.0 ps
+hold WNS at FF         -3.4 ps      +1.7 ps
+SLVT share             24.3%        13.1%
+cells                  61,101       61,655
+=====================  ===========  ===========
+
+The fall of the SLVT share shows the same trade. The tightest stage lost 68 ps and the spread grew to 248 ps,
 so the run was stopped at global route and the clock-wide margin of
 run 07 was restored. A larger confined margin was not tried, since the
 loss through layout varies by stage and the ECO of run 10 addresses the
