@@ -31,8 +31,9 @@ R2    kit's SRAM model ORs a write into the old   high      own behavioral model
 R3    configuration, freeze and reset release     high      synchronous resets; double-buffered           bench runs ``ring`` and ``blocks``
       reach the 28 slices in different cycles               configuration moved by ``csum_in_commit``;
                                                             new block length at the next block start
-R4    plain register stages give a slack spread   high      stages sized by logic depth; the empty        per-stage slack table on placed and routed
-      of about 630 ps                                       output stage removed, 9 stages                timing at SS
+R4    plain register stages give a slack spread   high      stages sized by logic depth; the empty        per-stage slack table on routed timing at
+      of about 630 ps                                       output stage removed, 9 stages; inner         SS with sign-off's parasitics (run 10:
+                                                            stages lifted by the ECO's Vt swaps           138.5 ps)
 R5    clock gates hide the synchronous reset      medium    every gate enable in front of a reset         four-state reset simulation; bench run
       from the integrator and configuration                 register includes the reset                   ``reset_core``
 R6    ring handshakes have no outcome while the   medium    reset state synchronized into the ring;       bench run ``ring`` (core reset during a
