@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# checks.mk  Stage slack, broadcast loads and Vt share targets
+# checks.mk  Stage slack, broadcast loads, Vt share and hold buffers
 # ----------------------------------------------------------------------------
 
 STAGE         ?= detail_place
@@ -10,12 +10,12 @@ CHECK_DIR     = $(BUILD)/scripts
 STAGE_DB      = $(BUILD)/$(STAGE)/$(STAGE).odb
 STAGE_NETLIST = $(BUILD)/$(STAGE)/$(STAGE).v
 
-.PHONY: script-checks stage-slack broadcast-loads vt-share
-.PHONY: test-script-checks test-stage-slack test-broadcast-loads test-vt-share
+.PHONY: script-checks stage-slack broadcast-loads vt-share hold-buffers
+.PHONY: test-script-checks test-stage-slack test-broadcast-loads test-vt-share test-hold-buffers
 
 script-checks: stage-slack broadcast-loads vt-share
 
-test-script-checks: test-stage-slack test-broadcast-loads test-vt-share
+test-script-checks: test-stage-slack test-broadcast-loads test-vt-share test-hold-buffers
 
 # ============================================================================
 # Measurements on a layout stage
@@ -37,6 +37,11 @@ vt-share: $(STAGE_DB)
 	@mkdir -p $(CHECK_DIR)
 	python3 scripts/vt_share.py $(STAGE_NETLIST) $(CHECK_DIR)/vt_share.txt
 
+# Hold buffers of the final netlist, by the kind of path they pad
+hold-buffers: $(BUILD)/finish/finish.odb
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/hold_buffers.py $(BUILD)/final/$(DESIGN).v $(CHECK_DIR)/hold_buffers.txt
+
 # ============================================================================
 # Bad inputs
 # ============================================================================
@@ -50,3 +55,6 @@ test-broadcast-loads:
 
 test-vt-share:
 	python3 tests/cases/vt_share/run.py
+
+test-hold-buffers:
+	python3 tests/cases/hold_buffers/run.py

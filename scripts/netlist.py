@@ -14,6 +14,7 @@ class Cell:
     def __init__(self, name):
         self.name = name
         self.lef_class = ""
+        self.area = 0.0
         self.pins = {}
         self.clock_pins = set()
 
@@ -48,6 +49,8 @@ def read_lefs(paths):
                 continue
             elif words[0] == "CLASS" and pin is None:
                 cell.lef_class = " ".join(words[1:])
+            elif words[0] == "SIZE" and pin is None:
+                cell.area = float(words[1]) * float(words[3])
             elif words[0] == "PIN":
                 pin = words[1]
             elif words[0] == "DIRECTION" and pin:
