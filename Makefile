@@ -74,7 +74,7 @@ $(eval $(call layout_stage,scan_swap,$(BUILD)/pdn/pdn.odb))
 $(eval $(call layout_stage,place,$(BUILD)/scan_swap/scan_swap.odb))
 $(eval $(call layout_stage,scan_stitch,$(BUILD)/place/place.odb))
 $(eval $(call layout_stage,detail_place,$(BUILD)/scan_stitch/scan_stitch.odb))
-$(eval $(call layout_stage,cts,$(BUILD)/detail_place/detail_place.odb))
+$(eval $(call layout_stage,cts,$(BUILD)/detail_place/detail_place.odb flow/scan_restitch.tcl))
 $(eval $(call layout_stage,global_route,$(BUILD)/cts/cts.odb))
 $(eval $(call layout_stage,detail_route,$(BUILD)/global_route/global_route.odb))
 $(eval $(call layout_stage,eco,$(BUILD)/detail_route/detail_route.odb))
@@ -107,14 +107,16 @@ doc/layout.png: $(BUILD)/detail_place/detail_place.odb flow/picture.tcl tools/to
 	$(PICTURE) flow/picture.tcl > $(BUILD)/detail_place/picture.log 2>&1 || { tail -20 $(BUILD)/detail_place/picture.log; exit 1; }
 	$(SHRINK) $(BUILD)/detail_place/layout.png $@
 
-check-floorplan: $(BUILD)/detail_place/detail_place.odb
-	python3 scripts/check_floorplan.py --def $(BUILD)/detail_place/detail_place.def \
-	    --start-def $(BUILD)/place/place.def --chains $(BUILD)/scan_stitch/chains.txt --settings flow/settings.tcl --edge-pins flow/edge_pins.csv
+# The chains are restitched in the clock tree stage, so the check reads its
+# layout and its chain list.
+check-floorplan: $(BUILD)/cts/cts.odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/cts/cts.def \
+	    --start-def $(BUILD)/place/place.def --chains $(BUILD)/cts/chains.txt --settings flow/settings.tcl --edge-pins flow/edge_pins.csv
 
 # The check must reject a layout with one edge pin moved.
-test-check-floorplan: $(BUILD)/detail_place/detail_place.odb
-	python3 tests/cases/check_floorplan/run.py --def $(BUILD)/detail_place/detail_place.def \
-	    --start-def $(BUILD)/place/place.def --chains $(BUILD)/scan_stitch/chains.txt --settings flow/settings.tcl --edge-pins flow/edge_pins.csv
+test-check-floorplan: $(BUILD)/cts/cts.odb
+	python3 tests/cases/check_floorplan/run.py --def $(BUILD)/cts/cts.def \
+	    --start-def $(BUILD)/place/place.def --chains $(BUILD)/cts/chains.txt --settings flow/settings.tcl --edge-pins flow/edge_pins.csv
 
 # Synthesis through the stitched global placement, then the flow's own checks.
 ci-flow: $(BUILD)/scan_stitch/scan_stitch.odb

@@ -534,6 +534,15 @@ synchronizer stage. A lockup latch sits where a chain passes from
 ``ring_clk`` flops to ``clk`` flops. Clock gates (``jc_clock_gate``) are
 used throughout, with their test enable on ``scan_en``.
 
+The chains are stitched by position after global placement and stitched
+again once the clock tree is built. In the final order the chains take the
+clock leaves from west to east in 16 strips of equal flop count, and each
+chain starts and ends at the south edge of its strip. The flops of one leaf
+follow each other, and so do the leaves that hang on one net wherever the
+path allows, because neighbors on different branches of the tree see
+derates that no common path cancels and need hold buffers between them.
+The ``ring_clk`` flops of a chain come first.
+
 11 Floorplan
 ============
 

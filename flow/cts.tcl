@@ -143,6 +143,7 @@ foreach iterm $sram_pins {
 }
 global_connect
 detailed_placement
+source flow/scan_restitch.tcl
 
 # ============================================================================
 # Port budgets from the built tree

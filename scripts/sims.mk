@@ -8,7 +8,12 @@ SIM_THREADS  ?= 2
 SPEF         ?=
 
 SIMS_DIR      = $(BUILD)/sims
-SCAN_CHAINS   = $(BUILD)/scan_stitch/chains.txt
+
+# The clock tree stage restitches the chains, so a netlist from before it
+# takes the list of the first stitch and a later one the list of the second.
+PRE_TREE_STAGES = scan_stitch detail_place
+chain_stage     = $(if $(filter $(1),$(PRE_TREE_STAGES)),scan_stitch,cts)
+scan_chains     = $(BUILD)/$(call chain_stage,$(1))/chains.txt
 
 .PHONY: sims scan-shift reset-xcheck reset-xcheck-rtl clock-tree
 .PHONY: test-sims test-scan-shift test-reset-xcheck test-clock-tree
@@ -31,9 +36,9 @@ need_simulator = @test -n "$(strip $(call four_state,top,files.f))" || \
 # Both clocks pulse together with scan_en high, and every chain must return
 # its patterns after exactly its length, with the inversion chains.txt gives.
 define sim_stage
-scan-shift-$(1): $(BUILD)/$(1)/$(1).odb $(BUILD)/scan_stitch/scan_stitch.odb
+scan-shift-$(1): $(BUILD)/$(1)/$(1).odb $(BUILD)/$(call chain_stage,$(1))/$(call chain_stage,$(1)).odb
 	$$(need_simulator)
-	python3 scripts/scan_shift/scan_shift.py --netlist $(BUILD)/$(1)/$(1).v --chains $(SCAN_CHAINS) \
+	python3 scripts/scan_shift/scan_shift.py --netlist $(BUILD)/$(1)/$(1).v --chains $(call scan_chains,$(1)) \
 	    --out $(SIMS_DIR)/scan_shift/$(1) -- $$(call four_state,scan_shift_tb,$(SIMS_DIR)/scan_shift/$(1)/files.f)
 
 reset-xcheck-$(1): $(BUILD)/$(1)/$(1).odb
