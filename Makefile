@@ -17,6 +17,8 @@ export FLOW_HOME PYTHON_EXE
 export BUILD_DIR = $(BUILD)
 export THREADS
 
+.DEFAULT_GOAL := all
+
 include scripts/checks.mk
 include scripts/sims.mk
 

@@ -1,9 +1,9 @@
 .. ----------------------------------------------------------------------------
-.. 09-hold-buffers.rst  Hold buffers by class, scan chains restitched
+.. 11-hold-buffers.rst  Hold buffers by class, scan chains restitched
 .. ----------------------------------------------------------------------------
 
 ===================================================
-Run 09: hold buffers by class, chains restitched
+Run 11: hold buffers by class, chains restitched
 ===================================================
 
 The routed layout of commit 3f4c037 carries 4,203 hold buffers among its
