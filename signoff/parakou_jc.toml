@@ -43,7 +43,7 @@ model = ["sim/fakeram_256x64.v"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the scan chains are stitched by location after global placement"
+reason = "the scan chains are stitched by location after global placement and again by clock leaf once the tree is built"
 
 # Lockup latches stand where a chain passes from ring_clk flops to clk flops.
 [[allow]]
