@@ -34,8 +34,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_di
 
 # Low-Vt cells on the worst path into each endpoint below the target go to
 # their SLVT twin of the same footprint, so the routes stand as they are.
-# Flops and clock gates stay LVT. A swap that costs hold at either corner
-# is taken back.
+# Flops, clock gates and the kept port buffers stay as they are. A swap
+# that costs hold at either corner is taken back.
 proc slvt_twin {master} {
     if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} { return "" }
     if {[regexp {^(DFF|SDF|DHL|DLL|ICG|TAP|FILL)} $base]} { return "" }
@@ -84,6 +84,7 @@ for {set round 0} {$round < 8} {incr round} {
             set cell [get_property [get_property $point pin] instance]
             if {$cell eq "" || [get_property $cell ref_name] eq ""} continue
             set name [get_full_name $cell]
+            if {[[[ord::get_db_block] findInst $name] isDoNotTouch]} continue
             set twin [slvt_twin [get_property $cell ref_name]]
             if {$twin eq "" || [dict exists $round_swaps $name]} continue
             dict set round_swaps $name [get_property $cell ref_name]
