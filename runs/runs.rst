@@ -24,6 +24,8 @@ Run  Commit   Stage         WNS ps     TNS ps   Hold ps  Overflow  DRC    Area u
 08   129241c  sign-off      +76.7      0        +6.0     0         0      8,966
 09   fde695e  global route  +12.8      0        +1.7     -         -      8,951
 10   0a644b9  sign-off      +76.7      0        +6.0     0         0      8,966
+11   44a83e4  slack, power  +87.7      0        +6.7     0         -      8,862
+12   11efcf2  sign-off      +87.7      0        +6.7     0         0      8,862
 ===  =======  ============  =========  =======  =======  ========  =====  ========
 
 Run 01 is the 9-bit row of the phase-width sweep (8 and 10 bits in its
@@ -34,3 +36,6 @@ recorded figures of run 07 (written by ``signoff run --record``). Run 08
 rebuilt run 07 from a clean checkout with ``make signoff``. Run 09 built
 commit fde695e with the synthesis margin that its record gives, which was
 never committed, and stopped at global route. Run 10 added the ECO stage.
+Run 11 restitched the scan chains on the layout of commit 3f4c037, without
+the ECO, and ran only the slack and power checks. Run 12 joined both and
+recorded the figures of ``signoff.csv``.

@@ -4,16 +4,16 @@ parakou_jc,bench_error_latency_cycles,7
 parakou_jc,bench_sample_latency_cycles,9
 parakou_jc,bench_samples_per_cycle,8
 parakou_jc,bench_sum_latency_cycles,7
-parakou_jc,cell_area_um2,8965.59
+parakou_jc,cell_area_um2,8861.59
 parakou_jc,core_area_um2,20407.3
 parakou_jc,die_area_um2,21170.2
-parakou_jc,excepted_endpoints,240
+parakou_jc,excepted_endpoints,232
 parakou_jc,exceptions,6
-parakou_jc,hold_slack_ns,0.005992
+parakou_jc,hold_slack_ns,0.006693
 parakou_jc,max_delays_ns,0.889
 parakou_jc,period_ns,0.889
-parakou_jc,power_mw,61.9231
-parakou_jc,setup_slack_ns,0.076738
+parakou_jc,power_mw,61.761
+parakou_jc,setup_slack_ns,0.087684
 parakou_jc,synth_cells,53326
-parakou_jc,timed_endpoints,37380
-parakou_jc,wire_length_um,221073
+parakou_jc,timed_endpoints,37376
+parakou_jc,wire_length_um,224149
