@@ -644,8 +644,8 @@ M9     1.600     1.600       8.64
 =====  ========  ==========  ========
 
 The grid was sized for 150 mW with 2 mW per SRAM. The workload measures
-62 mW, and the static drop fed over the M9 pins is 0.41% of the supply
-(run 07), which leaves the top's grid most of the 2% per rail.
+61.8 mW, and the static drop fed over the M9 pins is 0.41% of the supply
+(run 12), which leaves the top's grid most of the 2% per rail.
 
 13 Clock tree
 =============
@@ -658,8 +658,8 @@ flop latency, because the SRAM inputs need about 50 ps of hold while their
 setup paths have over 500 ps in hand. ``ring_clk`` has its own small tree,
 delayed at its port until its mean latency meets that of ``clk``, because
 the two are pulsed in phase in ``shift``. At SS the latency at the
-registers is 159 to 255 ps against the 350 ps cap (run 07), and the port
-registers lie within 20 ps of the mean arrival that every port budget
+registers is 159 to 254 ps against the 350 ps cap (run 12), and the port
+registers lie within 19 ps of the mean arrival that every port budget
 counts from.
 
 14 RTL freeze

@@ -145,7 +145,8 @@ The list gives what the checks above leave out or could not decide.
 * ``scan_out`` is not checked by the testbench, because it is tied low in
   the RTL and driven by the chains in the netlists. The scan shift
   simulation covers it on the netlists.
-* The sign-off ``rtl`` check proves 26,407 of 28,864 compare points and
-  rests on 20,000 random cycles for the coefficient registers of S3.
+* The sign-off ``rtl`` check proves 26,385 of 28,863 compare points
+  (run 12) and rests on 20,000 random cycles for the coefficient
+  registers of S3.
 * Timing through the SRAMs rests on a typical-only view and is an
   estimate.
