@@ -17,12 +17,13 @@ that meet where the slices abut, so the row needs no wiring between them.
 Section 9 lists the hand-off views and what their timing models leave
 out.
 
-Every measured figure names its run. The figures marked (run 07) come from
-the layout and sign-off report of run 07 (commit fde923f), which run 08
-(commit 129241c) rebuilt exactly from a clean checkout. Those read from the
-hand-off views were written from that layout by ``make handoff``. All of
-them will move with the release layout, and ``make handoff`` prints the
-ones of the views again.
+Every measured figure names its run. The figures marked (run 12) come from
+the layout and sign-off report of run 12 (commit 11efcf2), the first
+layout with both the scan chains restitched after the clock tree and the
+ECO stage. Those read from the hand-off views were written from that
+layout by ``make handoff``. The release build, not yet run, rebuilds this
+layout from a clean checkout, and ``make handoff`` then prints the figures
+of the views again.
 
 2 Placement and abutment
 ========================
@@ -75,7 +76,7 @@ so the outer lanes of the two end slices resample against zero.
 ------------------------
 
 The north and south pins are on M5, 24 nm wide and 84 nm deep. The table
-gives the span of each group along its edge in the abstract of run 07,
+gives the span of each group along its edge in the abstract of run 12,
 from the west edge.
 
 ================================================  =====  ================
@@ -106,35 +107,35 @@ model step of ``make handoff`` writes it for each corner, with the early
 and late arrivals under the 5% OCV derate, to
 ``parakou_jc_ss_clocks.csv`` and ``parakou_jc_ff_clocks.csv``. The table
 gives them for an ideal edge at the pin, with the earliest and latest clock
-tree delay that the models carry (run 07).
+tree delay that the models carry (run 12).
 
 ======  ========  =========  ========  ===================  ==============
 Corner  Mean ps   Early ps   Late ps   Model tree ps        Registers
 ======  ========  =========  ========  ===================  ==============
-SS      204.3     185.8      222.8     125.4 to 237.3       8,840
-FF      125.4     114.8      136.0     79.7 to 150.6        8,840
+SS      204.2     185.7      222.7     125.5 to 236.5       8,840
+FF      125.4     114.8      135.9     79.8 to 149.8        8,840
 ======  ========  =========  ========  ===================  ==============
 
 The earliest tree delay is at an SRAM clock pin, which the tree clocks
 ahead of the flops (specification, section 13). The models' tree delays
-carry no derate. With the late derate the latest arrival at SS is 249.2 ps,
-within the 350 ps cap (run 07). The tree delay grows with the transition of
-the spine at the pin, at SS by 8.9 ps for a rising and 10.9 ps for a falling
-edge of 40 ps (the models' tables, run 07).
+carry no derate. With the late derate the latest arrival at SS is 248.3 ps,
+within the 350 ps cap (run 12). The tree delay grows with the transition of
+the spine at the pin, at SS by 8.8 ps for a rising and 10.9 ps for a falling
+edge of 40 ps (the models' tables, run 12).
 
 The block's own sign-off drives ``clk`` through a BUFx4_ASAP7_75t_R, as the
 constraints drive every input, so its figures read later than these by the
-driver's delay and transition into the 12.1 fF of the ``clk`` pin. It gives
-a mean arrival of 236.0 ps at SS, and 159.2 to 255.2 ps at the sinks with
-the latest late arrival at 276.3 ps (run 07).
+driver's delay and transition into the 12.2 fF of the ``clk`` pin. It gives
+a mean arrival of 235.8 ps at SS, and 159.2 to 254.4 ps at the sinks with
+the latest late arrival at 275.5 ps (run 12).
 
 3.2 Ring clock
 --------------
 
 ``ring_clk`` enters on the south edge at x = 85.452 um and runs at 100 MHz,
 asynchronous to ``clk`` in ``func``. Its mean arrival at the ring's 121
-registers is 243.6 ps at SS and 141.7 ps at FF from an ideal edge
-(run 07). The ring passes from slice to slice, so the top balances
+registers is 243.7 ps at SS and 141.6 ps at FF from an ideal edge
+(run 12). The ring passes from slice to slice, so the top balances
 ``ring_clk`` along the row as it does ``clk`` (section 9.3).
 
 3.3 Modes
@@ -262,14 +263,16 @@ left to the slice beyond it.
 ======
 
 Full scan uses 16 chains from ``scan_in[i]`` to ``scan_out[i]``. In the
-run-07 netlist they hold 8,951 scan flops, 559 or 560 a chain. The 10
-synchronizer flops are the only flops left out. Chains 6 to 9 start with
-the 115 scan flops of the ring domain and pass to ``clk`` flops through a
-lockup latch each, a DLLx1_ASAP7_75t_L open while ``ring_clk`` is low.
-Every scan flop returns the inverse of its scan input, so a chain of odd
-length (559) shifts out the complement of what went in. The stitch picks
-the chains by location, so the lengths and the ring chains can change from
-one layout to the next.
+run-12 netlist they hold 8,951 scan flops, 559 or 560 a chain. The 10
+synchronizer flops are the only flops left out. Chains 6 and 7 start with
+the 115 scan flops of the ring domain (8 and 107 of them) and pass to
+``clk`` flops through a lockup latch each. The two latches are
+DLLx1_ASAP7_75t_L, open while ``ring_clk`` is low, and ``scan_in[6]`` and
+``scan_in[7]`` are taken on ``ring_clk``. Every scan flop returns the
+inverse of its scan input, so a chain of odd length (559 in chains 0, 1, 3,
+5, 7, 8, 10, 12 and 14) shifts out the complement of what went in. The
+chains are stitched again by clock leaf once the clock tree is built, so
+the lengths and the ring chains can change from one layout to the next.
 
 For shift the tester holds ``scan_en`` high, pulses ``clk`` and
 ``ring_clk`` in phase at 100 MHz, and drives and samples the scan ports
@@ -291,11 +294,11 @@ The die width is no multiple of the pitch, so the straps of neighboring
 slices do not fall on one grid, and the top meets each slice's straps
 where they are.
 
-The slice draws 61.9 mW on the testbench's sustained workload at TT
-(run 07). Its own static drop, with ideal supplies at every strap and 2 mW
-counted for each SRAM, is 0.33% of the supply on ``VDD`` and 0.41% on
-``VSS`` (2.28 and 2.87 mV, run 07). The drops of the two levels add, so
-the top's grid must keep its own drop at the slice's straps within 1.67%
+The slice draws 61.8 mW on the testbench's sustained workload at TT
+(run 12). Its own static drop, with ideal supplies at every strap and 2 mW
+counted for each SRAM, is 0.32% of the supply on ``VDD`` and 0.41% on
+``VSS`` (2.26 and 2.84 mV, run 12). The drops of the two levels add, so
+the top's grid must keep its own drop at the slice's straps within 1.68%
 on ``VDD`` and 1.59% on ``VSS``. The slice's share grows with its
 current.
 
@@ -334,7 +337,7 @@ fast model takes the slow clock-to-output. The session reads the ``func``
 constraints without their ``set_driving_cell`` lines, since the model
 writer would count the driver into every arc, and so it sees an ideal
 clock edge at the pin. The logs of both sessions name only their own
-corner's libraries (run 07).
+corner's libraries (run 12).
 
 9.2 Budget check
 ----------------
@@ -380,25 +383,25 @@ constraints already hold the block's own derates, while their
 clock-to-output and tree delays carry none, so the check derates those as
 the top's timing will. The block's sign-off counts from one register near
 the mean instead, so its port slacks differ from these margins by a few
-picoseconds (``csum_in_valid`` has 92.2 ps of setup slack at SS there and
-a margin of 97.0 ps here, run 07). The table gives the smallest margin of
+picoseconds (``csum_in_valid`` has 142.9 ps of setup slack at SS there and
+a margin of 147.4 ps here, run 12). The table gives the smallest margin of
 each port group, setup at SS and hold at FF, where each is tightest
-(run 07).
+(run 12).
 
 ======================================  ========  ==============  ===========
 Ports                                   Budget    Setup SS ps     Hold FF ps
 ======================================  ========  ==============  ===========
-``smp_in_*``, ``rst_n``                 400 ps    238.7           20.7
-``smp_out_*``                           400 ps    221.8           22.7
-``err_in_*``                            445 ps    187.9           32.6
-``psum_out_*``                          485 ps    215.5           26.7
-``csum_in_*``                           485 ps    97.0            24.0
-``west_in_data``, ``east_in_data``      315 ps    206.9           17.9
-``west_out_data``, ``east_out_data``    315 ps    218.6           23.5
-``ring_*`` inputs                       4 ns      5,583.4         10.9
-``ring_out``                            4 ns      5,781.5         39.3
-``scan_in``                             400 ps    261.0           22.1
-``scan_out``                            400 ps    264.0           19.4
+``smp_in_*``, ``rst_n``                 400 ps    243.0           24.7
+``smp_out_*``                           400 ps    227.4           27.1
+``err_in_*``                            445 ps    187.1           33.8
+``psum_out_*``                          485 ps    217.6           26.0
+``csum_in_*``                           485 ps    147.4           29.0
+``west_in_data``, ``east_in_data``      315 ps    223.7           22.8
+``west_out_data``, ``east_out_data``    315 ps    222.0           24.2
+``ring_*`` inputs                       4 ns      5,584.1         10.1
+``ring_out``                            4 ns      5,795.9         34.0
+``scan_in``                             400 ps    255.6           22.0
+``scan_out``                            400 ps    245.9           12.3
 ======================================  ========  ==============  ===========
 
 ``make handoff`` writes the full table to
@@ -414,14 +417,14 @@ cap and a cut file, and passes only when each is rejected.
 The check also times each output against the input of the next slice that
 it drives, with both slices clocked at the same time at their pins and the
 output loaded by the input's capacitance. The table gives the smallest
-slacks (run 07).
+slacks (run 12).
 
 =====================================  ============  ============
 Path                                   Setup SS ps   Hold FF ps
 =====================================  ============  ============
-``east_out_data`` to ``west_in_data``  373.7         73.4
-``west_out_data`` to ``east_in_data``  377.8         76.8
-``ring_out`` to ``ring_in``            9,651.4       82.6
+``east_out_data`` to ``west_in_data``  374.9         80.8
+``west_out_data`` to ``east_in_data``  383.7         79.3
+``ring_out`` to ``ring_in``            9,668.6       76.2
 =====================================  ============  ============
 
 The skew of the top's spine between the pins of neighboring slices must
@@ -438,8 +441,8 @@ only as an estimate.
   SS and FF with twice the OCV derate, 10%. Every figure that rests on an SRAM path
   is an estimate. No port arc passes through an SRAM, because every port
   is registered, but the SRAM clock pins set the models' earliest tree
-  delay. At run 07 the SRAM paths keep 527.1 ps of setup slack in and
-  645.3 ps out at SS, and 12.4 ps of hold slack in and 118.5 ps out at FF,
+  delay. At run 12 the SRAM paths keep 530.5 ps of setup slack in and
+  647.0 ps out at SS, and 15.9 ps of hold slack in and 119.6 ps out at FF,
   as estimates. The model session writes them to
   ``build/handoff/work/ss_sram.rpt`` and ``ff_sram.rpt``.
 * The GDS holds no layout of the SRAM, only the abstract of its LEF, since
@@ -455,10 +458,11 @@ only as an estimate.
 * There is no model of ``shift``. ``scan_en`` carries no arc, and the scan
   ports are modelled only as ``func`` sees them. Shift timing at the top
   comes from the netlist, the SPEF and ``parakou_jc_shift.sdc``.
-* The models hold no path inside the slice. Its own sign-off gave +76.7 ps
-  of setup slack at SS and +6.0 ps of hold slack at FF (run 07). The
-  minimum period of ``clk`` in the SS model, 798.1 ps, is set by the
-  detector's path from its products to the cycle term (run 07).
+* The models hold no path inside the slice. Its own sign-off gave +87.7 ps
+  of setup slack at SS and +6.7 ps of hold slack at FF (run 12). The
+  minimum period of ``clk`` in the SS model, 799.1 ps, is set by the
+  recursion's path from a copy of the proportional shift through the
+  shifter to the estimate register (run 12).
 * Both SPEF files hold the same extraction, because the kit's extraction
   rules have one corner. The corners differ in their cells alone.
 * There is no TT model. The block's power and IR figures of section 8 are
