@@ -32,8 +32,8 @@ R3    configuration, freeze and reset release     high      synchronous resets; 
       reach the 28 slices in different cycles               configuration moved by ``csum_in_commit``;
                                                             new block length at the next block start
 R4    plain register stages give a slack spread   high      stages sized by logic depth; the empty        per-stage slack table on routed timing at
-      of about 630 ps                                       output stage removed, 9 stages; inner         SS with sign-off's parasitics (run 10:
-                                                            stages lifted by the ECO's Vt swaps           138.5 ps)
+      of about 630 ps                                       output stage removed, 9 stages; inner         SS with sign-off's parasitics (release
+                                                            stages lifted by the ECO's Vt swaps           run 13: 133.8 ps)
 R5    clock gates hide the synchronous reset      medium    every gate enable in front of a reset         four-state reset simulation; bench run
       from the integrator and configuration                 register includes the reset                   ``reset_core``
 R6    ring handshakes have no outcome while the   medium    reset state synchronized into the ring;       bench run ``ring`` (core reset during a

@@ -21,9 +21,9 @@ Every measured figure names its run. The figures marked (run 12) come from
 the layout and sign-off report of run 12 (commit 11efcf2), the first
 layout with both the scan chains restitched after the clock tree and the
 ECO stage. Those read from the hand-off views were written from that
-layout by ``make handoff``. The release build, not yet run, rebuilds this
-layout from a clean checkout, and ``make handoff`` then prints the figures
-of the views again.
+layout by ``make handoff``. The release run of release 1.0 (run 13,
+commit 50ced18) rebuilt this layout exactly from a clean checkout, so
+every figure holds for the release views.
 
 2 Placement and abutment
 ========================

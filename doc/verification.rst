@@ -68,6 +68,12 @@ at 1 at SRAM 2, changes only the macro pin while the core is in reset, and
 the sign-off bench may not look inside the design. The pin watch of
 section 2 catches it.
 
+The release run of release 1.0 (run 13, ``make signoff`` on commit
+50ced18) repeated all of this. The bench took 2.3 s of simulation,
+coverage was 100% of lines and branches, the runs caught 29 of the 30
+general mutants and all 20 control mutants, and the gate-level runs
+passed on the synthesized and final netlists.
+
 2 Own checks
 ============
 
@@ -112,7 +118,7 @@ netlist in CI.
 The four-state reset simulation follows the power-up sequence of the
 integration notes, section 4.3, and releases ``rst_n`` at the first ``clk``
 edge that it allows. It passes on the RTL and on the final netlist of run
-07. Its bad inputs are an estimate gate without its reset and a release of
+13. Its bad inputs are an estimate gate without its reset and a release of
 the core before the first ring edge, which leaves the pending copy marked
 as written. The same early release passes from eight random two-state
 starts, which supports the integration notes' reason that the rule is
@@ -146,7 +152,7 @@ The list gives what the checks above leave out or could not decide.
   the RTL and driven by the chains in the netlists. The scan shift
   simulation covers it on the netlists.
 * The sign-off ``rtl`` check proves 26,385 of 28,863 compare points
-  (run 12) and rests on 20,000 random cycles for the coefficient
+  (runs 12 and 13) and rests on 20,000 random cycles for the coefficient
   registers of S3.
 * Timing through the SRAMs rests on a typical-only view and is an
   estimate.

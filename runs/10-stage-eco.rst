@@ -63,21 +63,21 @@ the swaps stop at an SLVT share of 30%. Its log reads
 The stage table, with sign-off's SS parasitics of the final layout
 (``make stage-slack STAGE=finish``), before and after:
 
-=====  =============  =============  ============================================
-Stage  Run 07 ps      Run 10 ps      Worst endpoint in run 10
-=====  =============  =============  ============================================
-in     239.2          239.2          ``u_input.s1_valid_q``
-S2     188.3          188.3          ``u_lane2.u_window.s2_taps_q[92]``
-S3      93.8          125.4          ``u_lane1.g_interp[0].u_farrow.s3_c1_q[13]``
-S4     113.9          123.6          ``u_lane3.g_interp[1].u_farrow.s4_h1_part_q[19]``
-S5     114.1          129.0          ``u_lane2.g_interp[3].u_farrow.s5_h1_q[14]``
-S6     111.4          126.3          ``u_lane3.g_interp[0].u_farrow.s6_h2_part_q[19]``
-S7     110.8          120.8          ``u_lane1.g_interp[0].u_farrow.s7_h2_q[15]``
-S8     113.8          117.5          ``u_lane1.g_interp[2].u_farrow.s8_y_part_q[19]``
-S9      96.5          125.1          ``u_lane0.g_interp[0].u_farrow.y_q[5]``
-out    256.0          256.0          ``smp_out_data[94]``
-spread 162.2          138.5
-=====  =============  =============  ============================================
+======  =============  =============  ============================================
+Stage   Run 07 ps      Run 10 ps      Worst endpoint in run 10
+======  =============  =============  ============================================
+in      239.2          239.2          ``u_input.s1_valid_q``
+S2      188.3          188.3          ``u_lane2.u_window.s2_taps_q[92]``
+S3       93.8          125.4          ``u_lane1.g_interp[0].u_farrow.s3_c1_q[13]``
+S4      113.9          123.6          ``u_lane3.g_interp[1].u_farrow.s4_h1_part_q[19]``
+S5      114.1          129.0          ``u_lane2.g_interp[3].u_farrow.s5_h1_q[14]``
+S6      111.4          126.3          ``u_lane3.g_interp[0].u_farrow.s6_h2_part_q[19]``
+S7      110.8          120.8          ``u_lane1.g_interp[0].u_farrow.s7_h2_q[15]``
+S8      113.8          117.5          ``u_lane1.g_interp[2].u_farrow.s8_y_part_q[19]``
+S9       96.5          125.1          ``u_lane0.g_interp[0].u_farrow.y_q[5]``
+out     256.0          256.0          ``smp_out_data[94]``
+spread  162.2          138.5
+======  =============  =============  ============================================
 
 ``STAGE SLACK PASS``: the tightest stage is S8 at 117.5 ps and the output
 stage lies 138.5 ps above it. Eight endpoints stay below the ECO's 125 ps
@@ -112,6 +112,6 @@ stage slack spread            162.2 ps               138.5 ps
 
 The worst setup path of the clock lies outside the sample pipeline, so the
 swaps leave it and hold where they were. The SLVT and broadcast load
-scripts pass (26.0% and 19 loads at most). The scan shift, four-state
+scripts pass (26.0% and 20 loads at most). The scan shift, four-state
 reset and clock tree scripts were not run on this layout, whose clock
 tree and chains equal run 07's.

@@ -78,7 +78,7 @@ static IR drop                0.41%                  0.41%
 clock latency at SS, max      249.8 ps               249.5 ps
 clock skew, port skew         40.7, 19.2 ps          39.1, 18.6 ps
 stage slack spread            138.5 ps               133.8 ps
-broadcast loads, most         19                     19
+broadcast loads, most         20                     20
 mutants caught                93%                    97%
 ============================  =====================  =====================
 

@@ -26,6 +26,7 @@ Run  Commit   Stage         WNS ps     TNS ps   Hold ps  Overflow  DRC    Area u
 10   0a644b9  sign-off      +76.7      0        +6.0     0         0      8,966
 11   44a83e4  slack, power  +87.7      0        +6.7     0         -      8,862
 12   11efcf2  sign-off      +87.7      0        +6.7     0         0      8,862
+13   50ced18  sign-off      +87.7      0        +6.7     0         0      8,862
 ===  =======  ============  =========  =======  =======  ========  =====  ========
 
 Run 01 is the 9-bit row of the phase-width sweep (8 and 10 bits in its
@@ -38,4 +39,6 @@ commit fde695e with the synthesis margin that its record gives, which was
 never committed, and stopped at global route. Run 10 added the ECO stage.
 Run 11 restitched the scan chains on the layout of commit 3f4c037, without
 the ECO, and ran only the slack and power checks. Run 12 joined both and
-recorded the figures of ``signoff.csv``.
+recorded the figures of ``signoff.csv``. Run 13 is the release run of
+release 1.0, ``make signoff`` from a clean checkout, which rebuilt run 12's
+layout exactly.
