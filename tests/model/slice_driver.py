@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# slice_driver.py  Cycle helpers shared by the model tests
+# slice_driver.py  Cycle-level drive of the model for its tests
 # ----------------------------------------------------------------------------
 
 from model.jc_model import Slice, update_word
