@@ -144,3 +144,4 @@ clean:
 
 include ci.mk
 include signoff.mk
+include eco/eco.mk

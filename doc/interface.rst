@@ -154,13 +154,19 @@ Bits       Field
 42:41      active block length code
 43         active freeze
 48:44      active slice index, clamped
-61:49      zero
+49         estimate limit since the previous answered capture
+           (release 1.1; zero in 1.0)
+50         integrator hold since the previous answered capture
+           (release 1.1; zero in 1.0)
+61:51      zero
 62         pending copy written since the core reset
 63         fresh: the core answered this capture
 =========  ===========================================================
 
 A capture that is refused while the core is in reset, or withdrawn
-unanswered, loads a word that is all zero, bit 63 included.
+unanswered, loads a word that is all zero, bit 63 included. Bits 49 and 50
+are sticky. The specification's section 7.4 says which update sets them and
+when the answered capture that reports them clears them.
 
 4.3 Ring commands
 -----------------
@@ -229,6 +235,15 @@ combined sum while a ramp runs               new ramp from the old ramp's
                                              end point
 combined sums in consecutive cycles          applied in order, each to the
                                              result of the one before
+status bit set at the edge at which the      the snapshot holds the bit as
+snapshot loads (release 1.1)                 it was before; the bit stays
+                                             set for the next answered
+                                             capture
+core reset during a capture (release 1.1)    both status bits cleared;
+                                             events before the reset are
+                                             not reported
+ring reset during a capture (release 1.1)    answer lost with the status
+                                             bits that it carried
 commit that changes *D*                      errors ignored until
                                              *t* - *D* ≥ *t*\ :sub:`c` + 6
 ===========================================  ===============================

@@ -466,6 +466,39 @@ t + 7  lane phase registers and their clones
 The lane phase registers hold only the top 2 + *P* bits that the
 interpolators use. The full-width ramp accumulators sit in front of them.
 
+7.4 Status bits
+---------------
+
+Release 1.1 adds two sticky status bits to the capture word (interface
+description, section 4.2). In release 1.0 both bits are zero. Each bit is
+set by an update, that is a combined sum accepted while freeze is clear:
+
+========================  ==================================================
+Bit                       Set by an update that
+========================  ==================================================
+estimate limit            leaves *E*' at 2\ :sup:`31` - 1 or -2\ :sup:`31`,
+                          whether or not *E* was there before
+integrator hold           takes the hold of section 7.1
+========================  ==================================================
+
+An update whose *E*' is written at edge *t* + 3 sets its bits at edge
+*t* + 4, one cycle after *E*'. A bit stays set until a capture that the
+core answers (section 9.2) has loaded it into the snapshot. The snapshot
+loads at the edge after the cycle in which the core takes the capture, and
+the bits clear at that edge unless an update sets them again at the same
+edge. An update whose bits are set at the edge at which the snapshot loads
+is therefore reported by the next answered capture, and one whose bits were
+set at an earlier edge by this one. Every update that sets a bit is reported
+by exactly one answered capture. A capture that the core takes in cycle
+*t* + 3 reports *E*' of that update but leaves its bits to the next
+capture.
+
+A core reset clears both bits. A frozen sum changes neither bit. A capture
+that is refused or withdrawn leaves the bits as they are. A ring reset that
+loses a capture answer (section 9.3) loses the bits that the answer carried,
+since the core cleared them when it answered; the ring master, which gives
+the ring reset, treats the status since its previous capture as unknown.
+
 8 Configuration
 ===============
 
@@ -501,7 +534,7 @@ whole chip, the farthest slice's word first.
 update request. The core copies the shadow to its pending copy when it
 sees the request and acknowledges. ``ring_capture`` raises the capture
 request. The core stores a snapshot of the estimate and status and
-acknowledges, and the ring side loads the snapshot into the shift register
+acknowledges, which answers the capture, and the ring side loads the snapshot into the shift register
 when it sees the acknowledge. The shadow and snapshot registers hold still
 while their request or acknowledge is high, so the data cross without
 synchronizers of their own.
