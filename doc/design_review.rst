@@ -12,7 +12,8 @@ Parakou-JC plan review
 The plan was read by reviewers who had only the requirements and the plan,
 each working concrete cases through it. Every finding below was shown with
 a failing case. The plan was then fixed, and the specification carries the
-fix. A second reading of the plan later added the cases of section 3.
+fix. A second reading of the plan later added the cases of section 3, and
+the review of the ECO 1 plan (status bits of release 1.1) those of section 4.
 
 2 First review
 ==============
@@ -71,3 +72,53 @@ S4    core reset during an update leaves slices   medium    pending copy cleared
       with different pending gains, then one                capture word reports whether the pending      ``test_pending_copy_cleared_by_core_reset``
       commit splits the recursion                           copy was written; master repeats the update
 ====  ==========================================  ========  ============================================  ==========================================
+
+4 ECO 1 review
+==============
+
+The ECO 1 plan was read with only the requirements, the specification and
+the plan, before the ECO was built. The reading worked each case cycle by
+cycle and showed nine faults. The table gives them with their disposition.
+
+====  ==========================================  ========  ============================================  ==========================================
+ID    Failing case                                Severity  Fix or reason for none                        Covered by
+====  ==========================================  ========  ============================================  ==========================================
+E1    core reset after the ring side has seen     medium    no change to the 1.0 snapshot reset, which    interface description, section 5; the
+      the acknowledge: the answer still loads,              the ECO may not touch; the ordering table     ring master's rule in the specification,
+      from a snapshot that the reset may clear              now gives the outcome by phase, and the       section 8 (not simulated: no run resets
+      at the load edge; the 1.0 table said the              master discards a capture answer whose        the core after the acknowledge)
+      request is withdrawn                                  handshake overlapped a core reset
+E2    a frozen sum at the limit would set the     medium    none needed: ``u3_valid_q`` carries only      bench run ``status`` (commit with freeze
+      bits if the event valid ignored freeze                sums accepted with freeze clear, since the    on a sum at the limit)
+                                                            sum's own freeze stops it at U2; the plan
+                                                            now says so
+E3    snapshot bits 49 and 50 may not exist in    medium    none needed: they exist in 1.0, kept by the   frozen check of ``parakou_jc_eco1``; cone
+      1.0, so the ECO would change ring                     register policy with tie cells on their       report of the ECO
+      registers and add a crossing                          data pins; the plan now says so
+E4    both sticky flops join the same chain and   low       each new flop goes to a different chain of    floorplan check and scan shift on the ECO
+      break the one-flop balance                            the fewest flops                              layout
+E5    the frozen table omits the swept tie cells  low       tie cells listed as exceptions with their     frozen check of ``parakou_jc_eco1``
+      and the rerouted clock-leaf wires                     reason; rerouted wires are counted in the
+                                                            rerouted-net goal
+E6    taps on 1.0 nets can push a 1.0 path past   medium    the plan records such a miss and copies the   sign-off timing of ``parakou_jc_eco1`` and
+      a limit with no remedy allowed                        cone deeper before touching a 1.0 cell        the stage slack table
+E7    the ECO's own goals are missing             medium    bounds derived from the cone report before    goals of ``parakou_jc_eco1`` (ECO plan,
+                                                            the sign-off run                              section 5.1)
+E8    a capture taken in cycle *t* + 3 reports    low       the snapshot takes the events of its own      bench run ``status``; model tests of the
+      *E*' without its status, and the next                 cycle, so that estimate and status agree;     status bits
+      capture reports an update made before the             a take clears both bits (specification,
+      previous one                                          section 7.4)
+E9    the specification names the stale word of   low       reference corrected to the interface          none (text)
+      a section that does not define it                     description, section 4.2
+====  ==========================================  ========  ============================================  ==========================================
+
+The reading also worked these cases through without a fault: captures
+taken from *t* + 2 to *t* + 5 and later around one update, back-to-back
+sums at the limit with takes around them, sums that leave and re-enter the
+limit, a limit reached by saturation without hold, a hold that leaves the
+limit, an integral increment of zero, zero gains at the limit, a core reset
+in each cycle of an update and before a take, a capture refused while the
+core is in reset or just after *T0*, an update in *T0*, ring resets of one
+to three cycles around a capture, a capture while one is busy, the reset of
+``u3_hold_q`` (masked by the valid flag), and the plan's handshake and
+floorplan figures.

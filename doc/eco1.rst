@@ -46,12 +46,19 @@ Register                        Change  Clock             Next state from
 ==============================  ======  ================  ===================================
 
 ``u3_hold_q`` loads with the estimate at edge *t* + 3, under the same
-clock gate, and the two sticky registers take the events at edge *t* + 4.
-The limit compare reads ``estimate_copy_q``, the copy that already feeds
-the anti-windup compares, so that the broadcast estimate gains no load.
-Every other register keeps its next-state function, and the equivalence
-check of sign-off proves the final layout against the patched RTL's
-netlist.
+clock gate. ``u3_valid_q`` is high in cycle *t* + 3 only for a sum that
+was accepted with freeze clear, because the freeze that the sum carries
+(after its own commit) already stops it at U2, so a frozen sum raises no
+event. The events of cycle *t* + 3 go straight into a snapshot loaded at
+edge *t* + 4 and into the sticky registers otherwise. The limit compare
+reads ``estimate_copy_q``, the copy that already feeds the anti-windup
+compares, so that the broadcast estimate gains no load.
+
+In 1.0, synthesis kept ``snapshot_q[49]`` and ``snapshot_q[50]`` as flops
+(registers are kept by policy) with their data inputs on tie cells, so the
+ECO moves their data pins and no ring register changes. Every other
+register keeps its next-state function, and the equivalence check of
+sign-off proves the final layout against the patched RTL's netlist.
 
 3 Build
 =======
@@ -84,14 +91,22 @@ netlist.
 2. Each new flop hangs on the clock-tree leaf net of the nearest 1.0 flop
    behind the same clock gate (``u3_hold_q``) or on the free ``clk``
    (the two sticky registers). No clock-tree cell is added or moved.
-3. Each new flop joins the scan chain of its leaf's neighbour, next to it,
-   on a chain that holds 551 flops, so that the 16 chains stay within one
-   flop of each other.
+3. Each new flop joins a chain that holds the fewest flops at that point,
+   a different one for each, right after the nearest flop of such a chain
+   on its own clock leaf (else of its own clock). It takes over the link
+   into the next flop, with any hold buffer on it, so that the 16 chains
+   stay within one flop of each other. The chain list of the ECO layout is
+   written for the scan shift check.
 4. Only nets whose pins changed are rerouted: their wires are removed,
    and global and detailed routing run incrementally.
 5. Timing is checked on the sign-off command's own extraction of the ECO
    layout at SS and FF. A hold miss on a new path gets a delay cell on that
-   path. No 1.0 cell is resized, moved or rebuffered.
+   path. No 1.0 cell is resized, moved or rebuffered. The 1.0 nets that
+   the cones read gain one load each, and the two clock leaves and the
+   scan links that the new flops join are rerouted. If a 1.0 path or net
+   then misses a limit, the miss is recorded with its path, and the cone
+   that loads it is copied deeper (a new gate in place of the tap) before
+   any 1.0 cell is touched.
 6. Fill, supplies, the final DEF, netlist and GDS are made as in the 1.0
    finish stage.
 
@@ -101,9 +116,11 @@ netlist.
 The sign-off configuration ``parakou_jc_eco1`` compares the final layout
 with the 1.0 final DEF. It keeps the ports, pin shapes and pin order, the
 outline, the placement of the 1.0 cells and the clock tree. The exceptions
-are the new flops, which are new sinks of the tree, and the filler cells
-removed where new cells stand. Each exception is listed with its reason in
-the configuration.
+are the three new flops, which are new sinks of existing leaves, and the
+two tie cells that held snapshot bits 49 and 50 at zero, which the sweep
+removes. The check does not compare filler cells, so the fillers that give
+way to new cells need no entry. The wires of rerouted nets, clock leaves
+included, are counted in the rerouted-net figure.
 
 5 Targets
 =========
@@ -113,7 +130,27 @@ with the die-area goal and the project's own scripts (stage slack spread at
 most 150 ps, broadcast loads at most 24, SLVT at most 32%, floorplan, scan
 shift through all 16 chains, four-state reset, clock insertion within
 350 ps). The ECO adds goals of its own on the figures of the frozen check.
-They are set in section 5.1 before the ECO runs.
+
+5.1 ECO bounds
+--------------
+
+The bounds were set from the cone report of the patched synthesis (28
+copied cells, 32 cone inputs, 3 new flops, 2 data pins moved, 2 cells
+swept) before the sign-off run of the ECO layout. The table derives them.
+
+================  =====  =================================================
+Figure            Bound  Derivation
+================  =====  =================================================
+cells moved       0      no 1.0 cell may move
+cells resized     0      no 1.0 cell is resized
+cells removed     2      the two tie cells that the sweep finds
+cells added       40     28 copied cells and 3 flops, with room for three
+                         delay cells on each new flop's paths
+nets rerouted     100    31 new nets (28 cells, 3 flops), 32 cone inputs,
+                         2 clock leaves, 2 scan-enable nets and 3 scan
+                         links give 70; a third more is left for the
+                         neighbours that the router moves
+================  =====  =================================================
 
 6 Verification
 ==============

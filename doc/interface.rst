@@ -213,8 +213,14 @@ ring cycle                                   the shift; the shift happens
 command while its handshake is busy          ignored
 update or capture while the core is in       update refused; capture loads
 reset                                        the stale word
-core reset during a handshake                request withdrawn after 6 ring
-                                             cycles; pending copy cleared
+core reset during a handshake, before the    request withdrawn after 6 ring
+ring side sees the acknowledge               cycles; pending copy cleared;
+                                             a capture loads the stale word
+core reset during a capture, after the       the answer loads 3 ring edges
+ring side sees the acknowledge               after the command from a
+                                             snapshot that the reset may
+                                             clear before or at that edge,
+                                             so the master discards it
 ring reset during an update handshake        pending copy keeps an update
                                              sampled before the first reset
                                              edge; shadow at reset values
@@ -235,13 +241,13 @@ combined sum while a ramp runs               new ramp from the old ramp's
                                              end point
 combined sums in consecutive cycles          applied in order, each to the
                                              result of the one before
-status bit set at the edge at which the      the snapshot holds the bit as
-snapshot loads (release 1.1)                 it was before; the bit stays
-                                             set for the next answered
-                                             capture
-core reset during a capture (release 1.1)    both status bits cleared;
-                                             events before the reset are
-                                             not reported
+status event in the cycle in which the       reported by this capture
+core takes a capture (release 1.1)           with the estimate it belongs
+                                             to; both bits clear
+core reset during a capture (release 1.1)    both status bits cleared; an
+                                             answer that the master
+                                             discards loses the events it
+                                             carried
 ring reset during a capture (release 1.1)    answer lost with the status
                                              bits that it carried
 commit that changes *D*                      errors ignored until

@@ -481,16 +481,15 @@ estimate limit            leaves *E*' at 2\ :sup:`31` - 1 or -2\ :sup:`31`,
 integrator hold           takes the hold of section 7.1
 ========================  ==================================================
 
-An update whose *E*' is written at edge *t* + 3 sets its bits at edge
-*t* + 4, one cycle after *E*'. A bit stays set until a capture that the
-core answers (section 9.2) has loaded it into the snapshot. The snapshot
-loads at the edge after the cycle in which the core takes the capture, and
-the bits clear at that edge unless an update sets them again at the same
-edge. An update whose bits are set at the edge at which the snapshot loads
-is therefore reported by the next answered capture, and one whose bits were
-set at an earlier edge by this one. Every update that sets a bit is reported
-by exactly one answered capture. A capture that the core takes in cycle
-*t* + 3 reports *E*' of that update but leaves its bits to the next
+An update whose *E*' is written at edge *t* + 3 raises its events in
+cycle *t* + 3, the first cycle in which *E*' is visible, and the bits hold
+them from edge *t* + 4. A snapshot takes the bits together with the events
+of the cycle in which the core takes the capture, so that its estimate and
+its status bits always describe the same updates, and both bits clear at
+the edge at which the snapshot loads. An update is therefore reported by
+the first answered capture that the core takes in cycle *t* + 3 or later,
+with its *E*', and by no other. A capture taken in cycle *t* + 2 or earlier
+reports the estimate before that update and leaves the update to the next
 capture.
 
 A core reset clears both bits. A frozen sum changes neither bit. A capture
@@ -510,7 +509,9 @@ commits every slice, so all 28 change together. A combined sum that carries
 a commit is processed with the new gains, freeze and slice index. A
 pending copy that was never written since the core reset holds the reset
 values. After any core reset the ring master must repeat the update, with
-its full wait, before the top asserts the next commit.
+its full wait, before the top asserts the next commit. It must also discard a capture
+answer whose handshake overlapped a core reset, because the reset may
+clear the snapshot while the ring side loads it.
 
 The interface description, section 4, gives the fields of the update and
 capture words with their reset values and ranges.
@@ -541,7 +542,8 @@ synchronizers of their own.
 
 The core's reset state crosses into the ring domain by a synchronizer.
 While it shows the core in reset, updates are refused (nothing changes) and
-captures are answered at once with the stale word of section 8. The core
+captures are answered at once with the stale word (interface
+description, section 4.2). The core
 takes a request only after it has seen that request low once since its own
 reset. A request that has no acknowledge 6 ring cycles after it rose is
 withdrawn. A withdrawn update changes nothing on the ring side, and a

@@ -1,7 +1,3 @@
-# ----------------------------------------------------------------------------
-# rtl.patch  Status bits of release 1.1, applied to a copy of rtl/
-# ----------------------------------------------------------------------------
-
 --- a/rtl/jc_config.sv
 +++ b/rtl/jc_config.sv
 @@ -11,6 +11,8 @@
@@ -13,25 +9,30 @@
      output logic        ack_u,
      output logic        ack_c,
      output logic [63:0] snapshot,
-@@ -124,6 +126,25 @@
+@@ -124,6 +126,30 @@
      assign cfg_next   = commit_q ? pending_q : active_q;
  
      // ========================================================================
 +    // Status bits
 +    // ========================================================================
 +
-+    // An event in the cycle that the snapshot loads is kept for the next
-+    // capture, so that no event is lost or reported twice.
++    // The snapshot takes the events of its own cycle as well, so that its
++    // estimate and status agree, and the take clears both bits.
 +    logic limit_seen_q;
 +    logic hold_seen_q;
++    logic limit_status;
++    logic hold_status;
++
++    assign limit_status = limit_seen_q | limit_event;
++    assign hold_status  = hold_seen_q | hold_event;
 +
 +    always_ff @(posedge clk) begin
 +        if (rst) begin
 +            limit_seen_q <= 1'b0;
 +            hold_seen_q  <= 1'b0;
 +        end else begin
-+            limit_seen_q <= limit_event | (limit_seen_q & ~take_c);
-+            hold_seen_q  <= hold_event | (hold_seen_q & ~take_c);
++            limit_seen_q <= limit_status & ~take_c;
++            hold_seen_q  <= hold_status & ~take_c;
 +        end
 +    end
 +
@@ -39,12 +40,12 @@
      // Capture snapshot
      // ========================================================================
  
-@@ -141,7 +162,7 @@
+@@ -141,7 +167,7 @@
          if (rst)
              snapshot_q <= '0;
          else
 -            snapshot_q <= {1'b1, pending_written_q, 13'd0,
-+            snapshot_q <= {1'b1, pending_written_q, 11'd0, hold_seen_q, limit_seen_q,
++            snapshot_q <= {1'b1, pending_written_q, 11'd0, hold_status, limit_status,
                             active_q[42:38], active_q[37], active_q[27:26],
                             active_q[36:28], estimate};
      end

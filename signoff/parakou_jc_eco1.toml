@@ -76,3 +76,43 @@ reason = "the snapshot holds still while the capture acknowledge is high, and th
 
 [power]
 workload = "test=workload"
+
+# ============================================================================
+# Frozen 1.0 layout
+# ============================================================================
+
+# The 1.0 final layout, run 13. Fillers are not compared, so the fillers
+# that gave way to new cells need no entry.
+[frozen]
+start  = "build/final/parakou_jc.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    "u_phase.u3_hold_q$_DFF_P_",                 # new sink on a leaf of the u3 gate
+    "u_config.limit_seen_q$_DFF_P_",             # new sink on a free clk leaf
+    "u_config.hold_seen_q$_DFF_P_",              # new sink on a free clk leaf
+    "u_config.snapshot_q[49]$_DFF_P__1221",      # tie cell of the old constant data input
+    "u_config.snapshot_q[50]$_DFF_P__1220",      # tie cell of the old constant data input
+]
+reason = "the three new registers of ECO 1 are new sinks of existing clock-tree leaves, with no tree cell added or moved; the two tie cells held snapshot bits 49 and 50 at zero in 1.0 and drive nothing once those bits take the status"
+
+# ECO 1's own bounds, derived from the synthesized cones (ECO 1 plan,
+# section 5.1) before the sign-off run
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 2
+
+[[goal]]
+figure = "cells_added"
+max    = 40
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 100
