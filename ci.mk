@@ -9,7 +9,7 @@ CI_PLACED       = $(BUILD)/scan_stitch/scan_stitch
 CI_LAYOUT_FILES = --def $(CI_PLACED).def --start-def $(BUILD)/place/place.def \
                   --chains $(BUILD)/scan_stitch/chains.txt --settings flow/settings.tcl --edge-pins flow/edge_pins.csv
 
-.PHONY: check ci-model ci-function ci-equivalence ci-early ci-floorplan test-ci-floorplan test-ci-equivalence
+.PHONY: check ci-model ci-function ci-eco1-function ci-equivalence ci-early ci-floorplan test-ci-floorplan test-ci-equivalence
 
 # ============================================================================
 # Steps
@@ -20,6 +20,10 @@ ci-model:
 
 ci-function:
 	signoff run $(CI_SIGNOFF) -j $(THREADS) --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci-function
+
+# ECO 1 on the patched copy; a patch that no longer applies stops it.
+ci-eco1-function: eco1-src
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci-eco1-function
 
 # The chains are stitched in this netlist, so scan_en is held low and the
 # scan outputs, which the RTL ties to zero, are left out on both sides.
@@ -75,8 +79,11 @@ check:
 	@date +%s > $(CI_DIR)/start.txt
 	$(call ci_step,ci-model)
 	$(call ci_step,ci-function)
+	$(call ci_step,ci-eco1-function)
 	$(call ci_step,ci-flow)
 	$(call ci_step,bench-runs)
+	$(call ci_step,eco1-bench-runs)
+	$(call ci_step,test-eco1-src)
 	$(call ci_step,test-script-checks)
 	$(call ci_step,test-sims)
 	$(call ci_step,test-ci-floorplan,ci-flow)

@@ -7,6 +7,7 @@ HANDOFF_WORK    = $(HANDOFF_DIR)/work
 HANDOFF_THREADS ?= 4
 SIGNOFF_CONFIG  = signoff/$(DESIGN).toml
 SIGNOFF_DIR     = $(BUILD)/signoff/$(DESIGN)
+SIGNOFF_NAME    = $(basename $(notdir $(SIGNOFF_CONFIG)))
 SIGNOFF_SPEF    = $(SIGNOFF_DIR)/parasitics
 HANDOFF_CORNERS = ss ff
 
@@ -17,7 +18,7 @@ define handoff_session
 	    $(LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/$(2).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(2).log; exit 1; }
 endef
 
-.PHONY: handoff handoff-check handoff-budgets signoff test-handoff test-handoff-check test-handoff-budgets
+.PHONY: handoff handoff-check handoff-budgets signoff signoff-level test-handoff test-handoff-check test-handoff-budgets
 
 # ============================================================================
 # Hand-off views
@@ -140,32 +141,48 @@ define signoff_step
 endef
 
 # SUBMAKE_FLAGS='-o FILE ..' keeps the steps from remaking those files, which
-# make passes to no sub-make by itself.
+# make passes to no sub-make by itself. FLOW_FLAGS go to the flow step alone.
 SUBMAKE_FLAGS ?=
+FLOW_FLAGS    ?= $(SUBMAKE_FLAGS)
 SUBMAKE        = $(MAKE) --no-print-directory $(SUBMAKE_FLAGS)
 
-# Every stage to GDS, the sign-off run, the project's own checks on the
-# final layout, then the hand-off views and their bad-input tests. It goes on
-# past a failure.
+# Steps that differ between the levels; ECO 1 sets its own (eco/eco.mk).
+SIGNOFF_FLOW      ?= gds
+SIGNOFF_FLOORPLAN ?= check-floorplan
+SIGNOFF_SCAN      ?= scan-shift SIM_STAGES=finish
+SIGNOFF_RESET     ?= reset-xcheck SIM_STAGES=finish
+SIGNOFF_BENCH     ?= bench-runs
+
+# Release 1.0, then ECO 1 on its database, each with its sign-off run and
+# the project's own checks. It goes on past a failure of either.
 signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-level || status=1; \
+	$(MAKE) --no-print-directory signoff-level $(ECO_LEVEL) || status=1; \
+	echo; for level in $(SIGNOFF_LOGS) $(ECO_SIGNOFF_LOGS); do echo "$$level"; cat $$level/summary.txt; done; \
+	test $$status -eq 0
+
+# One level: its flow to GDS, the sign-off run, the project's own checks on
+# the final layout, then the hand-off views and their bad-input tests.
+signoff-level:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_SUMMARY)
 	@date +%s > $(SIGNOFF_LOGS)/start.txt
-	$(call signoff_step,flow,,$(SUBMAKE) gds)
+	$(call signoff_step,flow,,$(MAKE) --no-print-directory $(FLOW_FLAGS) $(SIGNOFF_FLOW))
 	$(call signoff_step,signoff-run,flow,$(SIGNOFF_RUN) && grep -q '"verdict": "PASS"' $(SIGNOFF_DIR)/report.json)
 	$(call signoff_step,stage-slack,flow,$(same_layout); $(SUBMAKE) stage-slack STAGE=finish SPEF=$(SIGNOFF_SS_SPEF) && cat $(CHECK_DIR)/stage_slack.txt)
 	$(call signoff_step,broadcast-loads,flow,$(SUBMAKE) broadcast-loads STAGE=finish && cat $(CHECK_DIR)/broadcast_loads.txt)
 	$(call signoff_step,vt-share,flow,$(SUBMAKE) vt-share STAGE=finish && cat $(CHECK_DIR)/vt_share.txt)
-	$(call signoff_step,check-floorplan,flow,$(SUBMAKE) check-floorplan)
-	$(call signoff_step,scan-shift,flow,$(SUBMAKE) scan-shift SIM_STAGES=finish)
-	$(call signoff_step,reset-xcheck,flow,$(SUBMAKE) reset-xcheck SIM_STAGES=finish)
-	$(call signoff_step,bench-runs,,$(SUBMAKE) bench-runs)
+	$(call signoff_step,check-floorplan,flow,$(SUBMAKE) $(SIGNOFF_FLOORPLAN))
+	$(call signoff_step,scan-shift,flow,$(SUBMAKE) $(SIGNOFF_SCAN))
+	$(call signoff_step,reset-xcheck,flow,$(SUBMAKE) $(SIGNOFF_RESET))
+	$(call signoff_step,bench-runs,,$(SUBMAKE) $(SIGNOFF_BENCH))
 	$(call signoff_step,clock-tree,flow,$(same_layout); $(SUBMAKE) clock-tree CLOCK_STAGE=finish SPEF=$(SIGNOFF_SS_SPEF))
 	$(call signoff_step,handoff,flow,$(SUBMAKE) handoff)
 	$(call signoff_step,test-handoff,handoff,$(SUBMAKE) test-handoff)
-	@echo; cat $(SIGNOFF_SUMMARY); \
+	@echo; echo "$(SIGNOFF_NAME)"; cat $(SIGNOFF_SUMMARY); \
 	printf '%-16s %6d s\n' total $$(( $$(date +%s) - $$(cat $(SIGNOFF_LOGS)/start.txt) )); \
 	passed=$$(grep -c ' pass$$' $(SIGNOFF_SUMMARY)); \
 	failed=$$(grep -c ' FAIL' $(SIGNOFF_SUMMARY)); \
-	echo "signoff: $$passed passed, $$failed failed"; \
+	echo "signoff $(SIGNOFF_NAME): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -7,9 +7,11 @@ ECO_DIR    ?= $(BUILD)/$(ECO_NAME)
 ECO_SRC     = $(ECO_DIR)/src
 ECO_START  ?= $(BUILD)
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_SOURCES = $(wildcard rtl/*.sv tb/*.sv)
+ECO_SOURCES = $(wildcard rtl/*.sv tb/*.sv sim/*.v tests/cases/*.hex eco/cases/*.hex)
+ECO_DESIGN  = eco/$(DESIGN)_eco1.json
+ECO_CONFIG  = signoff/$(DESIGN)_eco1.toml
 
-.PHONY: eco1-src
+.PHONY: eco1-src test-eco1-src
 
 # ============================================================================
 # Patched sources
@@ -21,21 +23,39 @@ ECO_SOURCES = $(wildcard rtl/*.sv tb/*.sv)
 eco1-src: $(ECO_SRC)/applied.sha256
 
 $(ECO_SRC)/inputs.sha256: FORCE
-	$(call stamp,$(ECO_SOURCES) $(ECO_PATCHES) eco/eco.mk,)
+	$(call stamp,$(ECO_SOURCES) $(ECO_PATCHES) $(ECO_DESIGN) eco/eco.mk,)
 
+# The copy also holds the models, the run files and its own design.json, so
+# that the project's bench runs take it as a checkout.
 $(ECO_SRC)/applied.sha256: $(ECO_SRC)/inputs.sha256
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
-	cp -r rtl tb $(ECO_SRC)/
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/sim $(ECO_SRC)/tests $(ECO_SRC)/eco
+	cp -r rtl tb sim $(ECO_SRC)/
+	mkdir -p $(ECO_SRC)/tests $(ECO_SRC)/eco
+	cp -r tests/cases $(ECO_SRC)/tests/
+	if [ -d eco/cases ]; then cp -r eco/cases $(ECO_SRC)/eco/; fi
 	for patch in $(ECO_PATCHES); do \
 	    patch -p1 -d $(ECO_SRC) --fuzz=0 --no-backup-if-mismatch --batch --quiet < $$patch || { echo "FAIL  $$patch does not apply"; exit 1; }; \
 	done
+	sed 's#"$(ECO_SRC)/#"#' $(ECO_DESIGN) > $(ECO_SRC)/design.json
 	cd $(ECO_SRC) && sha256sum rtl/*.sv tb/*.sv > applied.sha256
+
+# The copy must fail on a patch whose first context line no longer matches.
+test-eco1-src:
+	@rm -rf $(ECO_DIR)/bad_patch
+	@mkdir -p $(ECO_DIR)/bad_patch
+	sed '0,/^ /s/^ \(.*\)$$/ \1 changed/' eco/rtl.patch > $(ECO_DIR)/bad_patch/rtl.patch
+	@! cmp -s eco/rtl.patch $(ECO_DIR)/bad_patch/rtl.patch
+	$(MAKE) --no-print-directory eco1-src ECO_DIR=$(ECO_DIR)/bad_patch ECO_PATCHES=$(ECO_DIR)/bad_patch/rtl.patch \
+	    > $(ECO_DIR)/bad_patch/make.log 2>&1; \
+	status=$$?; cat $(ECO_DIR)/bad_patch/make.log | grep 'FAIL'; \
+	test $$status -ne 0 && grep -q 'FAIL  $(ECO_DIR)/bad_patch/rtl.patch does not apply' $(ECO_DIR)/bad_patch/make.log \
+	    && echo "test-eco1-src: PASS (the stale patch is refused)"
 
 # ============================================================================
 # Synthesis of the patched RTL
 # ============================================================================
 
-ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 
 .PHONY: eco1-synth eco1-cones eco1-layout eco1-gds
 
@@ -80,3 +100,47 @@ $(ECO_DIR)/final/$(DESIGN).gds: $(ECO_DIR)/finish/finish.odb flow/gds.py
 	    --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 	    --gds $(CELL_GDS) --abstract fakeram_256x64 --out $@ > $(ECO_DIR)/final/gds.log 2>&1 || { tail -20 $(ECO_DIR)/final/gds.log; exit 1; }
+
+# ============================================================================
+# Sign-off of ECO 1
+# ============================================================================
+
+# The level's own steps read the ECO layout and the patched sources. The
+# others are the 1.0 steps run on build/eco1, whose layout files are never
+# remade there (-o).
+ECO_SIGNOFF_LOGS = $(ECO_DIR)/handoff/signoff
+ECO_KEEP  = $(addprefix -o $(ECO_DIR)/,finish/finish.odb final/$(DESIGN).gds final/$(DESIGN).v final/$(DESIGN).def)
+ECO_LEVEL = BUILD=$(ECO_DIR) ECO_DIR=$(ECO_DIR) ECO_START=$(BUILD) \
+            SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_DIR=build/signoff/$(DESIGN)_eco1 \
+            SIGNOFF_FLOW='eco1-gds BUILD=$(BUILD)' FLOW_FLAGS= SUBMAKE_FLAGS='$(ECO_KEEP)' \
+            SIGNOFF_FLOORPLAN=eco1-check-floorplan SIGNOFF_SCAN=eco1-scan-shift \
+            SIGNOFF_RESET=eco1-reset-xcheck SIGNOFF_BENCH=eco1-bench-runs
+
+.PHONY: signoff-eco1 eco1-check-floorplan eco1-scan-shift eco1-reset-xcheck eco1-bench-runs
+
+# ECO 1 alone, on a 1.0 database already built
+signoff-eco1:
+	$(MAKE) --no-print-directory signoff-level $(ECO_LEVEL)
+
+# The final layout against the 1.0 start of placement, with the ECO's chains
+eco1-check-floorplan:
+	python3 scripts/check_floorplan.py --def $(ECO_DIR)/finish/finish.def --start-def $(ECO_START)/place/place.def \
+	    --chains $(ECO_DIR)/eco/chains.txt --settings flow/settings.tcl --edge-pins flow/edge_pins.csv
+
+eco1-scan-shift:
+	$(need_simulator)
+	python3 scripts/scan_shift/scan_shift.py --netlist $(ECO_DIR)/finish/finish.v --chains $(ECO_DIR)/eco/chains.txt \
+	    --out $(ECO_DIR)/sims/scan_shift/finish -- $(call four_state,scan_shift_tb,$(ECO_DIR)/sims/scan_shift/finish/files.f)
+
+eco1-reset-xcheck: $(ECO_SRC)/applied.sha256
+	$(need_simulator)
+	python3 scripts/reset_xcheck/reset_xcheck.py --design $(ECO_DESIGN) \
+	    --out $(ECO_DIR)/sims/reset_xcheck/rtl -- $(call four_state,reset_xcheck_tb,$(ECO_DIR)/sims/reset_xcheck/rtl/files.f)
+	python3 scripts/reset_xcheck/reset_xcheck.py --netlist $(ECO_DIR)/finish/finish.v \
+	    --out $(ECO_DIR)/sims/reset_xcheck/finish -- $(call four_state,reset_xcheck_tb,$(ECO_DIR)/sims/reset_xcheck/finish/files.f)
+
+eco1-bench-runs: $(ECO_SRC)/applied.sha256
+	$(need_simulator)
+	python3 scripts/bench_runs.py --source $(ECO_SRC) --out $(ECO_DIR)/sims/bench --design-runs --run handshakes \
+	    $(addprefix --phase ,$(BENCH_PHASES)) \
+	    -- $(call four_state,parakou_jc_tb,$(abspath $(ECO_DIR)/sims/bench/files.f))
