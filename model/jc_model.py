@@ -21,9 +21,14 @@ PHASE_MIN = -(1 << 31)
 SAMPLE_LATENCY = 9
 PSUM_LATENCY = 7
 STATE_LATENCY = 3
+STATUS_LATENCY = 4
 RAMP_LATENCY = 7
 FILL_GUARD = 4
 HISTORY_DEPTH = 1024
+
+RELEASES = ('1.0', '1.1')
+LIMIT_BIT = 49
+HOLD_BIT = 50
 
 INPUT_KEYS = {
     'rst_n': 1,
@@ -276,8 +281,8 @@ class Config:
         return 16 << self.length_code
 
 
-def recursion_step(estimate, integrator, combined_sum, config):
-    """Return (E', I') for one combined sum under the given configuration."""
+def recursion_update(estimate, integrator, combined_sum, config):
+    """Return (E', I', hold) for one combined sum under the given configuration."""
     proportional = (combined_sum * config.proportional_gain) >> config.proportional_shift
     integral = (combined_sum * config.integral_gain) >> config.integral_shift
 
@@ -286,6 +291,12 @@ def recursion_step(estimate, integrator, combined_sum, config):
     if not hold:
         integrator = saturate(integrator + integral, 32)
     estimate = saturate(estimate + proportional + integrator, 32)
+    return estimate, integrator, hold
+
+
+def recursion_step(estimate, integrator, combined_sum, config):
+    """Return (E', I') for one combined sum under the given configuration."""
+    estimate, integrator, _ = recursion_update(estimate, integrator, combined_sum, config)
     return estimate, integrator
 
 
@@ -391,10 +402,13 @@ class RingSide:
 # ----------------------------------------------------------------------------
 
 class Slice:
-    def __init__(self, phase_frac_bits=8):
+    def __init__(self, phase_frac_bits=8, release='1.0'):
         if not 6 <= phase_frac_bits <= 10:
             raise ValueError('phase_frac_bits must be 6 to 10')
+        if release not in RELEASES:
+            raise ValueError(f'release must be one of {", ".join(RELEASES)}')
         self.phase_frac_bits = phase_frac_bits
+        self.release = release
         self.cycle = 0
         self.reset_inputs = [0, 0]
         self.reset_before = True
@@ -404,7 +418,8 @@ class Slice:
         self._clear_core()
         self.outputs = self._outputs(0, 0, 0, 0)
         self.outputs.update(sram_enable=0, sram_write=0)
-        self.outputs.update(error_counted=False, block_index=-1, block_offset=-1)
+        self.outputs.update(error_counted=False, block_index=-1, block_offset=-1,
+                            status_set=0)
 
     def _clear_core(self):
         self.pending = Config()
@@ -425,6 +440,9 @@ class Slice:
         self.next_block_start = None
         self.fill_origin = None
         self.schedule_origin = None
+        self.limit_seen = False
+        self.hold_seen = False
+        self.capture_taken = False
 
     def _schedule(self, cycle, kind, value):
         self.scheduled.setdefault(cycle, {})[kind] = value
@@ -445,8 +463,21 @@ class Slice:
         word |= config.length_code << 41
         word |= config.freeze << 43
         word |= config.slice_clamped << 44
+        word |= int(self.limit_seen) << LIMIT_BIT
+        word |= int(self.hold_seen) << HOLD_BIT
         word |= int(self.pending_written) << 62
         word |= 1 << 63
+        return word
+
+    def take_capture(self):
+        """The core answers a capture in the current cycle.
+
+        The snapshot loads at the end of the cycle with the word returned,
+        and the status bits clear at that edge unless an update sets them
+        again there.
+        """
+        word = self.capture_word()
+        self.capture_taken = True
         return word
 
     @staticmethod
@@ -463,7 +494,9 @@ class Slice:
         Inputs left out are low, except rst_n, which is high.
         Register views (estimate, integrator, lane phases, core_reset) are
         their values in cycle n + 1. The keys error_counted, block_index and
-        block_offset describe the error input of cycle n.
+        block_offset describe the error input of cycle n, and status_set
+        holds the status bits that an update sets at edge n + 1 (bit 0
+        estimate limit, bit 1 integrator hold).
         """
         for key in inp:
             if key not in INPUT_KEYS:
@@ -531,6 +564,15 @@ class Slice:
 
         if 'state' in events:
             self.estimate, self.integrator = events['state']
+
+        # status bits
+        limit, hold = events.get('status', (False, False))
+        if self.capture_taken:
+            self.limit_seen = False
+            self.hold_seen = False
+            self.capture_taken = False
+        self.limit_seen |= limit
+        self.hold_seen |= hold
         if 'ramp' in events:
             self.ramp = events['ramp']
         if self.ramp is not None:
@@ -548,6 +590,7 @@ class Slice:
         self.outputs['error_counted'] = counted
         self.outputs['block_index'] = block_index
         self.outputs['block_offset'] = block_offset
+        self.outputs['status_set'] = int(limit) | int(hold) << 1
         return dict(self.outputs)
 
     def _combined_sum(self, n, combined_sum, commit):
@@ -562,11 +605,14 @@ class Slice:
             return
 
         begin = self.estimate_next
-        end, integrator = recursion_step(begin, self.integrator_next,
-                                         combined_sum, config)
+        end, integrator, hold = recursion_update(begin, self.integrator_next,
+                                                 combined_sum, config)
         self.estimate_next = end
         self.integrator_next = integrator
         self._schedule(n + STATE_LATENCY, 'state', (end, integrator))
+        if self.release == '1.1':
+            limit = end in (PHASE_MAX, PHASE_MIN)
+            self._schedule(n + STATUS_LATENCY, 'status', (limit, hold))
 
         ramp = Ramp(n + RAMP_LATENCY, begin, end, self.block_length,
                     config.slice_clamped)
@@ -596,5 +642,6 @@ class Slice:
             'lane_phase_full': list(self.phases),
             'estimate': self.estimate,
             'integrator': self.integrator,
+            'status': int(self.limit_seen) | int(self.hold_seen) << 1,
             'core_reset': self.reset_inputs[0] == 0,
         }

@@ -5,9 +5,9 @@
 from model.jc_model import Slice, update_word
 
 
-def start(phase_frac_bits=8, **inputs):
+def start(phase_frac_bits=8, release='1.0', **inputs):
     """New slice stepped until it leaves reset; its cycle is then T0."""
-    model = Slice(phase_frac_bits)
+    model = Slice(phase_frac_bits, release)
     while True:
         outputs = model.step(dict(inputs))
         if not outputs['core_reset']:
