@@ -14,12 +14,13 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 if ROOT not in sys.path:
     sys.path.insert(0, ROOT)
 
-from model.jc_model import (RingSide, Slice, edge_words, lagrange_terms,  # noqa: E402
-                            pack_errors, pack_samples, partial_sum, phase_fields,
-                            round_half_away, to_signed, to_unsigned, unpack_samples,
-                            update_word)
+from model.jc_model import (HOLD_BIT, LIMIT_BIT, PHASE_MAX, PHASE_MIN,  # noqa: E402
+                            RingSide, Slice, edge_words, lagrange_terms, pack_errors,
+                            pack_samples, partial_sum, phase_fields, round_half_away,
+                            to_signed, to_unsigned, unpack_samples, update_word)
 
 CASE_DIR = os.path.join(ROOT, 'tests', 'cases')
+RELEASE_CASE_DIR = {'1.0': CASE_DIR, '1.1': os.path.join(ROOT, 'eco', 'cases')}
 
 # The interpolator width is read from the top's parameter, so that the runs
 # always match the design as built.
@@ -57,6 +58,14 @@ OP_CAPTURE_AT_ONCE = 1 << 7
 OP_KIND_SCRIPT = 1
 SCRIPT_STEP_BITS = 6
 SCRIPT_MAX_STEPS = 61
+
+# A status op captures while combined sums arrive in every cycle. The bench
+# finds the class of take cycles from the captured estimate, and each class
+# gives the status bits reported and those left for the next capture.
+OP_KIND_STATUS = 2
+STATUS_CLASS_BITS = 72
+STATUS_MAX_CLASSES = 5
+STATUS_MASK = 1 << LIMIT_BIT | 1 << HOLD_BIT
 
 # ----------------------------------------------------------------------------
 # Timing assumptions of the testbench
@@ -158,18 +167,22 @@ class LoopTop:
 # ----------------------------------------------------------------------------
 
 class Case:
+    release = '1.0'
+
     def __init__(self, name, seed, flags=0, title=''):
         self.name = name
         self.title = title
         self.flags = flags
         self.rng = random.Random(seed)
-        self.model = Slice(phase_frac_bits=PHASE_FRAC_BITS)
+        self.release = type(self).release
+        self.model = Slice(phase_frac_bits=PHASE_FRAC_BITS, release=self.release)
         self.rows = []
         self.outputs = []
         self.inputs = []
         self.ops = []
         self.events = {}
         self.watches = []
+        self.status_watches = []
         self.quiet = []
         self.ring_word = RESET_WORD
         self.ring_exact = True
@@ -197,9 +210,20 @@ class Case:
         cycle = self.cycle
         for event in self.events.pop(cycle, []):
             event()
+        # The model answers each capture in the last cycle that the bench
+        # allows for it. No sum falls in the window, so an earlier answer
+        # gives the same word and leaves the same status bits.
         for watch in self.watches:
             if watch['first'] <= cycle <= watch['last']:
                 watch['values'].append(self.model.capture_word())
+                if cycle == watch['last']:
+                    self.model.take_capture()
+        status = [watch for watch in self.status_watches
+                  if watch['first'] <= cycle <= watch['last']]
+        for watch in status:
+            watch['words'].append(self.model.capture_word())
+            if cycle == watch['last']:
+                self.model.take_capture()
 
         smp, west, east, smp_valid = self.samples(cycle)
         err, err_valid = self.errors(cycle)
@@ -235,6 +259,8 @@ class Case:
             raise RuntimeError(f'{self.name}: combined sum in cycle {cycle} inside a capture')
 
         out = self.model.step(dict(inputs))
+        for watch in status:
+            watch['set'].append(out['status_set'])
         west_expect, east_expect = edge_words(inputs['smp_in_data'])
         if out['west_out_data'] != west_expect or out['east_out_data'] != east_expect:
             raise RuntimeError(f'{self.name}: edge words of the model disagree in cycle {cycle}')
@@ -437,6 +463,74 @@ class Case:
         self.ring_word = trial.shift_register
         return deadline
 
+    def status_capture(self, start, shift):
+        """Schedule a status op at start and return its window of take cycles.
+
+        The capture is followed by 64 shifts of shift, which carry its answer
+        out. The caller drives the combined sums of the window, and finish()
+        sorts the possible take cycles into classes.
+        """
+        if start < self.cycle + 6 or start < self.ring_free:
+            raise RuntimeError(f'{self.name}: status op at {start} overlaps')
+        steps = 1 + RING_WAIT + 64
+        deadline = start + math.ceil((steps + 1) * RING) + COMMIT_WAIT + 3
+        first = start - 2
+        last = start + math.ceil(2 * RING) + 12
+        op = {'flags': 0, 'kind': OP_KIND_STATUS, 'start': start, 'deadline': deadline,
+              'word': shift, 'expect': 0, 'reset': 0, 'bits': 0, 'capture': 'fresh',
+              'refused': False, 'at_once': False, 'windows': [('capture', first, last)]}
+        self.ops.append(op)
+        self.ring_free = deadline + 1
+        self.status_watches.append({'op': op, 'first': first, 'last': last,
+                                    'words': [], 'set': []})
+        self.ring_word = shift
+        self.ring_exact = True
+        return first, last
+
+    def resolve_status(self, watch):
+        """Classes of take cycles of a status op, told apart by the estimate.
+
+        A capture taken in cycle c reports the bits of the model in c, and
+        leaves to the next capture those set at edges c + 1 to the last cycle
+        of the window. The model sets its own at the edge after that.
+        """
+        op = watch['op']
+        words = watch['words']
+        if len(words) != watch['last'] - watch['first'] + 1:
+            raise RuntimeError(f'{self.name}: status op at {op["start"]} not followed')
+        common = {word >> 32 & ~(STATUS_MASK >> 32) for word in words}
+        if len(common) != 1:
+            raise RuntimeError(f'{self.name}: status op at {op["start"]} sees a commit')
+
+        cycles = []
+        for index, word in enumerate(words):
+            carry = 0
+            for value in watch['set'][index:-1]:
+                carry |= value
+            cycles.append({'estimate': word & MASK32, 'report': word >> LIMIT_BIT & 3,
+                           'carry': carry, 'exact': watch['set'][index]})
+        classes = []
+        for cycle in cycles:
+            key = (cycle['report'], cycle['carry'], cycle['exact'])
+            if classes and (classes[-1]['report'], classes[-1]['carry'], classes[-1]['exact']) == key:
+                group = classes[-1]
+                group['low'] = min(group['low'], cycle['estimate'])
+                group['high'] = max(group['high'], cycle['estimate'])
+            else:
+                classes.append({'low': cycle['estimate'], 'high': cycle['estimate'],
+                                'report': cycle['report'], 'carry': cycle['carry'],
+                                'exact': cycle['exact']})
+        if len(classes) > STATUS_MAX_CLASSES:
+            raise RuntimeError(f'{self.name}: status op at {op["start"]} has {len(classes)} classes')
+        for cycle in cycles:
+            match = next(group for group in classes
+                         if group['low'] <= cycle['estimate'] <= group['high'])
+            if (match['report'], match['carry']) != (cycle['report'], cycle['carry']):
+                raise RuntimeError(f'{self.name}: status op at {op["start"]}: estimate '
+                                   f'{cycle["estimate"]:08x} belongs to two classes')
+        op['expect'] = common.pop() << 32
+        op['classes'] = classes
+
     def resolve_script(self, op):
         """Ring_out after each edge of a script and its final word."""
         ring = RingSide(op['first_word'])
@@ -467,6 +561,18 @@ class Case:
         for op in self.ops:
             if op.get('kind') == OP_KIND_SCRIPT:
                 self.resolve_script(op)
+        for watch in self.status_watches:
+            self.resolve_status(watch)
+
+        # The bench carries the bits left by a status op only to the next
+        # status op, so any other capture must follow a status op that leaves none.
+        open_chain = False
+        for op in self.ops:
+            if op.get('kind') == OP_KIND_STATUS:
+                open_chain = any(group['carry'] for group in op['classes'])
+            elif open_chain and (op['capture'] == 'fresh' or op.get('takes')):
+                raise RuntimeError(f'{self.name}: capture at {op["start"]} after a status op '
+                                   f'that leaves bits')
         for op in self.ops:
             if op['deadline'] > self.cycle:
                 raise RuntimeError(f'{self.name}: ring operation runs past the end')
@@ -520,16 +626,21 @@ class Case:
     # Output
     # ------------------------------------------------------------------------
 
-    def write(self, directory):
+    def content(self):
+        """The header row, the ring operations and the rows, one line each."""
         header = FILE_MAGIC << 568 | len(self.rows) << 536 | len(self.ops) << 504 \
             | self.flags << 496
-        rule = '// ' + '-' * 76
-        lines = [rule, f'// {self.name}.hex  Generated by tests/gen_cases.py, do not edit', rule,
-                 f'{header:0{ROW_DIGITS}x}']
+        lines = [f'{header:0{ROW_DIGITS}x}']
         for op in self.ops:
             value = op['flags'] << 592 | op['start'] << 560 | op['deadline'] << 528 \
                 | op['word'] << 464 | op['expect'] << 400 | op['reset'] << 392 \
                 | op['bits'] << 384
+            if op.get('kind') == OP_KIND_STATUS:
+                value |= OP_KIND_STATUS << 376 | len(op['classes']) << 368
+                for index, group in enumerate(op['classes']):
+                    entry = group['low'] | group['high'] << 32 | group['report'] << 64 \
+                        | group['carry'] << 66 | group['exact'] << 68
+                    value |= entry << (STATUS_CLASS_BITS * index)
             if op.get('kind') == OP_KIND_SCRIPT:
                 value |= OP_KIND_SCRIPT << 376 | len(op['script']) << 368
                 for index, (command, out) in enumerate(zip(op['script'], op['outs'])):
@@ -539,9 +650,16 @@ class Case:
                     value |= step << (SCRIPT_STEP_BITS * index)
             lines.append(f'{value:0{ROW_DIGITS}x}')
         lines.extend(f'{row:0{ROW_DIGITS}x}' for row in self.rows)
+        return lines
+
+    def write(self, directory, lines=None):
+        command = 'tests/gen_cases.py' if self.release == '1.0' else \
+            f'tests/gen_cases.py --release {self.release}'
+        rule = '// ' + '-' * 76
+        banner = [rule, f'// {self.name}.hex  Generated by {command}, do not edit', rule]
         path = os.path.join(directory, f'{self.name}.hex')
         with open(path, 'w') as handle:
-            handle.write('\n'.join(lines) + '\n')
+            handle.write('\n'.join(banner + (lines or self.content())) + '\n')
         return path
 
 
@@ -1210,6 +1328,185 @@ def run_lanes():
     return case
 
 
+def run_status():
+    case = Case('status', 112, 0, 'status bits of the capture word')
+    case.reset(12)
+    model = case.model
+    checks = []
+    unit = 1 << 30
+    fine = dict(proportional_gain=1, integral_gain=1, integral_shift=24)
+
+    def configure(**fields):
+        return update_word(delay=9, slice=19, **fields)
+
+    def commit(combined_sum):
+        case.advance_to(case.commit_ready)
+        case.combined_sum(combined_sum, commit=1)
+
+    def capture(bits, fields=None):
+        """Fresh capture, shifted out by random bits or by the next update word."""
+        case.ring(capture='fresh')
+        checks.append((case.watches[-1], bits))
+        last = case.watches[-1]['last']
+        if fields is None:
+            case.ring(shift=case.rng.getrandbits(64))
+        else:
+            case.ring(shift=configure(**fields), update=True)
+        case.advance_to(last + 1)
+
+    def into(combined_sum, limit, extra=2):
+        """Equal sums back to back until E' sits at the limit, then extra more."""
+        for _ in range(64):
+            case.combined_sum(combined_sum)
+            if model.estimate_next == limit:
+                break
+        else:
+            raise RuntimeError('status: limit not reached')
+        for _ in range(extra):
+            case.combined_sum(combined_sum)
+
+    def away(combined_sum, limit, extra=1):
+        for _ in range(64):
+            case.combined_sum(combined_sum)
+            if model.estimate_next != limit:
+                break
+        else:
+            raise RuntimeError('status: limit not left')
+        for _ in range(extra):
+            case.combined_sum(combined_sum)
+        case.advance(20)
+
+    # Nothing set yet
+    case.ring(shift=configure(proportional_gain=1), update=True)
+    commit(0)
+    case.advance(10)
+    capture(0)
+
+    # Estimate limit alone, at both limits, held across updates back in range
+    into(unit // 2, PHASE_MAX)
+    away(-unit // 4, PHASE_MAX, extra=2)
+    capture(1)
+    capture(0)
+    into(-unit // 2, PHASE_MIN)
+    away(unit // 8, PHASE_MIN)
+    capture(1, dict(proportional_gain=1, integral_gain=1, integral_shift=3))
+
+    # Integrator hold, at both limits
+    commit(0)
+    into(unit // 2, PHASE_MAX)
+    away(-unit, PHASE_MAX)
+    capture(3)
+    into(-unit // 2, PHASE_MIN)
+    away(unit, PHASE_MIN)
+    capture(3, dict(integral_gain=1))
+
+    # Hold alone: the integrator at -0.5 and the estimate slammed to +2, then
+    # a sum whose integral term points further out while E' falls back
+    commit(-unit // 2 - model.integrator_next)
+    if model.estimate_next in (PHASE_MAX, PHASE_MIN):
+        raise RuntimeError('status: integrator step reached a limit')
+    case.ring(shift=configure(proportional_gain=255, integral_gain=1, integral_shift=24),
+              update=True)
+    commit(1 << 24)
+    case.advance(10)
+    capture(1, fine)
+    commit(1 << 24)
+    if model.estimate_next == PHASE_MAX:
+        raise RuntimeError('status: hold alone reached the limit')
+    case.advance(10)
+    capture(2)
+
+    # Update meets snapshot: sums in every cycle of each window, the one in
+    # cycle t to the upper limit and the one in t + 1 holding without it.
+    # Ops 45 cycles (four ring periods) apart see the ring edge at nearly one
+    # phase, and t moves one cycle per op, so that some op takes its capture
+    # in t + 3 and another in t + 4.
+    spacing = 19 * 45
+    base = max(case.cycle + 10, case.ring_free + 10)
+
+    def steer(target):
+        plain = target - model.estimate_next - model.integrator_next
+        case.combined_sum(plain - (plain >> 24))
+
+    for index, offset in enumerate(list(range(3, 20)) + [None]):
+        start = base + index * spacing
+        case.advance_to(start - 6)
+        first, last = case.status_capture(start, case.rng.getrandbits(64))
+        while case.cycle <= last:
+            position = case.cycle - start + 8
+            if offset is None:
+                case.step()
+            elif case.cycle < start + offset:
+                steer(unit + (position << 16))
+            elif case.cycle == start + offset:
+                case.combined_sum(PHASE_MAX)
+            elif case.cycle == start + offset + 1:
+                case.combined_sum(1 << 24)
+            else:
+                steer((unit >> 3) + (position << 16))
+        if offset is not None and case.outputs[-1]['estimate'] == PHASE_MAX:
+            raise RuntimeError('status: window ends at the limit')
+
+    # Freeze at the upper limit: frozen sums push further out and set nothing
+    case.advance_to(case.ring_free)
+    into(PHASE_MAX, PHASE_MAX, extra=0)
+    case.advance(10)
+    capture(1, dict(freeze=1, **fine))
+    commit(PHASE_MAX)
+    for _ in range(4):
+        case.combined_sum(PHASE_MAX)
+    case.advance(10)
+    if model.estimate != PHASE_MAX:
+        raise RuntimeError('status: freeze left the limit')
+    capture(0, fine)
+    commit(-unit)
+    case.advance(10)
+
+    # A ring reset loses the answer and the bits that it carried
+    into(-(1 << 31), PHASE_MIN, extra=0)
+    away(unit, PHASE_MIN)
+    case.script([{'capture': True}, {'reset': True}] + [{}] * 8)
+    case.advance_to(case.ring_free)
+    capture(0)
+
+    # Core reset: bits set before it and a capture withdrawn during it
+    into(PHASE_MAX, PHASE_MAX, extra=0)
+    away(-unit, PHASE_MAX)
+    case.advance_to(case.ring_free)
+    case.ring(start=case.cycle + 6, capture='stale')
+    case.reset(60)
+    case.advance_to(case.ring_free)
+    case.ring(shift=configure(**fine), update=True)
+    commit(0)
+    case.advance(10)
+    capture(0)
+
+    # Core reset with a capture refused at once and a limit sum accepted in
+    # the cycle rst_n falls, then a limit reached after it
+    into(-(1 << 31), PHASE_MIN, extra=0)
+    away(unit, PHASE_MIN)
+    case.advance_to(case.ring_free)
+    case.ring(start=case.cycle + 60, capture='stale', at_once=True,
+              shift=case.rng.getrandbits(64))
+    case.combined_sum(PHASE_MAX, rst_n=0)
+    case.reset(99)
+    case.advance_to(case.ring_free)
+    case.ring(shift=configure(**fine), update=True)
+    commit(0)
+    into(PHASE_MAX, PHASE_MAX, extra=0)
+    away(-unit, PHASE_MAX)
+    capture(1)
+    case.advance_to(case.ring_free + 10)
+
+    for watch, bits in checks:
+        found = {value >> LIMIT_BIT & 3 for value in watch['values']}
+        if found != {bits}:
+            raise RuntimeError(f'status: capture at {watch["first"]} holds {found}, planned {bits}')
+    case.stats['captures'] = len(checks)
+    case.stats['status_ops'] = len(case.status_watches)
+    return case
+
+
 RUNS = {
     'workload': run_workload,
     'latency': run_latency,
@@ -1222,21 +1519,50 @@ RUNS = {
     'freeze_invalid': run_freeze_invalid,
     'lanes': run_lanes,
     'handshakes': run_handshakes,
+    'status': run_status,
 }
+
+
+# Runs of one release only
+RELEASE_RUNS = {'1.0': [], '1.1': ['status']}
+
+
+def build(name, release):
+    Case.release = release
+    case = RUNS[name]()
+    case.finish()
+    return case
 
 
 def main():
     parser = argparse.ArgumentParser(description='Write the run files of the testbench.')
     parser.add_argument('names', nargs='*', help='runs to write (default: all)')
-    parser.add_argument('--out', default=CASE_DIR, help='output folder')
+    parser.add_argument('--release', choices=sorted(RELEASE_CASE_DIR), default='1.0',
+                        help='release whose behaviour the runs expect (default: 1.0)')
+    parser.add_argument('--out', help='output folder (default: tests/cases for 1.0, '
+                                      'eco/cases for 1.1)')
     args = parser.parse_args()
 
-    names = args.names or list(RUNS)
-    os.makedirs(args.out, exist_ok=True)
+    shared = [name for name in RUNS if not any(name in runs for runs in RELEASE_RUNS.values())]
+    own = RELEASE_RUNS[args.release]
+    names = args.names or shared + own
     for name in names:
-        case = RUNS[name]()
-        case.finish()
-        path = case.write(args.out)
+        if name not in shared + own:
+            parser.error(f'no run {name} in release {args.release}')
+    out = args.out or RELEASE_CASE_DIR[args.release]
+    os.makedirs(out, exist_ok=True)
+
+    # A later release writes a run only where its content differs from 1.0.
+    for name in names:
+        case = build(name, args.release)
+        lines = case.content()
+        path = os.path.join(out, f'{name}.hex')
+        if args.release != '1.0' and name in shared and build(name, '1.0').content() == lines:
+            if os.path.exists(path):
+                os.remove(path)
+            print(f'{name}: same as release 1.0, no file')
+            continue
+        path = case.write(out, lines)
         summary = ', '.join(f'{key} {value}' for key, value in case.stats.items())
         print(f'{os.path.relpath(path, ROOT)} ({case.title}): {case.cycle} cycles, '
               f'{len(case.ops)} ring operations; {summary}')
