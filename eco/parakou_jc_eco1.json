@@ -47,7 +47,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "eco/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -61,7 +62,8 @@
       "+test=extremes",
       "+test=freeze_invalid",
       "+test=lanes",
-      "+test=handshakes +ring_phase_ns=5.61"
+      "+test=handshakes +ring_phase_ns=5.61",
+      "+test=status"
     ]
   },
   "spec": "doc/spec.rst",
