@@ -9,8 +9,8 @@
      localparam logic [7:0] OP_KIND_SCRIPT = 8'd1;
  
 +    // A status op captures and shifts the answer out. Its classes of 72 bits
-+    // hold the estimate range, the status bits reported and left, and which
-+    // bit an update sets at the snapshot edge.
++    // hold the estimate range, the status bits reported and left, and the
++    // events raised in the cycle that takes the capture.
 +    localparam logic [7:0] OP_KIND_STATUS = 8'd2;
 +    localparam int         STATUS_CLASS_BITS = 72;
 +
@@ -29,7 +29,7 @@
      int          capture_hold;
      logic [63:0] capture_expect;
  
-+    // Status bits left by the last status capture, and snapshot-edge cases met
++    // Status bits left by the last status capture, and takes that met an event
 +    logic [1:0]  status_carry = 2'b00;
 +    int          status_count = 0;
 +    int          status_exact [2] = '{0, 0};
@@ -149,10 +149,10 @@
                       script_quarters[2], script_quarters[3]);
          end
 +        if (status_count > 0) begin
-+            $display("STATUS %0d status captures, updates at the snapshot edge: estimate limit %0d, integrator hold %0d",
++            $display("STATUS %0d status captures, taken in the cycle of an event: estimate limit %0d, integrator hold %0d",
 +                     status_count, status_exact[0], status_exact[1]);
 +            if (status_exact[0] == 0 || status_exact[1] == 0) begin
-+                finish_fail("no status capture met an update of both bits at its snapshot edge");
++                finish_fail("no status capture was taken in the cycle of an event of each bit");
 +            end
 +        end
          $display("FIGURE cycles %0d", cycle_count);

@@ -21,7 +21,7 @@ PHASE_MIN = -(1 << 31)
 SAMPLE_LATENCY = 9
 PSUM_LATENCY = 7
 STATE_LATENCY = 3
-STATUS_LATENCY = 4
+STATUS_LATENCY = 3
 RAMP_LATENCY = 7
 FILL_GUARD = 4
 HISTORY_DEPTH = 1024
@@ -442,6 +442,7 @@ class Slice:
         self.schedule_origin = None
         self.limit_seen = False
         self.hold_seen = False
+        self.status_event = 0
         self.capture_taken = False
 
     def _schedule(self, cycle, kind, value):
@@ -463,18 +464,21 @@ class Slice:
         word |= config.length_code << 41
         word |= config.freeze << 43
         word |= config.slice_clamped << 44
-        word |= int(self.limit_seen) << LIMIT_BIT
-        word |= int(self.hold_seen) << HOLD_BIT
+        word |= self.status_view() << LIMIT_BIT
         word |= int(self.pending_written) << 62
         word |= 1 << 63
         return word
+
+    def status_view(self):
+        """Status bits that a snapshot takes in the current cycle, with its events."""
+        return (int(self.limit_seen) | int(self.hold_seen) << 1) | self.status_event
 
     def take_capture(self):
         """The core answers a capture in the current cycle.
 
         The snapshot loads at the end of the cycle with the word returned,
-        and the status bits clear at that edge unless an update sets them
-        again there.
+        which holds the events of this cycle, and both bits clear at that
+        edge.
         """
         word = self.capture_word()
         self.capture_taken = True
@@ -494,9 +498,10 @@ class Slice:
         Inputs left out are low, except rst_n, which is high.
         Register views (estimate, integrator, lane phases, core_reset) are
         their values in cycle n + 1. The keys error_counted, block_index and
-        block_offset describe the error input of cycle n, and status_set
-        holds the status bits that an update sets at edge n + 1 (bit 0
-        estimate limit, bit 1 integrator hold).
+        block_offset describe the error input of cycle n. status_set holds
+        the status events raised in cycle n + 1 (bit 0 estimate limit, bit 1
+        integrator hold), and status the bits that a capture taken in that
+        cycle reports.
         """
         for key in inp:
             if key not in INPUT_KEYS:
@@ -565,14 +570,16 @@ class Slice:
         if 'state' in events:
             self.estimate, self.integrator = events['state']
 
-        # status bits
-        limit, hold = events.get('status', (False, False))
+        # status bits take the events of cycle n unless a snapshot took them
         if self.capture_taken:
             self.limit_seen = False
             self.hold_seen = False
             self.capture_taken = False
-        self.limit_seen |= limit
-        self.hold_seen |= hold
+        else:
+            self.limit_seen |= bool(self.status_event & 1)
+            self.hold_seen |= bool(self.status_event & 2)
+        limit, hold = events.get('status', (False, False))
+        self.status_event = int(limit) | int(hold) << 1
         if 'ramp' in events:
             self.ramp = events['ramp']
         if self.ramp is not None:
@@ -590,7 +597,7 @@ class Slice:
         self.outputs['error_counted'] = counted
         self.outputs['block_index'] = block_index
         self.outputs['block_offset'] = block_offset
-        self.outputs['status_set'] = int(limit) | int(hold) << 1
+        self.outputs['status_set'] = self.status_event
         return dict(self.outputs)
 
     def _combined_sum(self, n, combined_sum, commit):
@@ -642,6 +649,6 @@ class Slice:
             'lane_phase_full': list(self.phases),
             'estimate': self.estimate,
             'integrator': self.integrator,
-            'status': int(self.limit_seen) | int(self.hold_seen) << 1,
+            'status': self.status_view(),
             'core_reset': self.reset_inputs[0] == 0,
         }

@@ -222,6 +222,7 @@ class Case:
                   if watch['first'] <= cycle <= watch['last']]
         for watch in status:
             watch['words'].append(self.model.capture_word())
+            watch['raised'].append(self.outputs[-1]['status_set'])
             if cycle == watch['last']:
                 self.model.take_capture()
 
@@ -482,7 +483,7 @@ class Case:
         self.ops.append(op)
         self.ring_free = deadline + 1
         self.status_watches.append({'op': op, 'first': first, 'last': last,
-                                    'words': [], 'set': []})
+                                    'words': [], 'raised': [], 'set': []})
         self.ring_word = shift
         self.ring_exact = True
         return first, last
@@ -490,9 +491,9 @@ class Case:
     def resolve_status(self, watch):
         """Classes of take cycles of a status op, told apart by the estimate.
 
-        A capture taken in cycle c reports the bits of the model in c, and
-        leaves to the next capture those set at edges c + 1 to the last cycle
-        of the window. The model sets its own at the edge after that.
+        A capture taken in cycle c reports the bits and the events of the
+        model in c, and leaves to the next capture the events of cycles c + 1
+        to the last of the window, in which the model takes its own.
         """
         op = watch['op']
         words = watch['words']
@@ -508,7 +509,7 @@ class Case:
             for value in watch['set'][index:-1]:
                 carry |= value
             cycles.append({'estimate': word & MASK32, 'report': word >> LIMIT_BIT & 3,
-                           'carry': carry, 'exact': watch['set'][index]})
+                           'carry': carry, 'exact': watch['raised'][index]})
         classes = []
         for cycle in cycles:
             key = (cycle['report'], cycle['carry'], cycle['exact'])
@@ -1418,9 +1419,9 @@ def run_status():
 
     # Update meets snapshot: sums in every cycle of each window, the one in
     # cycle t to the upper limit and the one in t + 1 holding without it.
-    # Ops 45 cycles (four ring periods) apart see the ring edge at nearly one
-    # phase, and t moves one cycle per op, so that some op takes its capture
-    # in t + 3 and another in t + 4.
+    # Ops a multiple of 45 cycles (four ring periods) apart see the ring edge
+    # at nearly one phase, and t moves one cycle per op, so that some op
+    # takes its capture in t + 3 and another in t + 4.
     spacing = 19 * 45
     base = max(case.cycle + 10, case.ring_free + 10)
 

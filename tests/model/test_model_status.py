@@ -76,11 +76,12 @@ def test_limit_set_by_loop_driven_into_each_limit():
         hit = first_at_limit(model, sent, trace, limit)
         assert hit == sent[3]
 
-        # E' is written at edge t + 3 and the bit at edge t + 4
-        assert all(trace[cycle]['status'] == 0 for cycle in trace if cycle <= hit + 3)
+        # The event shows in cycle t + 3 with E', and the bit holds it from t + 4
+        assert all(trace[cycle]['status'] == 0 for cycle in trace if cycle <= hit + 2)
+        assert trace[hit + 2]['status_set'] == 0
+        assert trace[hit + 3]['status_set'] == 1
+        assert trace[hit + 3]['status'] == 1
         assert trace[hit + 4]['status'] == 1
-        assert trace[hit + 3]['status_set'] == 0
-        assert trace[hit + 4]['status_set'] == 1
         assert status_of(model.capture_word()) == LIMIT
 
 
@@ -94,10 +95,10 @@ def test_hold_set_at_each_limit():
 
         # The sum that reaches the limit sets only the limit bit, the next
         # one pushes further out from the limit and takes the hold.
-        assert trace[hit + 4]['status_set'] == 1
-        assert trace[hit + 5]['status_set'] == 3
-        assert trace[hit + 4]['status'] == 1
-        assert trace[hit + 5]['status'] == 3
+        assert trace[hit + 3]['status_set'] == 1
+        assert trace[hit + 4]['status_set'] == 3
+        assert trace[hit + 3]['status'] == 1
+        assert trace[hit + 4]['status'] == 3
         assert model.outputs['integrator'] == trace[hit + 3]['integrator']
 
 
@@ -119,7 +120,7 @@ def test_hold_without_limit():
     configure(model, 1 << 24, proportional_gain=1, integral_gain=1, integral_shift=24)
     trace = run(model, 6)
     assert trace[sent + 3]['estimate'] < PHASE_MAX
-    assert trace[sent + 4]['status_set'] == 2
+    assert trace[sent + 3]['status_set'] == 2
     assert status_of(model.capture_word()) == HOLD
 
 
@@ -135,7 +136,7 @@ def test_estimate_already_at_limit_sets_again():
     sent = model.cycle
     combined(model, 0)
     trace = run(model, 6)
-    assert trace[sent + 4]['status_set'] == 1
+    assert trace[sent + 3]['status_set'] == 1
     assert status_of(model.capture_word()) == LIMIT
 
 
@@ -153,7 +154,7 @@ def test_bits_held_across_updates_and_reported_once():
     sent, trace = drive(model, -UNIT, 3)
     trace.update(run(model, 200))
     assert trace[sent[-1] + 3]['estimate'] < PHASE_MAX
-    assert all(trace[cycle]['status_set'] == 0 for cycle in range(sent[0] + 4, sent[-1] + 5))
+    assert all(trace[cycle]['status_set'] == 0 for cycle in range(sent[0] + 3, sent[-1] + 4))
     assert model.outputs['status'] == 3
 
     first = model.take_capture()
@@ -236,19 +237,19 @@ def test_update_meets_snapshot():
         run(model, 20)
         second = model.take_capture()
 
-        # Taken in t + 3, the snapshot shows E' and the bit goes to the next capture
+        # From t + 3 on the snapshot shows E' and the update's bit together
         estimate = PHASE_MAX if offset >= 3 else UNIT // 4
         assert first & 0xffffffff == estimate
-        assert status_of(first) == (LIMIT if offset >= 4 else 0)
-        assert status_of(second) == (0 if offset >= 4 else LIMIT)
+        assert status_of(first) == (LIMIT if offset >= 3 else 0)
+        assert status_of(second) == (0 if offset >= 3 else LIMIT)
 
 
 # Bits of two captures for a capture taken t + offset after two sums, the
 # one at t reaching the limit and the one at t + 1 pushing further out
 SPLIT = {
     2: (0, STATUS),
-    3: (0, STATUS),
-    4: (LIMIT, STATUS),
+    3: (LIMIT, STATUS),
+    4: (STATUS, 0),
     5: (STATUS, 0),
     6: (STATUS, 0),
 }
@@ -282,8 +283,8 @@ def test_back_to_back_sums_into_and_out_of_limit():
     trace = run(model, 10)
     assert trace[sent + 3]['estimate'] == PHASE_MIN
     assert trace[sent + 4]['estimate'] == PHASE_MIN + UNIT
-    assert trace[sent + 4]['status_set'] == 1
-    assert trace[sent + 5]['status_set'] == 0
+    assert trace[sent + 3]['status_set'] == 1
+    assert trace[sent + 4]['status_set'] == 0
     assert status_of(model.take_capture()) == LIMIT
 
 
@@ -305,19 +306,18 @@ def test_every_limit_reported_by_exactly_one_capture():
         else:
             trace[cycle + 1] = model.step({})
 
-    # An update at a limit, read from the estimate alone, has its bit set at
-    # edge t + 4 and belongs to the first capture taken in that cycle or later.
-    edges = sorted(cycle + 4 for cycle in sums
+    # An update at a limit, read from the estimate alone, belongs to the
+    # first capture taken in cycle t + 3 or later.
+    shown = sorted(cycle + 3 for cycle in sums
                    if cycle + 3 in trace and trace[cycle + 3]['estimate'] == PHASE_MAX)
     owners = {}
-    for edge in edges:
-        owner = min((cycle for cycle in takes if cycle >= edge), default=None)
-        owners.setdefault(owner, []).append(edge)
+    for cycle in shown:
+        owner = min((take for take in takes if take >= cycle), default=None)
+        owners.setdefault(owner, []).append(cycle)
     for cycle, word in takes.items():
         assert bool(word & LIMIT) == (cycle in owners), cycle
         assert word & HOLD == 0
 
-    # Both boundaries occur: set at the snapshot edge, and one edge before it
-    at_snapshot = sum(edge - 1 in takes for edge in edges)
-    before_snapshot = sum(edge in takes for edge in edges)
-    assert at_snapshot > 5 and before_snapshot > 5
+    # Both boundaries occur: taken in t + 3 and in t + 2
+    assert sum(cycle in takes for cycle in shown) > 5
+    assert sum(cycle - 1 in takes for cycle in shown) > 5
