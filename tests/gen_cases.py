@@ -1418,18 +1418,20 @@ def run_status():
     capture(2)
 
     # Update meets snapshot: sums in every cycle of each window, the one in
-    # cycle t to the upper limit and the one in t + 1 holding without it.
-    # Ops a multiple of 45 cycles (four ring periods) apart see the ring edge
-    # at nearly one phase, and t moves one cycle per op, so that some op
-    # takes its capture in t + 3 and another in t + 4.
-    spacing = 19 * 45
+    # cycle t = start + 9 to the upper limit and the one in t + 1 holding
+    # without it. Ops 867 cycles apart meet the ring edge 0.86 cycles earlier
+    # each time, so fifteen of them take their captures across a whole ring
+    # period, t + 3 and t + 4 among them, whatever the phase. The take moves
+    # earlier from op to op, so that the op before a take in t + 3 or t + 4
+    # leaves no bit that would hide a missing one.
+    spacing = 867
     base = max(case.cycle + 10, case.ring_free + 10)
 
     def steer(target):
         plain = target - model.estimate_next - model.integrator_next
         case.combined_sum(plain - (plain >> 24))
 
-    for index, offset in enumerate(list(range(3, 20)) + [None]):
+    for index, offset in enumerate([9] * 15 + [None]):
         start = base + index * spacing
         case.advance_to(start - 6)
         first, last = case.status_capture(start, case.rng.getrandbits(64))
