@@ -17,7 +17,7 @@ samples it sent, and follows ``ring_out`` against its own copy of the ring
 shift register, which is how captured words are checked. The ring runs at
 10 ns with an unrelated phase, set by ``+ring_phase_ns``. Each row of a run
 file also carries the SRAM chip and write enables that the model expects,
-for the pin watch of section 2. A ring operation can be a script of ring
+for the pin watch of section 3. A ring operation can be a script of ring
 edges, each with the ``ring_out`` that the model's ring side expects after
 it, so that a reset or a second command can be placed at any edge of a
 handshake. The table gives the runs.
@@ -66,7 +66,7 @@ and all-ones starts. Of its 50 mutants the runs catch 49 (``--only
 mutants`` on commit a9a824b). The one survivor, the SRAM chip enable stuck
 at 1 at SRAM 2, changes only the macro pin while the core is in reset, and
 the sign-off bench may not look inside the design. The pin watch of
-section 2 catches it.
+section 3 catches it.
 
 The release run of release 1.0 (run 13, ``make signoff`` on commit
 50ced18) repeated all of this. The bench took 2.3 s of simulation,
@@ -74,7 +74,133 @@ coverage was 100% of lines and branches, the runs caught 29 of the 30
 general mutants and all 20 control mutants, and the gate-level runs
 passed on the synthesized and final netlists.
 
-2 Own checks
+2 Release 1.1
+=============
+
+2.1 Testbench and run files
+---------------------------
+
+Release 1.1 adds the two status bits of the capture word (specification,
+section 7.4). Its testbench is ``tb/parakou_jc_tb.sv`` with
+``eco/tb.patch``, which ``make eco1-src`` applies to a copy in
+``build/eco1/src``. The patched testbench reads a run file from
+``eco/cases`` where one exists and from ``tests/cases`` otherwise.
+``tests/gen_cases.py --release 1.1`` writes into ``eco/cases`` only the
+runs whose content differs from release 1.0, and the run ``status``, which
+release 1.0 does not have. The model keeps release 1.0 as its default, and
+the run files of 1.0 regenerate byte for byte.
+
+The table gives the runs that have a file of release 1.1. The other nine
+runs use the files of release 1.0.
+
+==============  ==========================================================
+Run             Content under release 1.1
+==============  ==========================================================
+``reset_ring``  as in 1.0; the loop reaches a limit before its captures,
+                so the captured words carry status bits
+``ring``        as in 1.0; the word captured with an update carries status
+                bits
+``status``      each bit set by a loop driven into both limits, the hold
+                alone, bits held across updates back in range, reported
+                once and cleared by the answered capture, a commit with
+                freeze on a sum at the limit and frozen sums after it, a
+                ring reset that loses an answer with its bits, a core reset
+                with a withdrawn capture, a core reset with a capture
+                refused at once and a limit sum accepted in the cycle in
+                which ``rst_n`` falls, and the update that meets the
+                snapshot (section 2.2)
+==============  ==========================================================
+
+2.2 Status operations
+---------------------
+
+The core takes a capture in one of several core cycles, depending on where
+the crossing resolves (specification, section 9.3). An ordinary capture of
+the ``status`` run falls where no combined sum arrives, so that every take
+cycle gives the same word. The cases in which an update meets the snapshot
+are status operations instead. A combined sum arrives in every cycle of the
+window in which the capture can be taken, each giving another estimate, so
+the captured estimate tells which class of cycles took the capture. The run
+file gives each class as a range of the estimate, the status bits that the
+capture reports and the bits that it leaves to the next status operation,
+which the testbench adds to the bits that operation reports.
+
+In each of 15 status operations the sum in cycle *t* drives *E*' to the
+upper limit, and the sum in *t* + 1 takes the integrator hold while *E*'
+falls back into range. The operations are 867 cycles apart, so the ring
+edge that samples the capture falls 0.86 cycles earlier against the sums
+from one operation to the next, and the fifteen takes cover a whole ring
+period from any ring phase. A capture taken in *t* + 3 must report the
+estimate limit with *E*' at the limit, and one taken in *t* + 4 both bits.
+Because the take moves earlier from one operation to the next, the
+operation before such a take leaves no bit that could hide a missing one.
+The run fails unless some capture was taken in the cycle of an event of
+each bit, and it prints how many were.
+
+2.3 Model tests
+---------------
+
+The table gives the model tests of the status bits
+(``tests/model/test_model_status.py``). Each drives the release 1.1 model
+cycle by cycle and takes captures in chosen cycles.
+
+====================================================  ===========================================
+Test                                                  Check
+====================================================  ===========================================
+``test_release_10_has_no_status_bits``                release 1.0 driven into a limit reports no
+                                                      bit
+``test_limit_set_by_loop_driven_into_each_limit``     equal sums into each limit; the event shows
+                                                      in *t* + 3 with *E*'
+``test_hold_set_at_each_limit``                       the sum that reaches a limit sets the limit
+                                                      bit, the next one the hold as well
+``test_hold_without_limit``                           a hold whose *E*' falls back into range
+``test_estimate_already_at_limit_sets_again``         a zero sum at the limit sets the limit bit
+``test_bits_held_across_updates_and_reported_once``   bits kept across updates back in range,
+                                                      reported once, cleared by the take
+``test_frozen_sum_sets_no_bit``                       a commit with freeze on a sum at the limit,
+                                                      frozen sums pushing further out
+``test_core_reset_clears_bits``                       bits cleared by a core reset, and an update
+                                                      accepted as ``rst_n`` falls dropped
+``test_capture_not_taken_leaves_bits``                the stale word carries no bit, and the bits
+                                                      wait for the next answered capture
+``test_update_meets_snapshot``                        takes in *t* + 1 to *t* + 7 around one update
+``test_back_to_back_sums_at_limit``                   sums in *t* and *t* + 1 at the limit, takes in
+                                                      *t* + 2 to *t* + 6
+``test_back_to_back_sums_into_and_out_of_limit``      a limit left by the next sum stays reported
+``test_every_limit_reported_by_exactly_one_capture``  20,000 random cycles; each update at the
+                                                      limit, read from the estimate alone, is
+                                                      reported by the first take from *t* + 3 on
+====================================================  ===========================================
+
+2.4 Results
+-----------
+
+On commit c127632 the sign-off check of release 1.1 (``signoff run
+signoff/parakou_jc_eco1.toml --only lock,design,bench,coverage,mutants``)
+passed every item. The bench check gives 3.3 s of simulation for the twelve
+runs. Coverage was 100% of lines (387 of 387) and of branches (129 of 129).
+The runs caught 29 of the 30 general mutants and all 20 control mutants,
+one control mutant having been proved equivalent and replaced. The survivor
+is the SRAM chip enable stuck at 1 at SRAM 2, as in release 1.0. A second
+draw (``--seed 2``, on commit 1db5fa7, before the last change of the
+``status`` run) also caught 29 of 30 and 20 of 20, with the same fault at
+SRAM 3 as its survivor. On the same commit the sign-off bench of release 1.0
+(``signoff run signoff/parakou_jc.toml --only design,bench``) and the 66
+model tests passed.
+
+The ``status`` run has 30,273 cycles, 13 ordinary captures and 16 status
+operations. From the default ring phase (3.27 ns) one capture was taken in
+*t* + 3 and one in *t* + 4. The sign-off build of the testbench was also run
+by hand from 17 ring phases over one ring period (0 to 9.375 ns), and the
+run passed from each, with at least one take in *t* + 3 and one in *t* + 4.
+
+The gate-level runs of release 1.1 were not run, because they need the ECO
+netlists, and the full sign-off of ``parakou_jc_eco1`` runs them. The bench
+runs with the pin and clone watches (``make bench-runs``) and the handshake
+run from eight ring phases were not repeated for release 1.1, because that
+script reads the checkout and not the patched copy.
+
+3 Own checks
 ============
 
 The scan shift simulation, the four-state reset simulation, the clock tree
@@ -131,7 +257,7 @@ with a renamed pin and doctored copies of the slow model. They need the
 routed layout, which CI does not build, so ``make signoff`` runs them as
 ``test-handoff`` after the views.
 
-3 Known gaps
+4 Known gaps
 ============
 
 The list gives what the checks above leave out or could not decide.
@@ -156,3 +282,21 @@ The list gives what the checks above leave out or could not decide.
   registers of S3.
 * Timing through the SRAMs rests on a typical-only view and is an
   estimate.
+* A capture is refused or withdrawn only around a core reset, which clears
+  the status bits itself, and the configuration that could set them again
+  arrives only after the ring sees the core out of reset. The ``status``
+  run therefore shows that such a capture carries no bit and that bits set
+  after it reach the next answered capture, but no run can show it leaving
+  bits that were set.
+* The answer of the capture given with an update in the ``ring`` run is
+  never shifted out, because the next operation loads the stale word over
+  it. Only its bit 0 is compared, so the status bits that release 1.1 sets
+  in that word go unchecked. The ``status`` run compares every bit of its
+  own answers.
+* A core reset after the ring side has seen a capture's acknowledge
+  (design review E1) is not simulated.
+* The status operations spread their takes over a ring period by the
+  testbench's 0.889 ns and 10 ns clocks. At other periods the run can meet
+  no take in *t* + 3 or *t* + 4, and it then fails.
+* Neither sign-off draw of mutants holds a mutant in the status logic of
+  release 1.1.
