@@ -57,7 +57,7 @@ test-eco1-src:
 
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 
-.PHONY: eco1-synth eco1-cones eco1-layout eco1-gds
+.PHONY: eco1-synth eco1-cones test-eco1-cones eco1-layout eco1-gds
 
 eco1-synth: $(ECO_DIR)/synth/$(DESIGN).v
 
@@ -80,6 +80,12 @@ $(ECO_DIR)/cones/patch.tcl: $(ECO_DIR)/synth/$(DESIGN).v $(ECO_START)/finish/fin
 	@mkdir -p $(@D)
 	python3 scripts/eco_cones.py --new $(ECO_DIR)/synth/$(DESIGN).v --start $(ECO_START)/final/$(DESIGN).v \
 	    --registers eco/registers.txt --liberty $(ECO_LIBERTY) --tcl $@ --report $(ECO_DIR)/cones/cones.rpt
+
+# The cone script must refuse a register list that does not match the two
+# netlists.
+test-eco1-cones: $(ECO_DIR)/synth/$(DESIGN).v $(ECO_START)/finish/finish.odb
+	python3 tests/cases/eco_cones/run.py --new $(ECO_DIR)/synth/$(DESIGN).v --start $(ECO_START)/final/$(DESIGN).v \
+	    --liberty $(ECO_LIBERTY)
 
 # ============================================================================
 # Layout ECO on the routed 1.0 database
@@ -112,7 +118,7 @@ ECO_SIGNOFF_LOGS = $(ECO_DIR)/handoff/signoff
 ECO_KEEP  = $(addprefix -o $(ECO_DIR)/,finish/finish.odb final/$(DESIGN).gds final/$(DESIGN).v final/$(DESIGN).def)
 ECO_LEVEL = BUILD=$(ECO_DIR) ECO_DIR=$(ECO_DIR) ECO_START=$(BUILD) \
             SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_DIR=build/signoff/$(DESIGN)_eco1 \
-            SIGNOFF_FLOW='eco1-gds BUILD=$(BUILD)' FLOW_FLAGS= SUBMAKE_FLAGS='$(ECO_KEEP)' \
+            SIGNOFF_FLOW='eco1-gds test-eco1-cones BUILD=$(BUILD)' FLOW_FLAGS= SUBMAKE_FLAGS='$(ECO_KEEP)' \
             SIGNOFF_FLOORPLAN=eco1-check-floorplan SIGNOFF_SCAN=eco1-scan-shift \
             SIGNOFF_RESET=eco1-reset-xcheck SIGNOFF_BENCH=eco1-bench-runs
 
