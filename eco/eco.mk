@@ -122,11 +122,15 @@ ECO_LEVEL = BUILD=$(ECO_DIR) ECO_DIR=$(ECO_DIR) ECO_START=$(BUILD) \
             SIGNOFF_FLOORPLAN=eco1-check-floorplan SIGNOFF_SCAN=eco1-scan-shift \
             SIGNOFF_RESET=eco1-reset-xcheck SIGNOFF_BENCH=eco1-bench-runs
 
-.PHONY: signoff-eco1 eco1-check-floorplan eco1-scan-shift eco1-reset-xcheck eco1-bench-runs
+.PHONY: signoff-eco1 handoff-eco1 eco1-check-floorplan eco1-scan-shift eco1-reset-xcheck eco1-bench-runs
 
 # ECO 1 alone, on a 1.0 database already built
 signoff-eco1:
 	$(MAKE) --no-print-directory signoff-level $(ECO_LEVEL)
+
+# Hand-off views of the ECO layout, from its own sign-off run's parasitics
+handoff-eco1:
+	$(MAKE) --no-print-directory handoff $(ECO_LEVEL)
 
 # The final layout against the 1.0 start of placement, with the ECO's chains
 eco1-check-floorplan:

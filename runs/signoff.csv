@@ -17,3 +17,21 @@ parakou_jc,setup_slack_ns,0.087684
 parakou_jc,synth_cells,53326
 parakou_jc,timed_endpoints,37376
 parakou_jc,wire_length_um,224149
+parakou_jc_eco1,bench_cycles,2600
+parakou_jc_eco1,bench_error_latency_cycles,7
+parakou_jc_eco1,bench_sample_latency_cycles,9
+parakou_jc_eco1,bench_samples_per_cycle,8
+parakou_jc_eco1,bench_sum_latency_cycles,7
+parakou_jc_eco1,cell_area_um2,8865.41
+parakou_jc_eco1,core_area_um2,20407.3
+parakou_jc_eco1,die_area_um2,21170.2
+parakou_jc_eco1,excepted_endpoints,232
+parakou_jc_eco1,exceptions,6
+parakou_jc_eco1,hold_slack_ns,0.004168
+parakou_jc_eco1,max_delays_ns,0.889
+parakou_jc_eco1,period_ns,0.889
+parakou_jc_eco1,power_mw,61.7666
+parakou_jc_eco1,setup_slack_ns,0.087586
+parakou_jc_eco1,synth_cells,52913
+parakou_jc_eco1,timed_endpoints,37392
+parakou_jc_eco1,wire_length_um,224530
