@@ -88,15 +88,18 @@ sign-off proves the final layout against the patched RTL's netlist.
 1. Each new cell starts at the mean position of the pins that it connects
    to, and is legalized with every 1.0 cell set ``LOCKED``. Filler cells
    are removed first where new cells land and put back at the end.
-2. Each new flop hangs on the clock-tree leaf net of the nearest 1.0 flop
-   behind the same clock gate (``u3_hold_q``) or on the free ``clk``
-   (the two sticky registers). No clock-tree cell is added or moved.
-3. Each new flop joins a chain that holds the fewest flops at that point,
-   a different one for each, right after the nearest flop of such a chain
-   on its own clock leaf (else of its own clock). It takes over the link
-   into the next flop, with any hold buffer on it, so that the 16 chains
-   stay within one flop of each other. The chain list of the ECO layout is
-   written for the scan shift check.
+2. Each new flop joins a chain that holds the fewest flops at that point,
+   a different one for each, so that the 16 chains stay within one flop of
+   each other. It goes between two consecutive flops of such a chain that
+   hang on one clock-tree leaf behind its own clock gate (``u3_hold_q``)
+   or on the free ``clk`` (the two sticky registers), the nearest such
+   pair within 25 um, and hangs on that leaf. Neither of its scan links
+   then crosses a branch of the tree. Without such a pair it takes the
+   leaf of the nearest flop of its clock and follows a flop of that leaf.
+   It takes over the link into the next flop, with any hold buffer on it.
+   No clock-tree cell is added or moved.
+3. The chain list of the ECO layout is written for the scan shift and
+   floorplan checks.
 4. Only nets whose pins changed are rerouted: their wires are removed,
    and global and detailed routing run incrementally.
 5. Timing is checked on the sign-off command's own extraction of the ECO

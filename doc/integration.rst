@@ -470,3 +470,54 @@ only as an estimate.
 * Each output has two clock-to-output arcs, the early one marked by an
   ``sdf_cond`` of ``1'b1``. A reader that takes them as two arcs gets the
   early and the late delay right.
+
+10 Release 1.1
+==============
+
+10.1 Change
+-----------
+
+Release 1.1 is ECO 1 on the release 1.0 layout. The capture word gains two
+sticky status bits, estimate limit (bit 49) and integrator hold (bit 50),
+given in the interface description, section 4.2, and the specification,
+section 7.4. A capture answer reports every update since the previous
+answered capture in which the estimate ended at a limit or the integrator
+held, and clears both bits. Software that reads the capture word of 1.0
+reads the same fields in 1.1; bits 49 and 50 were zero in 1.0.
+
+The ring master keeps the rules of section 5 and adds two. It discards a
+capture answer whose handshake overlapped a core reset, because the reset
+may clear the snapshot while the ring side loads it. After a ring reset
+that lost a capture answer, it treats the status since its previous
+capture as unknown.
+
+10.2 What stays the same
+------------------------
+
+The ECO added 31 cells and removed 2 tie cells, moved or resized no 1.0
+cell, and rerouted 81 nets (run 14). The outline, the pins and their
+order, the power grid, the clock tree apart from three new sinks on
+existing leaves, the modes and both SDC files are those of 1.0. The three
+new flops are on the 16 scan chains, which now hold 559 or 560 flops, so
+the tester's pattern length of 560 is kept.
+
+The hand-off views of 1.1 are written from the ECO layout by ``make
+handoff-eco1`` into ``build/eco1/handoff``, in the same sessions as the
+1.0 views. The table compares the figures that the top balances and
+budgets against (run 14; arrivals and setup from the SS model, hold from
+the FF model).
+
+=========================================  ==========  ==========
+Figure                                     1.0         1.1
+=========================================  ==========  ==========
+``clk`` mean arrival at the registers, ps  204.2       204.3
+``clk`` latest arrival with derate, ps     222.7       222.8
+``clk`` registers                          8,840       8,843
+``ring_clk`` mean arrival, ps              243.7       243.8
+smallest port setup margin (SS), ps        147.4       147.5
+smallest port hold margin (FF), ps         10.1        10.1
+=========================================  ==========  ==========
+
+Every port arc of the two models lies within 0.2 ps of its 1.0 value, so a
+top that was closed with the 1.0 views needs no new timing work. It takes
+the 1.1 GDS, netlist and views for its final checks.

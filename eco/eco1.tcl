@@ -233,17 +233,43 @@ close $handle
 
 proc chain_length {chain} { llength [dict get $::chains $chain flops] }
 
+# How far from a new flop its scan neighbors may lie, in database units
+set eco_scan_reach [expr {25 * 1000}]
+
 set lengths [lmap chain [dict keys $chains] { chain_length $chain }]
 set shortest [tcl::mathfunc::min {*}$lengths]
 
 foreach entry $eco_registers {
     lassign $entry inst siblings
 
-    # Clock: the leaf of the nearest 1.0 flop behind the same gate
-    set nearest ""
+    # Clock and scan position together: the new flop goes between two flops
+    # of one leaf on one of the shortest chains, and hangs on that leaf, so
+    # that neither scan link crosses a branch of the tree, where derates
+    # that no common path cancels eat the hold margin. The pair must lie
+    # within reach, else the flop takes the leaf of the nearest flop behind
+    # the same gate and follows a flop of that leaf, or of its clock.
+    set after ""
     foreach name $siblings {
-        set sibling [find_inst $name]
-        if {$nearest eq "" || [distance $inst $sibling] < [distance $inst $nearest]} { set nearest $sibling }
+        set peer [find_inst $name]
+        if {[distance $inst $peer] > $eco_scan_reach} continue
+        set peer_name [$peer getName]
+        if {![dict exists $chain_of $peer_name]} continue
+        set chain [dict get $chain_of $peer_name]
+        if {[chain_length $chain] != $shortest} continue
+        set flops [dict get $chains $chain flops]
+        set next_name [lindex $flops [expr {[lsearch -exact $flops $peer_name] + 1}]]
+        if {$next_name eq ""} continue
+        if {[[[$block findInst $next_name] findITerm CLK] getNet] ne [[$peer findITerm CLK] getNet]} continue
+        if {$after eq "" || [distance $inst $peer] < [distance $inst $after]} { set after $peer }
+    }
+    if {$after ne ""} {
+        set nearest $after
+    } else {
+        set nearest ""
+        foreach name $siblings {
+            set sibling [find_inst $name]
+            if {$nearest eq "" || [distance $inst $sibling] < [distance $inst $nearest]} { set nearest $sibling }
+        }
     }
     set leaf [[$nearest findITerm CLK] getNet]
     [$inst findITerm CLK] connect $leaf
@@ -251,11 +277,9 @@ foreach entry $eco_registers {
     [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
     dict set touched [[[$nearest findITerm SE] getNet] getName] 1
 
-    # Scan: after the nearest flop on the same leaf whose chain is among the
-    # shortest, else after the nearest such flop of the same clock
-    set after ""
     foreach pass {leaf clock} {
-        foreach iterm [expr {$pass eq "leaf" ? [$leaf getITerms] : [lmap name $siblings { [find_inst $name] findITerm CLK }]}] {
+        if {$after ne ""} break
+        foreach iterm [expr {$pass eq "clock" ? [lmap name $siblings { [find_inst $name] findITerm CLK }] : [$leaf getITerms]}] {
             set peer [$iterm getInst]
             if {$peer eq $inst || [[$iterm getMTerm] getName] ne "CLK"} continue
             set peer_name [$peer getName]
@@ -263,7 +287,6 @@ foreach entry $eco_registers {
             if {[chain_length [dict get $chain_of $peer_name]] != $shortest} continue
             if {$after eq "" || [distance $inst $peer] < [distance $inst $after]} { set after $peer }
         }
-        if {$after ne ""} break
     }
     if {$after eq ""} { error "ECO: no chain of [chain_length 0] flops near [$inst getName]" }
 
@@ -284,7 +307,7 @@ foreach entry $eco_registers {
     dict set chain_of [$inst getName] $chain
     set lengths [lmap c [dict keys $chains] { chain_length $c }]
     set shortest [tcl::mathfunc::min {*}$lengths]
-    puts "ECO: [$inst getName] on leaf [$leaf getName], chain $chain after [$after getName]"
+    puts "ECO: [$inst getName] on leaf [$leaf getName], chain $chain between [$after getName] and $next_name"
 }
 
 # Chain list of the ECO layout. Every scan flop inverts, so a chain's
