@@ -509,9 +509,9 @@ commits every slice, so all 28 change together. A combined sum that carries
 a commit is processed with the new gains, freeze and slice index. A
 pending copy that was never written since the core reset holds the reset
 values. After any core reset the ring master must repeat the update, with
-its full wait, before the top asserts the next commit. It must also discard a capture
-answer whose handshake overlapped a core reset, because the reset may
-clear the snapshot while the ring side loads it.
+its full wait, before the top asserts the next commit. It must also
+discard a capture answer whose handshake overlapped a core reset, because
+the reset may clear the snapshot while the ring side loads it.
 
 The interface description, section 4, gives the fields of the update and
 capture words with their reset values and ranges.
@@ -703,3 +703,7 @@ counts from.
 The RTL is frozen at commit f18c961. Any later change to ``rtl/`` needs a
 reason from a report, a review or a failing test, and its run record names
 that reason.
+
+Release 1.1 leaves ``rtl/`` as it is. Its status bits (section 7.4) are a
+patch in ``eco/`` that the build applies to a copy, and the ECO 1 plan
+gives the change and how it is built on the 1.0 layout.

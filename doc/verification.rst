@@ -194,11 +194,17 @@ operations. From the default ring phase (3.27 ns) one capture was taken in
 by hand from 17 ring phases over one ring period (0 to 9.375 ns), and the
 run passed from each, with at least one take in *t* + 3 and one in *t* + 4.
 
-The gate-level runs of release 1.1 were not run, because they need the ECO
-netlists, and the full sign-off of ``parakou_jc_eco1`` runs them. The bench
-runs with the pin and clone watches (``make bench-runs``) and the handshake
-run from eight ring phases were not repeated for release 1.1, because that
-script reads the checkout and not the patched copy.
+The full sign-off of ``parakou_jc_eco1`` (run 14) repeated the bench,
+coverage and mutant figures and ran the twelve runs at gate level on the
+patched synthesis netlist and on the ECO layout's netlist, from three
+random starts and from all ones, and every run passed. ``make
+eco1-bench-runs`` runs the same script as ``make bench-runs`` on the
+patched copy, with the pin and clone watches and the handshake run from
+eight ring phases, and passed all 20 runs on commit 8cce530; CI runs it
+too. Neither mutant draw placed a mutant in the status logic, so nine
+mutants of that logic were written by hand after the tests, in a scratch
+copy that the project does not keep, and the ``status`` run caught all
+nine.
 
 3 Own checks
 ============
