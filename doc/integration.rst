@@ -495,7 +495,7 @@ capture as unknown.
 ------------------------
 
 The ECO added 31 cells and removed 2 tie cells, moved or resized no 1.0
-cell, and rerouted 81 nets (run 14). The outline, the pins and their
+cell, and rerouted 83 nets (run 15). The outline, the pins and their
 order, the power grid, the clock tree apart from three new sinks on
 existing leaves, the modes and both SDC files are those of 1.0. The three
 new flops are on the 16 scan chains, which now hold 559 or 560 flops, so
@@ -504,20 +504,21 @@ the tester's pattern length of 560 is kept.
 The hand-off views of 1.1 are written from the ECO layout by ``make
 handoff-eco1`` into ``build/eco1/handoff``, in the same sessions as the
 1.0 views. The table compares the figures that the top balances and
-budgets against (run 14; arrivals and setup from the SS model, hold from
+budgets against (run 15; arrivals and setup from the SS model, hold from
 the FF model).
 
 =========================================  ==========  ==========
 Figure                                     1.0         1.1
 =========================================  ==========  ==========
-``clk`` mean arrival at the registers, ps  204.2       204.3
-``clk`` latest arrival with derate, ps     222.7       222.8
+``clk`` mean arrival at the registers, ps  204.2       204.2
+``clk`` latest arrival with derate, ps     222.7       222.7
 ``clk`` registers                          8,840       8,843
 ``ring_clk`` mean arrival, ps              243.7       243.8
-smallest port setup margin (SS), ps        147.4       147.5
+smallest port setup margin (SS), ps        147.4       147.4
 smallest port hold margin (FF), ps         10.1        10.1
 =========================================  ==========  ==========
 
-Every port arc of the two models lies within 0.2 ps of its 1.0 value, so a
+Every port margin of the two models lies within 0.2 ps of its 1.0 value,
+and both models pass the budget check (824 ports at SS and FF), so a
 top that was closed with the 1.0 views needs no new timing work. It takes
 the 1.1 GDS, netlist and views for its final checks.

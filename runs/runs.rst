@@ -28,6 +28,7 @@ Run  Commit   Stage         WNS ps     TNS ps   Hold ps  Overflow  DRC    Area u
 12   11efcf2  sign-off      +87.7      0        +6.7     0         0      8,862
 13   50ced18  sign-off      +87.7      0        +6.7     0         0      8,862
 14   8cce530  ECO sign-off  +87.6      0        +4.2     0         0      8,865
+15   0d621df  sign-off      +88.2      0        +6.1     0         0      8,865
 ===  =======  ============  =========  =======  =======  ========  =====  ========
 
 Run 01 is the 9-bit row of the phase-width sweep (8 and 10 bits in its
@@ -43,4 +44,7 @@ the ECO, and ran only the slack and power checks. Run 12 joined both and
 recorded the figures of ``signoff.csv``. Run 13 is the release run of
 release 1.0, ``make signoff`` from a clean checkout, which rebuilt run 12's
 layout exactly. Run 14 is ECO 1 on run 13's database, signed off as
-``parakou_jc_eco1`` and recorded in ``signoff.csv``.
+``parakou_jc_eco1`` and recorded in ``signoff.csv``. Run 15 is the
+release run of release 1.1, ``make signoff`` of both levels from a clean
+checkout; its row gives the 1.1 figures, and the 1.0 level repeated run
+13 exactly.
