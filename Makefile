@@ -25,7 +25,13 @@ include scripts/sims.mk
 DESIGN  = parakou_jc
 RTL     = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 STAGES  = floorplan pdn scan_swap place scan_stitch detail_place cts global_route detail_route eco finish
-SETTINGS = flow/settings.tcl constraints/func.sdc
+
+# Another level names its overrides of the settings and its own constraints.
+LEVEL_SETTINGS ?=
+FUNC_SDC       ?= constraints/func.sdc
+SYNTH_SDC      ?= constraints/synthesis.sdc
+export LEVEL_SETTINGS FUNC_SDC SYNTH_SDC
+SETTINGS = flow/settings.tcl $(FUNC_SDC) $(LEVEL_SETTINGS)
 
 .PHONY: all synth $(STAGES) gds picture check-floorplan test-check-floorplan ci-flow test-ci-flow clean FORCE
 all: gds check-floorplan picture
@@ -49,7 +55,7 @@ endef
 synth: $(BUILD)/synth/$(DESIGN).v
 
 $(BUILD)/synth/inputs.sha256: FORCE
-	$(call stamp,$(DESIGN_JSON) $(RTL) tools/synth.tcl tools/tools.mk constraints/func.sdc constraints/synthesis.sdc,PHASE_FRAC_BITS=$(PHASE_FRAC_BITS))
+	$(call stamp,$(DESIGN_JSON) $(RTL) tools/synth.tcl tools/tools.mk $(FUNC_SDC) $(SYNTH_SDC),PHASE_FRAC_BITS=$(PHASE_FRAC_BITS))
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256
 	rm -rf $(BUILD)/synth/stages
@@ -77,7 +83,7 @@ export ECO_SPEF_DIR = $(ECO_PARASITICS)/parasitics
 ECO_SPEF = $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef
 
 $(ECO_SPEF) &: $(BUILD)/detail_route/detail_route.odb
-	signoff run signoff/$(DESIGN).toml --only parasitics -D layout=$(BUILD)/detail_route/detail_route.def \
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D layout=$(BUILD)/detail_route/detail_route.def \
 	    --out $(ECO_PARASITICS) -j $(THREADS) > $(BUILD)/detail_route/parasitics.log 2>&1 || { tail -20 $(BUILD)/detail_route/parasitics.log; exit 1; }
 
 $(eval $(call layout_stage,floorplan,$(BUILD)/synth/$(DESIGN).v))
@@ -145,3 +151,4 @@ clean:
 include ci.mk
 include signoff.mk
 include eco/eco.mk
+include grade/grade.mk

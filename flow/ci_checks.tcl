@@ -15,7 +15,7 @@ set failures {}
 
 # CI_SDC lets a test case bring constraints of its own.
 set ::scan_en_free 1
-set sdc_file [expr {[info exists ::env(CI_SDC)] ? $::env(CI_SDC) : "constraints/func.sdc"}]
+set sdc_file [expr {[info exists ::env(CI_SDC)] ? $::env(CI_SDC) : $func_sdc}]
 tee -variable sdc_text -quiet [list read_sdc $sdc_file]
 source $platform_dir/setRC.tcl
 foreach line [split $sdc_text \n] {

@@ -6,6 +6,8 @@ set design       parakou_jc
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set build_dir    [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
 set threads      [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set func_sdc     constraints/func.sdc
+set shift_sdc    constraints/shift.sdc
 
 # ============================================================================
 # Libraries
@@ -66,9 +68,9 @@ proc read_libraries {{corners {}}} {
 proc read_constraints {{with_shift 0}} {
     set ::scan_en_free 1
     if {$with_shift} {
-        read_sdc -mode func constraints/func.sdc
+        read_sdc -mode func $::func_sdc
     } else {
-        read_sdc constraints/func.sdc
+        read_sdc $::func_sdc
     }
     source $::platform_dir/setRC.tcl
     set_wire_rc -clock -layer $::clock_wire_layer
@@ -77,7 +79,7 @@ proc read_constraints {{with_shift 0}} {
     if {$built} { set_propagated_clock [all_clocks] }
     if {!$with_shift} return
 
-    read_sdc -mode shift constraints/shift.sdc
+    read_sdc -mode shift $::shift_sdc
     # Parasitics read by name (read_spef -name) serve the shift scenes too.
     dict for {corner process} $::timing_corners {
         set spef {}
@@ -391,4 +393,14 @@ proc report_timing_summary {file} {
     }
     puts $handle [format "clock-pin slew at most %.1f (slow)" $slew]
     close $handle
+}
+
+# ============================================================================
+# Another sign-off level
+# ============================================================================
+
+# A level with its own clock or margins names a file of overrides, which
+# comes last so that it wins over every value above.
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+    source $::env(LEVEL_SETTINGS)
 }

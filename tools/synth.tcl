@@ -63,8 +63,11 @@ link_design parakou_jc
 # Clock gates that are always enabled would else be removed.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
-read_sdc -read_dir /opt/signoff constraints/func.sdc
-read_sdc constraints/synthesis.sdc
+# A level with its own clock names its own constraints.
+set func_sdc  [expr {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne "" ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
+set synth_sdc [expr {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne "" ? $::env(SYNTH_SDC) : "constraints/synthesis.sdc"}]
+read_sdc -read_dir /opt/signoff $func_sdc
+read_sdc $synth_sdc
 
 # ============================================================================
 # Build and write

@@ -1,0 +1,75 @@
+# ----------------------------------------------------------------------------
+# grade.mk  Speed grade parakou_jc_1g26, laid out at 793 ps
+# ----------------------------------------------------------------------------
+
+GRADE_NAME     = 1g26
+GRADE_DIR     ?= $(BUILD)/$(GRADE_NAME)
+GRADE_SRC      = $(GRADE_DIR)/src
+GRADE_PATCH    = grade/rtl.patch
+GRADE_DESIGN   = grade/$(DESIGN)_$(GRADE_NAME).json
+GRADE_CONFIG   = signoff/$(DESIGN)_$(GRADE_NAME).toml
+GRADE_SOURCES  = $(wildcard rtl/*.sv tb/*.sv sim/*.v tests/cases/*.hex eco/cases/*.hex grade/cases/*.hex)
+
+# The grade runs the 1.0 flow in its own build folder, with its settings
+# and constraints named here.
+GRADE_LEVEL = BUILD=$(GRADE_DIR) DESIGN_JSON=$(GRADE_DESIGN) \
+              LEVEL_SETTINGS=flow/settings_$(GRADE_NAME).tcl \
+              FUNC_SDC=constraints/func_$(GRADE_NAME).sdc SYNTH_SDC=constraints/synthesis_$(GRADE_NAME).sdc \
+              SIGNOFF_CONFIG=$(GRADE_CONFIG) SIGNOFF_DIR=build/signoff/$(DESIGN)_$(GRADE_NAME)
+
+.PHONY: 1g26-src test-1g26-src 1g26-synth 1g26-place 1g26-gds 1g26-ci-flow
+
+# ============================================================================
+# Patched sources
+# ============================================================================
+
+# Release 1.1 is the ECO 1 patches on a fresh copy, and the grade's patch
+# goes on top. A hunk that needs fuzz fails, as for ECO 1.
+1g26-src: $(GRADE_SRC)/applied.sha256
+
+$(GRADE_SRC)/inputs.sha256: FORCE
+	$(call stamp,$(GRADE_SOURCES) $(ECO_PATCHES) $(GRADE_PATCH) $(GRADE_DESIGN) grade/grade.mk,)
+
+# The copy holds the run files of all three releases, so that bench runs
+# take it as a checkout.
+$(GRADE_SRC)/applied.sha256: $(GRADE_SRC)/inputs.sha256
+	rm -rf $(GRADE_SRC)/rtl $(GRADE_SRC)/tb $(GRADE_SRC)/sim $(GRADE_SRC)/tests $(GRADE_SRC)/eco $(GRADE_SRC)/grade
+	cp -r rtl tb sim $(GRADE_SRC)/
+	mkdir -p $(GRADE_SRC)/tests $(GRADE_SRC)/eco $(GRADE_SRC)/grade
+	cp -r tests/cases $(GRADE_SRC)/tests/
+	cp -r eco/cases $(GRADE_SRC)/eco/
+	if [ -d grade/cases ]; then cp -r grade/cases $(GRADE_SRC)/grade/; fi
+	for patch in $(ECO_PATCHES) $(GRADE_PATCH); do \
+	    patch -p1 -d $(GRADE_SRC) --fuzz=0 --no-backup-if-mismatch --batch --quiet < $$patch || { echo "FAIL  $$patch does not apply"; exit 1; }; \
+	done
+	sed 's#"$(GRADE_SRC)/#"#' $(GRADE_DESIGN) > $(GRADE_SRC)/design.json
+	cd $(GRADE_SRC) && sha256sum rtl/*.sv tb/*.sv > applied.sha256
+
+# The copy must fail on a grade patch whose first context line no longer
+# matches.
+test-1g26-src:
+	@rm -rf $(GRADE_DIR)/bad_patch
+	@mkdir -p $(GRADE_DIR)/bad_patch
+	sed '0,/^ /s/^ \(.*\)$$/ \1 changed/' $(GRADE_PATCH) > $(GRADE_DIR)/bad_patch/rtl.patch
+	@! cmp -s $(GRADE_PATCH) $(GRADE_DIR)/bad_patch/rtl.patch
+	$(MAKE) --no-print-directory 1g26-src GRADE_DIR=$(GRADE_DIR)/bad_patch GRADE_PATCH=$(GRADE_DIR)/bad_patch/rtl.patch \
+	    > $(GRADE_DIR)/bad_patch/make.log 2>&1; \
+	status=$$?; grep 'FAIL' $(GRADE_DIR)/bad_patch/make.log; \
+	test $$status -ne 0 && grep -q 'FAIL  $(GRADE_DIR)/bad_patch/rtl.patch does not apply' $(GRADE_DIR)/bad_patch/make.log \
+	    && echo "test-1g26-src: PASS (the stale patch is refused)"
+
+# ============================================================================
+# Synthesis and layout
+# ============================================================================
+
+1g26-synth: 1g26-src
+	$(MAKE) --no-print-directory $(GRADE_LEVEL) synth
+
+1g26-place: 1g26-src
+	$(MAKE) --no-print-directory $(GRADE_LEVEL) detail_place
+
+1g26-gds: 1g26-src
+	$(MAKE) --no-print-directory $(GRADE_LEVEL) gds
+
+1g26-ci-flow: 1g26-src
+	$(MAKE) --no-print-directory $(GRADE_LEVEL) ci-flow
