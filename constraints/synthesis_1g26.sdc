@@ -6,4 +6,4 @@
 # the inner sample stages are not trimmed far below the port stages. At
 # 793 ps the port stages keep about 96 ps less than at 889 ps, so the
 # margin is smaller too.
-set_clock_uncertainty -setup [expr {27 + 100}] [get_clocks clk]
+set_clock_uncertainty -setup [expr {27 + 70}] [get_clocks clk]

@@ -1,0 +1,88 @@
+# ----------------------------------------------------------------------------
+# parakou_jc_1g26.toml  Sign-off of the 1.26 GHz grade
+# ----------------------------------------------------------------------------
+
+include = "signoff/parakou_jc_1g26.limits.toml"
+design  = "grade/parakou_jc_1g26.json"
+
+[vars]
+layout = "build/1g26/final/parakou_jc.def"
+
+[files]
+synth = "build/1g26/synth/parakou_jc.v"
+def   = "$layout"
+gds   = "build/1g26/final/parakou_jc.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func_1g26.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+# The kit's model ORs a write into the old word, so the project's own model
+# stands in for it in every simulation.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan chains are stitched by location after global placement and again by clock leaf once the tree is built"
+
+# Lockup latches stand where a chain passes from ring_clk flops to clk flops.
+[[allow]]
+what   = "latch"
+names  = ["*lockup*"]
+reason = "scan lockup latches between the ring_clk and clk parts of a chain"
+
+# ============================================================================
+# Clock crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.req_u_q", "u_ring.req_c_q", "u_config.ack_u_q", "u_config.ack_c_q", "u_config.core_rst_flag"]
+reason = "four-phase requests and acknowledges, and the core's reset state, each pass a jc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.shadow_q"]
+reason = "the shadow copy holds still while the update request is high, and the pending copy loads only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config.snapshot_q"]
+reason = "the snapshot holds still while the capture acknowledge is high, and the shift register loads it only on the synchronized acknowledge"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+[power]
+workload = "test=../../grade/cases/workload"
+
+# ============================================================================
+# Outline and pins of release 1.1
+# ============================================================================
+
+# Placement and the clock tree are free, since the grade is laid out afresh.
+[frozen]
+start  = "build/eco1/final/parakou_jc.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "25 slices of the grade abut in the row that the top planned for 1.1, so outline, pin places, pin layers and pin order stay those of 1.1"
