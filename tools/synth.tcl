@@ -73,7 +73,8 @@ read_sdc $synth_sdc
 # Build and write
 # ============================================================================
 
-synthesize -effort medium -stages $out_dir/stages
+set effort [expr {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne "" ? $::env(SYNTH_EFFORT) : "medium"}]
+synthesize -effort $effort -stages $out_dir/stages
 write_netlist $out_dir/parakou_jc.v
 write_reference -findings $out_dir/reference.findings $out_dir/reference.v
 

@@ -6,6 +6,13 @@
 SYNTH_TOOL   = gatesyn
 SYNTH        = $(SYNTH_TOOL) tools/synth.tcl
 
+# The 1.26 GHz grade synthesizes at high effort, which at 793 ps gave 52,025
+# cells and 27.3% SLVT against 53,495 and 34.9% at medium, for the same
+# estimated miss (run 17).
+SYNTH_EFFORT ?= medium
+GRADE_SYNTH_EFFORT = high
+export SYNTH_EFFORT
+
 # Layout: OpenROAD commands in flow/*.tcl, one session a stage
 LAYOUT_TOOL  = laypnr
 LAYOUT       = $(LAYOUT_TOOL) -exit
