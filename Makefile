@@ -55,7 +55,7 @@ endef
 synth: $(BUILD)/synth/$(DESIGN).v
 
 $(BUILD)/synth/inputs.sha256: FORCE
-	$(call stamp,$(DESIGN_JSON) $(RTL) tools/synth.tcl tools/tools.mk $(FUNC_SDC) $(SYNTH_SDC),PHASE_FRAC_BITS=$(PHASE_FRAC_BITS))
+	$(call stamp,$(DESIGN_JSON) $(RTL) tools/synth.tcl tools/tools.mk $(FUNC_SDC) $(SYNTH_SDC),PHASE_FRAC_BITS=$(PHASE_FRAC_BITS) SYNTH_EFFORT=$(SYNTH_EFFORT))
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256
 	rm -rf $(BUILD)/synth/stages

@@ -15,9 +15,10 @@ GRADE_SOURCES  = $(wildcard rtl/*.sv tb/*.sv sim/*.v tests/cases/*.hex eco/cases
 GRADE_LEVEL = BUILD=$(GRADE_DIR) DESIGN_JSON=$(GRADE_DESIGN) \
               LEVEL_SETTINGS=flow/settings_$(GRADE_NAME).tcl \
               FUNC_SDC=constraints/func_$(GRADE_NAME).sdc SYNTH_SDC=constraints/synthesis_$(GRADE_NAME).sdc \
-              SIGNOFF_CONFIG=$(GRADE_CONFIG) SIGNOFF_DIR=build/signoff/$(DESIGN)_$(GRADE_NAME)
+              SIGNOFF_CONFIG=$(GRADE_CONFIG) SIGNOFF_DIR=build/signoff/$(DESIGN)_$(GRADE_NAME) \
+              SYNTH_EFFORT=$(GRADE_SYNTH_EFFORT)
 
-.PHONY: 1g26-src test-1g26-src 1g26-synth 1g26-place 1g26-gds 1g26-ci-flow
+.PHONY: 1g26-src test-1g26-src 1g26-synth 1g26-place 1g26-global-route 1g26-gds 1g26-ci-flow
 
 # ============================================================================
 # Patched sources
@@ -67,6 +68,9 @@ test-1g26-src:
 
 1g26-place: 1g26-src
 	$(MAKE) --no-print-directory $(GRADE_LEVEL) detail_place
+
+1g26-global-route: 1g26-src
+	$(MAKE) --no-print-directory $(GRADE_LEVEL) global_route
 
 1g26-gds: 1g26-src
 	$(MAKE) --no-print-directory $(GRADE_LEVEL) gds
