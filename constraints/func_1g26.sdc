@@ -87,11 +87,11 @@ set_input_delay  {*}$core_clock -max 485 [get_ports csum_in_*]
 set_output_delay {*}$core_clock -min 0   [get_ports psum_out_*]
 set_output_delay {*}$core_clock -max 485 [get_ports psum_out_*]
 
-# Scan ports. Chains 6 and 7 begin with the ring_clk flops, so their inputs
-# count from ring_clk. From clk, the 400 ps budget would hold a port that no
-# core flop reads to the crossing bound of one core period.
-set ring_scan_inputs [get_ports {scan_in[6] scan_in[7]}]
-set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+# Scan ports. Chain 7 begins with every ring_clk flop, so its input counts
+# from ring_clk. Counted from clk, the 400 ps budget would hold the path into
+# the first ring flop to the one-period crossing bound.
+set ring_scan_inputs [get_ports {scan_in[7]}]
+set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set_input_delay  {*}$core_clock -min 0   $core_scan_inputs
 set_input_delay  {*}$core_clock -max 400 $core_scan_inputs
 set_input_delay  {*}$ring_clock -min 0   $ring_scan_inputs

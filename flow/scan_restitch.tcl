@@ -101,6 +101,15 @@ foreach entry [lsort -real -index 0 $keyed] {
     }
 }
 
+# The ring flops go to the head of one chain where the level asks for it,
+# as in flow/scan_stitch.tcl.
+if {[info exists ring_scan_chain]} {
+    set ring_flops [lsearch -all -inline -index 5 -exact $sequence ring_clk]
+    set core_flops [lsearch -all -inline -index 5 -exact $sequence clk]
+    set head [expr {$ring_scan_chain * $total / $scan_chains}]
+    set sequence [concat [lrange $core_flops 0 $head-1] $ring_flops [lrange $core_flops $head end]]
+}
+
 # ============================================================================
 # Order along each chain
 # ============================================================================

@@ -55,6 +55,15 @@ set total [llength $flops]
 # scan pins on the south edge.
 set band [expr {round(8 * $row_height * $dbu)}]
 set by_x [lsort -integer -index 2 $flops]
+
+# A level may gather every ring flop at the head of one chain, so that the
+# constraints can time that chain's scan input against ring_clk.
+if {[info exists ring_scan_chain]} {
+    set ring_flops [lsearch -all -inline -index 1 -exact $by_x ring_clk]
+    set core_flops [lsearch -all -inline -index 1 -exact $by_x clk]
+    set head [expr {$ring_scan_chain * $total / $scan_chains}]
+    set by_x [concat [lrange $core_flops 0 $head-1] $ring_flops [lrange $core_flops $head end]]
+}
 set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set first [expr {$chain * $total / $scan_chains}]

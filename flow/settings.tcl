@@ -80,6 +80,11 @@ proc read_constraints {{with_shift 0}} {
     if {!$with_shift} return
 
     read_sdc -mode shift $::shift_sdc
+    if {[info exists ::func_scan_en_held] && $::func_scan_en_held} {
+        set_mode func
+        set_case_analysis 0 [get_ports scan_en]
+        set_mode shift
+    }
     # Parasitics read by name (read_spef -name) serve the shift scenes too.
     dict for {corner process} $::timing_corners {
         set spef {}

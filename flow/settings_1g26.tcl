@@ -5,6 +5,23 @@
 set func_sdc constraints/func_1g26.sdc
 
 # ============================================================================
+# Timing modes
+# ============================================================================
+
+# Where the shift mode is loaded beside func, func holds scan_en low as
+# sign-off does. Free, its tree from a 400 ps input budget misses 793 ps by
+# about 40 ps and draws repair to paths that only shift mode uses.
+set func_scan_en_held 1
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# Every ring_clk flop heads chain 7, whose scan input the constraints time
+# against ring_clk.
+set ring_scan_chain   7
+
+# ============================================================================
 # Clock tree
 # ============================================================================
 

@@ -10,7 +10,7 @@ CHECK_DIR     = $(BUILD)/scripts
 STAGE_DB      = $(BUILD)/$(STAGE)/$(STAGE).odb
 STAGE_NETLIST = $(BUILD)/$(STAGE)/$(STAGE).v
 
-.PHONY: script-checks stage-slack broadcast-loads vt-share hold-buffers
+.PHONY: script-checks stage-slack broadcast-loads vt-share hold-buffers endpoint-classes
 .PHONY: test-script-checks test-stage-slack test-broadcast-loads test-vt-share test-hold-buffers
 
 script-checks: stage-slack broadcast-loads vt-share
@@ -36,6 +36,19 @@ broadcast-loads: $(STAGE_DB)
 vt-share: $(STAGE_DB)
 	@mkdir -p $(CHECK_DIR)
 	python3 scripts/vt_share.py $(STAGE_NETLIST) $(CHECK_DIR)/vt_share.txt
+
+# Every endpoint below zero on a stage with a clock tree, by class, timed
+# with the sign-off run's parasitics in SPEF_DIR, else on the placement
+# estimate. It reads the stage as it stands and never remakes it, so that it
+# can time another level's layout.
+SPEF_DIR ?=
+
+endpoint-classes:
+	@mkdir -p $(CHECK_DIR)
+	@test -f $(STAGE_DB) || { echo "FAIL  $(STAGE_DB) is missing"; exit 1; }
+	ENDPOINT_DB=$(STAGE_DB) ENDPOINT_SPEF_DIR=$(SPEF_DIR) ENDPOINT_FILE=$(CHECK_DIR)/endpoint_classes.tsv THREADS=$(CHECK_THREADS) \
+	    $(LAYOUT) scripts/endpoint_classes.tcl > $(CHECK_DIR)/endpoint_classes.log 2>&1 || { tail -20 $(CHECK_DIR)/endpoint_classes.log; exit 1; }
+	cat $(CHECK_DIR)/endpoint_classes.tsv.summary
 
 # Hold buffers of the final netlist, by the kind of path they pad
 hold-buffers: $(BUILD)/finish/finish.odb
