@@ -7,14 +7,13 @@ import copy
 LANES = 4
 POLARIZATIONS = 2
 SLICES = 28
+SLICE_BITS = 5
 COEFFICIENT_BITS = 6
 SIXTH = 683
-SEVENTH = 9362
-SAMPLES_PER_CYCLE_CHIP = 4 * SLICES
+RAMP_BITS = 20
 
 DELAY_MIN = 4
 DELAY_MAX = 480
-SLICE_MAX = SLICES - 1
 PHASE_MAX = (1 << 31) - 1
 PHASE_MIN = -(1 << 31)
 
@@ -262,11 +261,12 @@ def update_word(**fields):
 
 
 class Config:
-    def __init__(self, word=None):
+    def __init__(self, word=None, slices=SLICES):
         if word is None:
             word = update_word()
         for name, low, width in FIELDS:
             setattr(self, name, (word >> low) & ((1 << width) - 1))
+        self.slice_max = slices - 1
 
     @property
     def delay_clamped(self):
@@ -274,7 +274,7 @@ class Config:
 
     @property
     def slice_clamped(self):
-        return min(SLICE_MAX, self.slice)
+        return min(self.slice_max, self.slice)
 
     @property
     def block_length(self):
@@ -300,24 +300,48 @@ def recursion_step(estimate, integrator, combined_sum, config):
     return estimate, integrator
 
 
-def ramp_step(delta, ramp_length):
-    return truncate_toward_zero(delta * SEVENTH, 20 + ramp_length.bit_length() - 1)
+# ----------------------------------------------------------------------------
+# Ramp
+# ----------------------------------------------------------------------------
+
+def chip_samples(slices):
+    """Chip samples per cycle on a receive path of the given slice count."""
+    return LANES * slices
+
+
+def ramp_factor(slices):
+    """Step factor over 2^20 for 1 / chip_samples: 9362 at 28 slices, 10485 at 25."""
+    return (1 << RAMP_BITS) // chip_samples(slices)
+
+
+def check_slices(slices):
+    if not 1 <= slices <= 1 << SLICE_BITS:
+        raise ValueError(f'slices must be 1 to {1 << SLICE_BITS}')
+    if chip_samples(slices) * ramp_factor(slices) >= 1 << RAMP_BITS:
+        raise ValueError(f'{slices} slices: ramp factor {ramp_factor(slices)} '
+                         f'reaches 2^{RAMP_BITS} over a cycle')
+
+
+def ramp_step(delta, ramp_length, slices=SLICES):
+    return truncate_toward_zero(delta * ramp_factor(slices),
+                                RAMP_BITS + ramp_length.bit_length() - 1)
 
 
 class Ramp:
-    def __init__(self, start, begin, end, length, slice_index):
+    def __init__(self, start, begin, end, length, slice_index, slices=SLICES):
         self.start = start
         self.begin = begin
         self.end = end
         self.length = length
         self.slice_index = slice_index
-        self.step = ramp_step(end - begin, length)
+        self.chip_samples = chip_samples(slices)
+        self.step = ramp_step(end - begin, length, slices)
 
     def phases(self, cycle):
         offset = cycle - self.start
         if offset >= self.length:
             return [self.end] * LANES
-        base = SAMPLES_PER_CYCLE_CHIP * offset + 4 * self.slice_index + 1
+        base = self.chip_samples * offset + LANES * self.slice_index + 1
         return [self.begin + (base + s) * self.step for s in range(LANES)]
 
 
@@ -402,13 +426,15 @@ class RingSide:
 # ----------------------------------------------------------------------------
 
 class Slice:
-    def __init__(self, phase_frac_bits=8, release='1.0'):
+    def __init__(self, phase_frac_bits=8, release='1.0', slices=SLICES):
         if not 6 <= phase_frac_bits <= 10:
             raise ValueError('phase_frac_bits must be 6 to 10')
         if release not in RELEASES:
             raise ValueError(f'release must be one of {", ".join(RELEASES)}')
+        check_slices(slices)
         self.phase_frac_bits = phase_frac_bits
         self.release = release
+        self.slices = slices
         self.cycle = 0
         self.reset_inputs = [0, 0]
         self.reset_before = True
@@ -422,9 +448,9 @@ class Slice:
                             status_set=0)
 
     def _clear_core(self):
-        self.pending = Config()
+        self.pending = Config(slices=self.slices)
         self.pending_written = False
-        self.active = Config()
+        self.active = Config(slices=self.slices)
         self.estimate = 0
         self.integrator = 0
         self.estimate_next = 0
@@ -454,7 +480,7 @@ class Slice:
 
     def load_pending(self, word):
         """The core takes an update word into its pending copy before the next step."""
-        self.pending = Config(word)
+        self.pending = Config(word, self.slices)
         self.pending_written = True
 
     def capture_word(self):
@@ -622,7 +648,7 @@ class Slice:
             self._schedule(n + STATUS_LATENCY, 'status', (limit, hold))
 
         ramp = Ramp(n + RAMP_LATENCY, begin, end, self.block_length,
-                    config.slice_clamped)
+                    config.slice_clamped, self.slices)
         self._schedule(n + RAMP_LATENCY, 'ramp', ramp)
 
     def _sram_pins(self, cycle, reset_before):
