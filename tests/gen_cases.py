@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import json
 import math
 import os
 import re
@@ -14,13 +15,21 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 if ROOT not in sys.path:
     sys.path.insert(0, ROOT)
 
-from model.jc_model import (HOLD_BIT, LIMIT_BIT, PHASE_MAX, PHASE_MIN,  # noqa: E402
+from model.jc_model import (HOLD_BIT, LIMIT_BIT, PHASE_MAX, PHASE_MIN, SLICES,  # noqa: E402
                             RingSide, Slice, edge_words, lagrange_terms, pack_errors,
                             pack_samples, partial_sum, phase_fields, round_half_away,
                             to_signed, to_unsigned, unpack_samples, update_word)
 
 CASE_DIR = os.path.join(ROOT, 'tests', 'cases')
 RELEASE_CASE_DIR = {'1.0': CASE_DIR, '1.1': os.path.join(ROOT, 'eco', 'cases')}
+RELEASE_DESIGN = {'1.0': 'design.json', '1.1': 'eco/parakou_jc_eco1.json'}
+
+# A speed grade carries the function of one release on a receive path of
+# its own slice count, with its own core period.
+GRADES = {
+    '1g26': {'release': '1.1', 'slices': 25, 'design': 'grade/parakou_jc_1g26.json',
+             'out': 'grade/cases'},
+}
 
 # The interpolator width is read from the top's parameter, so that the runs
 # always match the design as built.
@@ -33,6 +42,20 @@ def design_phase_bits():
 
 
 PHASE_FRAC_BITS = design_phase_bits()
+
+
+# The core period is the first clock of the level's design file, which is
+# the period that sign-off gives the testbench.
+def design_period_ns(design):
+    with open(os.path.join(ROOT, design)) as source:
+        return float(json.load(source)['clocks'][0]['period_ns'])
+
+
+# A grade writes exactly the runs that its design file names.
+def design_runs(design):
+    with open(os.path.join(ROOT, design)) as source:
+        plusargs = json.load(source)['bench']['plusargs']
+    return [re.search(r'\+test=(\S+)', entry).group(1).rsplit('/', 1)[-1] for entry in plusargs]
 
 # ----------------------------------------------------------------------------
 # File layout, shared with the testbench
@@ -71,10 +94,9 @@ STATUS_MASK = 1 << LIMIT_BIT | 1 << HOLD_BIT
 # Timing assumptions of the testbench
 # ----------------------------------------------------------------------------
 
-CORE_PERIOD_NS = 0.889
 RING_PERIOD_NS = 10.0
-RING = RING_PERIOD_NS / CORE_PERIOD_NS
 RING_WAIT = 8
+STATUS_RING_STEPS = 1 + RING_WAIT + 64
 COMMIT_WAIT = 4
 CHECK_FROM = 10
 INITIAL_RING_RESET = 4
@@ -146,9 +168,9 @@ def no_sums(rng):
 class LoopTop:
     """The DSP top closing the loop: one combined sum per partial sum."""
 
-    def __init__(self, case, scale=28, delay=4, noise=1 << 16):
+    def __init__(self, case, scale=None, delay=4, noise=1 << 16):
         self.case = case
-        self.scale = scale
+        self.scale = case.slices if scale is None else scale
         self.delay = delay
         self.noise = noise
 
@@ -168,6 +190,9 @@ class LoopTop:
 
 class Case:
     release = '1.0'
+    slices = SLICES
+    period_ns = design_period_ns(RELEASE_DESIGN['1.0'])
+    command = 'tests/gen_cases.py'
 
     def __init__(self, name, seed, flags=0, title=''):
         self.name = name
@@ -175,7 +200,12 @@ class Case:
         self.flags = flags
         self.rng = random.Random(seed)
         self.release = type(self).release
-        self.model = Slice(phase_frac_bits=PHASE_FRAC_BITS, release=self.release)
+        self.slices = type(self).slices
+        self.period_ns = type(self).period_ns
+        self.command = type(self).command
+        self.ring_cycles = RING_PERIOD_NS / self.period_ns
+        self.model = Slice(phase_frac_bits=PHASE_FRAC_BITS, release=self.release,
+                           slices=self.slices)
         self.rows = []
         self.outputs = []
         self.inputs = []
@@ -186,7 +216,7 @@ class Case:
         self.quiet = []
         self.ring_word = RESET_WORD
         self.ring_exact = True
-        self.ring_free = math.ceil((INITIAL_RING_RESET + 2) * RING)
+        self.ring_free = math.ceil((INITIAL_RING_RESET + 2) * self.ring_cycles)
         self.commit_ready = 0
         self.commit_wanted = False
         self.samples = random_samples(self.rng)
@@ -389,7 +419,7 @@ class Case:
             if not refused and not self.ring_exact and not on_last:
                 raise RuntimeError(f'{self.name}: update of an unknown shift register')
 
-        deadline = start + math.ceil((steps + 1) * RING) + COMMIT_WAIT + 3
+        deadline = start + math.ceil((steps + 1) * self.ring_cycles) + COMMIT_WAIT + 3
         op = {'flags': flags, 'start': start, 'deadline': deadline, 'word': shift or 0,
               'expect': 0, 'reset': reset, 'bits': bits % 64, 'commands': commands,
               'capture': capture, 'refused': refused, 'at_once': at_once}
@@ -397,8 +427,8 @@ class Case:
         self.ring_free = deadline + 1
 
         for kind, index in commands:
-            first = max(self.cycle, start + math.floor(index * RING) - 2)
-            last = start + math.ceil((index + 2) * RING) + 12
+            first = max(self.cycle, start + math.floor(index * self.ring_cycles) - 2)
+            last = start + math.ceil((index + 2) * self.ring_cycles) + 12
             op.setdefault('windows', []).append((kind, first, last))
             if kind == 'capture' and capture == 'fresh':
                 self.watches.append({'op': op, 'first': first, 'last': last, 'values': []})
@@ -435,7 +465,7 @@ class Case:
         for command in commands:
             other.edge(snapshot=(1 << 64) - 1, **command)
 
-        deadline = start + math.ceil((len(commands) + 1) * RING) + COMMIT_WAIT + 3
+        deadline = start + math.ceil((len(commands) + 1) * self.ring_cycles) + COMMIT_WAIT + 3
         op = {'flags': 0, 'kind': OP_KIND_SCRIPT, 'start': start, 'deadline': deadline,
               'word': 0, 'expect': 0, 'reset': 0, 'bits': 0, 'capture': None,
               'refused': False, 'at_once': False, 'script': list(commands),
@@ -445,15 +475,15 @@ class Case:
 
         for index, event in enumerate(events):
             if 'capture' in event:
-                first = max(self.cycle, start + math.floor(index * RING) - 2)
-                last = start + math.ceil((index + 2) * RING) + 12
+                first = max(self.cycle, start + math.floor(index * self.ring_cycles) - 2)
+                last = start + math.ceil((index + 2) * self.ring_cycles) + 12
                 watch = {'op': op, 'first': first, 'last': last, 'values': []}
                 op['takes'].append((index, watch))
                 op.setdefault('windows', []).append(('capture', first, last))
                 self.watches.append(watch)
                 self.quiet.append((first - 4, last))
             if 'update' in event:
-                first = max(self.cycle, start + math.floor(index * RING) - 2)
+                first = max(self.cycle, start + math.floor(index * self.ring_cycles) - 2)
                 op.setdefault('windows', []).append(('update', first, deadline))
         updates = [event['update'] for event in events if 'update' in event]
         if updates:
@@ -473,10 +503,9 @@ class Case:
         """
         if start < self.cycle + 6 or start < self.ring_free:
             raise RuntimeError(f'{self.name}: status op at {start} overlaps')
-        steps = 1 + RING_WAIT + 64
-        deadline = start + math.ceil((steps + 1) * RING) + COMMIT_WAIT + 3
+        deadline = start + math.ceil((STATUS_RING_STEPS + 1) * self.ring_cycles) + COMMIT_WAIT + 3
         first = start - 2
-        last = start + math.ceil(2 * RING) + 12
+        last = start + math.ceil(2 * self.ring_cycles) + 12
         op = {'flags': 0, 'kind': OP_KIND_STATUS, 'start': start, 'deadline': deadline,
               'word': shift, 'expect': 0, 'reset': 0, 'bits': 0, 'capture': 'fresh',
               'refused': False, 'at_once': False, 'windows': [('capture', first, last)]}
@@ -487,6 +516,20 @@ class Case:
         self.ring_word = shift
         self.ring_exact = True
         return first, last
+
+    def sweep_spacing(self, count):
+        """Spacing at which count status ops take their captures across a ring period.
+
+        It is the shortest spacing past one op at which each op meets the ring
+        edge less than one cycle earlier than the op before, so that no take
+        cycle is skipped, and count ops span at least one ring period.
+        """
+        shortest = math.ceil((STATUS_RING_STEPS + 1) * self.ring_cycles) + COMMIT_WAIT + 4
+        for spacing in range(shortest, shortest + 100 * math.ceil(self.ring_cycles)):
+            drift = spacing * self.period_ns % RING_PERIOD_NS / self.period_ns
+            if self.ring_cycles <= (count - 1) * drift and drift < 1:
+                return spacing
+        raise RuntimeError(f'{self.name}: no spacing sweeps a ring period in {count} ops')
 
     def resolve_status(self, watch):
         """Classes of take cycles of a status op, told apart by the estimate.
@@ -589,7 +632,8 @@ class Case:
                     if any(self.inputs[c]['rst_n'] == 0 for c in guard):
                         raise RuntimeError(f'{self.name}: {kind} at {first} meets a core reset')
         if len(self.rows) + len(self.ops) + 1 > MAX_ROWS:
-            raise RuntimeError(f'{self.name}: too many rows')
+            raise RuntimeError(f'{self.name}: {len(self.rows) + len(self.ops) + 1} rows, '
+                               f'the testbench takes {MAX_ROWS}')
         if self.flags & FLAG_WORKLOAD:
             self.check_throughput()
         if self.flags & FLAG_LATENCY:
@@ -654,10 +698,8 @@ class Case:
         return lines
 
     def write(self, directory, lines=None):
-        command = 'tests/gen_cases.py' if self.release == '1.0' else \
-            f'tests/gen_cases.py --release {self.release}'
         rule = '// ' + '-' * 76
-        banner = [rule, f'// {self.name}.hex  Generated by {command}, do not edit', rule]
+        banner = [rule, f'// {self.name}.hex  Generated by {self.command}, do not edit', rule]
         path = os.path.join(directory, f'{self.name}.hex')
         with open(path, 'w') as handle:
             handle.write('\n'.join(banner + (lines or self.content())) + '\n')
@@ -1419,12 +1461,13 @@ def run_status():
 
     # Update meets snapshot: sums in every cycle of each window, the one in
     # cycle t = start + 9 to the upper limit and the one in t + 1 holding
-    # without it. Ops 867 cycles apart meet the ring edge 0.86 cycles earlier
-    # each time, so fifteen of them take their captures across a whole ring
-    # period, t + 3 and t + 4 among them, whatever the phase. The take moves
-    # earlier from op to op, so that the op before a take in t + 3 or t + 4
-    # leaves no bit that would hide a missing one.
-    spacing = 867
+    # without it. Each op meets the ring edge up to one cycle earlier than the
+    # one before (0.86 cycles at 889 ps, 867 cycles apart), so fifteen of them
+    # take their captures across a whole ring period, t + 3 and t + 4 among
+    # them, whatever the phase. The take moves earlier from op to op, so that
+    # the op before a take in t + 3 or t + 4 leaves no bit that would hide a
+    # missing one.
+    spacing = case.sweep_spacing(15)
     base = max(case.cycle + 10, case.ring_free + 10)
 
     def steer(target):
@@ -1530,8 +1573,17 @@ RUNS = {
 RELEASE_RUNS = {'1.0': [], '1.1': ['status']}
 
 
-def build(name, release):
+def build(name, release, grade=None):
     Case.release = release
+    if grade is None:
+        Case.slices = SLICES
+        Case.period_ns = design_period_ns(RELEASE_DESIGN[release])
+        Case.command = 'tests/gen_cases.py' if release == '1.0' else \
+            f'tests/gen_cases.py --release {release}'
+    else:
+        Case.slices = GRADES[grade]['slices']
+        Case.period_ns = design_period_ns(GRADES[grade]['design'])
+        Case.command = f'tests/gen_cases.py --grade {grade}'
     case = RUNS[name]()
     case.finish()
     return case
@@ -1540,27 +1592,54 @@ def build(name, release):
 def main():
     parser = argparse.ArgumentParser(description='Write the run files of the testbench.')
     parser.add_argument('names', nargs='*', help='runs to write (default: all)')
-    parser.add_argument('--release', choices=sorted(RELEASE_CASE_DIR), default='1.0',
+    choice = parser.add_mutually_exclusive_group()
+    choice.add_argument('--release', choices=sorted(RELEASE_CASE_DIR), default='1.0',
                         help='release whose behaviour the runs expect (default: 1.0)')
+    choice.add_argument('--grade', choices=sorted(GRADES),
+                        help='speed grade: every run that its design file names, with its '
+                             'release, slice count and core period')
     parser.add_argument('--out', help='output folder (default: tests/cases for 1.0, '
-                                      'eco/cases for 1.1)')
+                                      'eco/cases for 1.1, the grade\'s own folder)')
     args = parser.parse_args()
 
+    release = GRADES[args.grade]['release'] if args.grade else args.release
     shared = [name for name in RUNS if not any(name in runs for runs in RELEASE_RUNS.values())]
-    own = RELEASE_RUNS[args.release]
-    names = args.names or shared + own
-    for name in names:
-        if name not in shared + own:
-            parser.error(f'no run {name} in release {args.release}')
-    out = args.out or RELEASE_CASE_DIR[args.release]
+    own = RELEASE_RUNS[release]
+    if args.grade:
+        named = design_runs(GRADES[args.grade]['design'])
+        for name in named:
+            if name not in shared + own:
+                parser.error(f'{GRADES[args.grade]["design"]} names run {name}, '
+                             f'which release {release} does not have')
+        names = args.names or named
+        for name in names:
+            if name not in named:
+                parser.error(f'no run {name} in grade {args.grade}')
+        out = args.out or os.path.join(ROOT, GRADES[args.grade]['out'])
+    else:
+        names = args.names or shared + own
+        for name in names:
+            if name not in shared + own:
+                parser.error(f'no run {name} in release {release}')
+        out = args.out or RELEASE_CASE_DIR[release]
     os.makedirs(out, exist_ok=True)
 
     # A later release writes a run only where its content differs from 1.0.
+    # A grade writes every run, because its bench reads its own folder alone.
+    failed = []
     for name in names:
-        case = build(name, args.release)
-        lines = case.content()
         path = os.path.join(out, f'{name}.hex')
-        if args.release != '1.0' and name in shared and build(name, '1.0').content() == lines:
+        try:
+            case = build(name, release, args.grade)
+        except RuntimeError as error:
+            if os.path.exists(path):
+                os.remove(path)
+            print(f'FAIL  {error}')
+            failed.append(name)
+            continue
+        lines = case.content()
+        if not args.grade and release != '1.0' and name in shared \
+                and build(name, '1.0').content() == lines:
             if os.path.exists(path):
                 os.remove(path)
             print(f'{name}: same as release 1.0, no file')
@@ -1569,6 +1648,8 @@ def main():
         summary = ', '.join(f'{key} {value}' for key, value in case.stats.items())
         print(f'{os.path.relpath(path, ROOT)} ({case.title}): {case.cycle} cycles, '
               f'{len(case.ops)} ring operations; {summary}')
+    if failed:
+        sys.exit(f'no run file for {", ".join(failed)}')
 
 
 if __name__ == '__main__':
