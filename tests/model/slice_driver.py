@@ -2,12 +2,12 @@
 # slice_driver.py  Cycle-level drive of the model for its tests
 # ----------------------------------------------------------------------------
 
-from model.jc_model import Slice, update_word
+from model.jc_model import SLICES, Slice, update_word
 
 
-def start(phase_frac_bits=8, release='1.0', **inputs):
+def start(phase_frac_bits=8, release='1.0', slices=SLICES, **inputs):
     """New slice stepped until it leaves reset; its cycle is then T0."""
-    model = Slice(phase_frac_bits, release)
+    model = Slice(phase_frac_bits, release, slices)
     while True:
         outputs = model.step(dict(inputs))
         if not outputs['core_reset']:
