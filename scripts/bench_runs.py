@@ -20,7 +20,6 @@ ROOT = os.path.normpath(os.path.join(HERE, ".."))
 MODELS = ["sim/fakeram_256x64.v", "sim/ICGx1_ASAP7_75t_L.v"]
 WATCHES = ["tb/jc_sram_watch.sv", "tb/jc_phase_clones.sv"]
 SRAM_COUNT = 4
-CORE_PERIOD_NS = 0.889
 TIME_OUT_S = 300
 
 
@@ -28,6 +27,13 @@ def file_list(source):
     design = json.load(open(os.path.join(source, "design.json")))
     names = MODELS + design["files"] + design["bench"]["files"] + WATCHES
     return [os.path.join(source, name) for name in names]
+
+
+# The run files count ring timing in core cycles, so every run takes the
+# core period of the level whose copy it runs.
+def core_period_ns(source):
+    design = json.load(open(os.path.join(source, "design.json")))
+    return float(design["clocks"][0]["period_ns"])
 
 
 def design_runs(source):
@@ -100,11 +106,12 @@ def main():
     with open(os.path.join(args.out, "files.f"), "w") as handle:
         handle.write("\n".join(paths) + "\n")
 
+    period_ns = core_period_ns(source)
     failed = 0
     for plusargs in runs:
         label = " ".join(argument.lstrip("+") for argument in plusargs)
         log_path = os.path.join(os.path.abspath(args.out), re.sub(r"[^\w.=-]+", "_", label) + ".log")
-        lines, code = run_one(command, source, log_path, plusargs + ["+period_ns=%.3f" % CORE_PERIOD_NS])
+        lines, code = run_one(command, source, log_path, plusargs + ["+period_ns=%.3f" % period_ns])
         reasons = verdict(lines, code)
         failed += bool(reasons)
         quarters = [line.split(": ")[-1] for line in lines if line.startswith("HANDSHAKE") and "quarter" in line]
