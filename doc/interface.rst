@@ -15,6 +15,11 @@ ring, each with its own synchronous active-low reset. Every output is driven
 by a register. Cycle numbering and number formats follow the
 specification's section 2.
 
+The 1.26 GHz grade ``parakou_jc_1g26`` has the ports, budgets in
+picoseconds, words and ordering of release 1.1. Seen from the ports it
+differs only in the range of the slice index (section 4) and in the lane
+phases that follow from it (specification, section 7.2).
+
 2 Ports
 =======
 
@@ -134,12 +139,24 @@ Bits       Field                   Width  Reset        Range and use
                                                        cycles
 36:28      decision delay *D*      9      4            clamped to 4 ... 480
 37         freeze                  1      0            holds *I* and *E*
-42:38      slice index *k*         5      0            clamped to 0 ... 27
+42:38      slice index *k*         5      0            clamped to 0 ... 27,
+                                                       0 ... 24 in the grade
 =========  ======================  =====  ===========  =====================
 
 The shadow, pending and active copies hold these fields. The shadow and
 the ring's shift register take the reset values of the table on a ring
 reset, the pending and active copies on a core reset.
+
+The slice index is clamped as the shadow copy takes it, so the active copy
+and the capture word hold the clamped value. The table gives the range and
+the value read back for an index written above it.
+
+=======================  ============  =================================
+Level                    Range of *k*  Read back for a larger *k*
+=======================  ============  =================================
+releases 1.0 and 1.1     0 ... 27      27 (*k* of 28 to 31)
+1.26 GHz grade           0 ... 24      24 (*k* of 25 to 31)
+=======================  ============  =================================
 
 4.2 Capture word
 ----------------
@@ -153,7 +170,7 @@ Bits       Field
 40:32      active decision delay, clamped
 42:41      active block length code
 43         active freeze
-48:44      active slice index, clamped
+48:44      active slice index, clamped (section 4.1)
 49         estimate limit since the previous answered capture
            (release 1.1; zero in 1.0)
 50         integrator hold since the previous answered capture

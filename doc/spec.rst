@@ -38,6 +38,14 @@ Clock insertion delay              at most 350 ps at SS
 Threshold voltage                  SLVT at most 32% of cells
 =================================  ==========================================
 
+The speed grade ``parakou_jc_1g26`` is a second sign-off level with the
+function of release 1.1 on a receive path of 25 slices at 1.26 GHz
+(793 ps). Twenty-five slices at 1.26 GHz carry the same 126 GS/s per
+polarization as 28 at 1.125 GHz. The grade differs from release 1.1 only in
+the ramp's time line and the range of the slice index (section 7.2). Its
+latencies, port budgets in picoseconds, outline and pins are those of
+release 1.1.
+
 2 Conventions
 =============
 
@@ -419,21 +427,44 @@ to the result of the one before. *E* and *I* take their new values in cycle
 --------
 
 A ramp moves the lane phases from *E* to *E*' over *L*\ :sub:`r` cycles in
-steps of one chip sample. The 28 slices share one time line, in which lane
-*s* of slice *k* in cycle *c* of the ramp is chip sample
-112 *c* + 4 *k* + *s*. The slice index *k* is part of the configuration.
-With *L*\ :sub:`r` the length of the block to which cycle *t* belongs and
-Δ = *E*' - *E*,
+steps of one chip sample. The *N* slices of the receive path share one
+time line, in which lane *s* of slice *k* in cycle *c* of the ramp is chip
+sample 4\ *N* *c* + 4 *k* + *s*. The slice index *k* is part of the
+configuration. With *L*\ :sub:`r` the length of the block to which cycle
+*t* belongs and Δ = *E*' - *E*,
 
-   *u* = trunc0(Δ x 9362 / 2\ :sup:`20 + log2 L_r`)
+   *u* = trunc0(Δ x *F* / 2\ :sup:`20 + log2 L_r`)
 
-   φ\ :sub:`s` = *E* + (112 *c* + 4 *k* + *s* + 1) x *u*,
+   φ\ :sub:`s` = *E* + (4\ *N* *c* + 4 *k* + *s* + 1) x *u*,
    for *c* = 0 ... *L*\ :sub:`r` - 1
 
-and φ\ :sub:`s` = *E*' from *c* = *L*\ :sub:`r` on. The factor 9362 /
-2\ :sup:`16` stands for 1/7, and 112 x 9362 < 2\ :sup:`20`, so every
-ramp value lies between *E* and *E*'. Ramp cycle 0 is cycle *t* + 7: the
-lane phase registers show it 7 cycles after the combined sum arrives.
+and φ\ :sub:`s` = *E*' from *c* = *L*\ :sub:`r` on. The ramp factor
+*F* = floor(2\ :sup:`20` / 4\ *N*) stands for 1 / 4\ *N*, and
+4\ *N* x *F* < 2\ :sup:`20`, so every ramp value lies between *E* and
+*E*'. Ramp cycle 0 is cycle *t* + 7: the lane phase registers show it 7
+cycles after the combined sum arrives.
+
+The path has 28 slices in releases 1.0 and 1.1 and 25 in the 1.26 GHz
+grade. The table gives the constants of each.
+
+==============================  ===================  ===================
+Constant                        Releases 1.0, 1.1    1.26 GHz grade
+==============================  ===================  ===================
+slices in the path *N*          28                   25
+chip samples per cycle 4 *N*    112                  100
+ramp factor *F*                 9362                 10485
+*F* / 2\ :sup:`16` stands for   1/7                  4/25
+4 *N* x *F*                     1,048,544            1,048,500
+per-cycle step                  112 *u*              100 *u*
+slice index *k*                 0 ... 27             0 ... 24
+==============================  ===================  ===================
+
+A slice index above *N* - 1 is clamped to *N* - 1 as the ring's shadow copy
+takes it, and the clamped value is used and read back. Lane 3 of slice
+*N* - 1 in one cycle and lane 0 of slice 0 in the next are consecutive chip
+samples, so the constants must match the path. The constants of 28 slices
+on a path of 25 would step 13 *u* across every cycle boundary instead of
+*u*.
 
 A combined sum that arrives before the ramp ends replaces the ramp from the
 new ramp's first cycle. The new ramp runs from the estimate before that sum,
@@ -457,9 +488,10 @@ t + 2  products *S* x *g*\ :sub:`p` and *S* x *g*\ :sub:`i`
 t + 3  shifts, anti-windup, *I*' and *E*' (one stage, so that sums in
        consecutive cycles see each other's results)
 t + 4  Δ
-t + 5  *u*: Δ x 9362 with the offset toward zero, shifted by the ramp
+t + 5  *u*: Δ x *F* with the offset toward zero, shifted by the ramp
        length
-t + 6  lane offsets (4 *k* + *s* + 1) x *u* and the per-cycle step 112 *u*
+t + 6  lane offsets (4 *k* + *s* + 1) x *u* and the per-cycle step
+       4\ *N* *u*
 t + 7  lane phase registers and their clones
 =====  =================================================================
 
@@ -498,6 +530,48 @@ loses a capture answer (section 9.3) loses the bits that the answer carried,
 since the core cleared them when it answered; the ring master, which gives
 the ring reset, treats the status since its previous capture as unknown.
 
+7.5 Loop gains on a path of 25 slices
+-------------------------------------
+
+The top sets the gains over the ring. On the 1.26 GHz grade it must set
+them so that the loop responds in time as it does with 28 slices at
+889 ps. For the same timing offset three things change:
+
+* the combined sum adds 25 partial sums instead of 28, so *S* is 25/28 as
+  large
+* a block of the same length in cycles lasts 793/889 as long, which is
+  25/28 to within 0.1%
+* updates therefore come 28/25 as often
+
+The proportional term moves the estimate by *g*\ :sub:`p` *S* /
+2\ :sup:`h_p` at each update. Its rate in time is that step times the
+update rate, (25/28) x (28/25) = 1 times the rate on 28 slices, so the
+proportional gain stays as it is. The integral term adds *g*\ :sub:`i` *S*
+/ 2\ :sup:`h_i` to *I* at each update, and *I* is added to the estimate at
+every update, so its effect on the estimate grows with the square of the
+update rate. Its rate in time is (25/28) x (28/25)\ :sup:`2` = 28/25 times
+the rate on 28 slices, and the integral gain must be scaled by 25/28.
+
+The top therefore keeps *g*\ :sub:`p` and *h*\ :sub:`p`, and replaces
+*g*\ :sub:`i` by round(*g*\ :sub:`i` x 25/28) with the same
+*h*\ :sub:`i`. Where *g*\ :sub:`i` is at most 142, round(*g*\ :sub:`i` x
+50/28) with *h*\ :sub:`i` + 1 fits the 8-bit mantissa and halves the
+rounding error. Counted per update instead, the proportional loop gain of
+the grade is 25/28 and the integral loop gain (25/28)\ :sup:`2` of those
+on 28 slices, which keeps the same bandwidth in hertz at 28/25 times the
+update rate. The loop delay is fixed in cycles, so it is 25/28 as long in
+time, which only adds phase margin.
+
+The table applies the rule to the gains of the sustained workload run.
+
+================  ===================  ======================================
+Gain              28 slices, 889 ps    25 slices, 793 ps
+================  ===================  ======================================
+proportional      160 / 2\ :sup:`3`    160 / 2\ :sup:`3`
+integral          200 / 2\ :sup:`9`    179 / 2\ :sup:`9` (178.6 rounded up,
+                                       0.24% high)
+================  ===================  ======================================
+
 8 Configuration
 ===============
 
@@ -505,11 +579,11 @@ The configuration is written over a 64-bit ring on ``ring_clk`` into a
 shadow copy, crosses to the core's pending copy by a four-phase handshake,
 and moves from the pending to the active copy when the top asserts
 ``csum_in_commit`` with an accepted ``csum_in_valid``. The same top cycle
-commits every slice, so all 28 change together. A combined sum that carries
-a commit is processed with the new gains, freeze and slice index. A
-pending copy that was never written since the core reset holds the reset
-values. After any core reset the ring master must repeat the update, with
-its full wait, before the top asserts the next commit. It must also
+commits every slice, so all slices of the path change together. A combined
+sum that carries a commit is processed with the new gains, freeze and slice
+index. A pending copy that was never written since the core reset holds the
+reset values. After any core reset the ring master must repeat the update,
+with its full wait, before the top asserts the next commit. It must also
 discard a capture answer whose handshake overlapped a core reset, because
 the reset may clear the snapshot while the ring side loads it.
 
@@ -525,8 +599,8 @@ capture words with their reset values and ranges.
 Each slice holds a 64-bit shift register. While ``ring_shift`` is high it
 moves one place toward bit 0 per ring cycle, taking ``ring_in`` into bit 63
 and showing bit 0 on ``ring_out``. A word is therefore shifted in and out
-least significant bit first, and the ring master sends 64 x 28 bits for the
-whole chip, the farthest slice's word first.
+least significant bit first, and the ring master sends 64 x *N* bits for
+the whole path (section 7.2), the farthest slice's word first.
 
 9.2 Update and capture
 ----------------------
@@ -563,11 +637,12 @@ and ring cycle *q* the interval that follows it. While the core is out of
 reset, it takes a request within 4 core cycles of the edge that raised it
 and acknowledges at once, and it drops the acknowledge within 4 core cycles
 of the edge that lowered the request. Both changes fall in the same ring
-cycle, at most 3.6 ns after its edge, so the synchronizer on the ring side
-samples a settled acknowledge, and the ring side acts on the acknowledge of
-ring cycle *q* at edge *q* + 3. No outcome at a ring edge therefore depends
-on where either crossing resolves. Only the core cycle in which the pending
-copy or the snapshot loads does, within those 4 core cycles.
+cycle, at most 3.6 ns after its edge (3.2 ns at 793 ps), so the
+synchronizer on the ring side samples a settled acknowledge, and the ring
+side acts on the acknowledge of ring cycle *q* at edge *q* + 3. No outcome
+at a ring edge therefore depends on where either crossing resolves. Only
+the core cycle in which the pending copy or the snapshot loads does, within
+those 4 core cycles.
 
 A handshake is busy at edge *e* when its request was high in ring cycle
 *e* - 1, or was high in ring cycle *e* - 3 and the core acknowledged it.
@@ -614,6 +689,22 @@ two clocks are asynchronous. In ``shift`` the tester pulses both in phase
 at 100 MHz with ``scan_en`` high. Every crossing between them passes a
 two-flop synchronizer (``jc_sync``) or is data held still under a
 synchronized request or acknowledge.
+
+Five signals cross by synchronizer: the update and capture requests into
+``clk``, and the two acknowledges and the core's reset state into
+``ring_clk``. The first flop of each has one period of its clock, less its
+clock-to-output and setup times, to resolve. No MTBF figure is stated, at
+889 ps or at 793 ps, because the kit's timing models give no resolution
+time constant or window for its flops and none has been characterized.
+The change from 889 ps to 793 ps follows from the usual model, MTBF =
+exp(*t*\ :sub:`r` / τ) / (*T*\ :sub:`w` *f*\ :sub:`clk` *f*\ :sub:`data`).
+The two request synchronizers on ``clk`` lose 96 ps of resolution time
+*t*\ :sub:`r` and sample 889/793 times as often, so their MTBF at 793 ps
+is (793/889) exp(-96 ps / τ) times that at 889 ps for the flop's time
+constant τ. The three on ``ring_clk`` keep theirs, since ``ring_clk`` stays
+at 10 ns. The requests toggle at most twice per handshake, and a handshake
+of one kind is taken at most every 6 ring cycles (section 9.3), so
+*f*\ :sub:`data` is the same at both periods.
 
 Full scan uses 16 chains from ``scan_in``\ [*i*] to ``scan_out``\ [*i*],
 balanced to within one flop, inserted after synthesis. The synchronizer
@@ -707,3 +798,7 @@ that reason.
 Release 1.1 leaves ``rtl/`` as it is. Its status bits (section 7.4) are a
 patch in ``eco/`` that the build applies to a copy, and the ECO 1 plan
 gives the change and how it is built on the 1.0 layout.
+
+The 1.26 GHz grade leaves ``rtl/`` and ``eco/`` as they are. Its ramp
+constants and slice index clamp (section 7.2) are a patch in ``grade/``
+that the build applies on top of the release 1.1 copy.
