@@ -12,8 +12,9 @@ Parakou-JC plan review
 The plan was read by reviewers who had only the requirements and the plan,
 each working concrete cases through it. Every finding below was shown with
 a failing case. The plan was then fixed, and the specification carries the
-fix. A second reading of the plan later added the cases of section 3, and
-the review of the ECO 1 plan (status bits of release 1.1) those of section 4.
+fix. A second reading of the plan later added the cases of section 3, the
+review of the ECO 1 plan (status bits of release 1.1) those of section 4,
+and the review of the 1.26 GHz grade those of section 5.
 
 2 First review
 ==============
@@ -122,3 +123,38 @@ core is in reset or just after *T0*, an update in *T0*, ring resets of one
 to three cycles around a capture, a capture while one is busy, the reset of
 ``u3_hold_q`` (masked by the valid flag), and the plan's handshake and
 floorplan figures.
+
+5 Review of the 1.26 GHz grade
+==============================
+
+The plan of the grade (25 slices at 793 ps, release 1.1's function) was
+read once before any work on the grade, with only the requirements, the
+plan and the released project's records, against the timing budgets and
+the function. It showed two faults. The table gives them with their
+disposition, the slice index clamp in a row of its own as part of the fix
+of G2.
+
+========  ========================================  ========  ==========================================  ==========================================
+ID        Failing case                              Severity  Fix or reason for none                      Covered by
+========  ========================================  ========  ==========================================  ==========================================
+G1        the worst setup path of release 1.1 at    medium    the grade's functional constraints time     the grade's sign-off ``slack``, ``sdc``
+          SS runs from ``scan_in[7]`` to the ring             ``scan_in[6]`` and ``scan_in[7]`` against   and ``exceptions`` checks, which have not
+          shift register (+88.2 ps, run 15);                  ``ring_clk``, the clock of the flops at     run yet
+          its 400 ps ``func`` input delay counts              the head of chains 6 and 7, with the
+          from ``clk``, so the path is held to the            reason written beside them; the grade's
+          one-period crossing bound and reads                 stitching must again start those chains
+          -7.8 ps at 793 ps on the same layout                with the ring flops
+G2        a path of 25 slices, 16-cycle block:      medium    the grade counts 4 *N* = 100 chip samples   model tests
+          the ramp counts chip sample 112 *c* +               a cycle with *F* = 10485 (4/25 over         ``test_grade_ramp_steps_evenly_across_cycle_boundary``
+          4 *k* + *s*, so the lane phases jump                2\ :sup:`16`) and a per-cycle step of       and ``test_constants_of_28_slices_jump_at_every_cycle_boundary``;
+          13 *u* from lane 3 of slice 24 to lane              100 *u*, as a patch on the 1.1 copy; the    the grade's bench runs from run files
+          0 of slice 0 in the next cycle, and the             model takes the slice count, 28 by          that the model writes for 25 slices
+          model had the same indexing, so the                 default (specification, section 7.2)        (``status`` has none, see the
+          bench would pass                                                                                verification summary, section 5)
+G2 index  a slice index of 25 to 31 on a path of    medium    the grade's patch clamps the index at 24    model tests
+          25 is clamped to 27 by the 1.1 ring, so             as the shadow copy takes it, and 24 is      ``test_grade_slice_index_clamped_at_24``
+          that slice ramps as chip samples past               read back (interface description,           and ``test_grade_slice_index_above_24_ramps_as_slice_24``;
+          the end of the path and reads back 25               section 4.1)                                bench runs ``ring`` (27 and 31 written,
+          to 27                                                                                           24 read back) and ``latency`` (27
+                                                                                                          written, ramp of slice 24)
+========  ========================================  ========  ==========================================  ==========================================

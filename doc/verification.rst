@@ -306,3 +306,159 @@ The list gives what the checks above leave out or could not decide.
   no take in *t* + 3 or *t* + 4, and it then fails.
 * Neither sign-off draw of mutants holds a mutant in the status logic of
   release 1.1.
+
+5 1.26 GHz grade
+================
+
+5.1 Run files
+-------------
+
+The grade runs the testbench of release 1.1, unchanged, on the release 1.1
+copy with the grade's patch on top. ``tests/gen_cases.py --grade 1g26``
+writes its run files into ``grade/cases`` with release 1.1's function, a
+path of 25 slices and the core period of the grade's design file (793 ps).
+Every run gets a file, because the design file names each run as
+``+test=../../grade/cases/NAME``, which the testbench resolves to the
+grade's folder alone. The runs are those of release 1.1, with these
+differences:
+
+* the model ramps over 100 chip samples a cycle and clamps the slice index
+  at 24, so the slice indices above 24 that the runs write (26 in
+  ``reset_ring``, 27 in ``latency`` and ``ring``, 31 in ``ring``) are
+  clamped
+* the top in the closed-loop runs adds 25 partial sums instead of 28
+* a ring cycle is 12.61 core cycles instead of 11.25, which sets every ring
+  deadline and capture window
+* the status operations are 1,035 cycles apart instead of 867, so that each
+  meets the ring edge 0.95 cycles earlier than the one before and fifteen
+  of them still sweep a whole ring period
+
+The table gives the length of each run at 793 ps.
+
+==================  =========  ====================================
+Run                 Cycles     File
+==================  =========  ====================================
+``workload``        2,600      written
+``latency``         1,078      written
+``reset_core``      5,035      written
+``reset_ring``      5,554      written
+``ring``            9,495      written
+``blocks``          4,226      written
+``delay``           6,664      written
+``extremes``        5,799      written
+``freeze_invalid``  3,505      written
+``lanes``           839        written
+``handshakes``      28,602     written
+``status``          34,816     none: 34,866 rows with its 49 ring
+                               operations, over the 32,768 that the
+                               testbench holds
+==================  =========  ====================================
+
+The generator refuses the ``status`` run, removes any older file of it and
+exits with an error. Its ring operations alone keep the ring busy for
+33,052 core cycles at 793 ps, so no arrangement of the same operations
+fits. The run files of releases 1.0 and 1.1 regenerate byte for byte with
+the slice count as a model option.
+
+5.2 Model tests
+---------------
+
+The table gives the model tests of the grade
+(``tests/model/test_model_grade.py``). Each was seen to fail once on a bad
+input in a scratch copy of the model and tests: the constants of 28
+slices at any count, a ramp factor one above the floor, the slice count
+check removed, the constants of 25 slices at any count, a ramp held one
+cycle past its length, and the comparison with release 1.1 configured with
+slice index 27.
+
+=====================================================================  ==========================================
+Test                                                                   Check
+=====================================================================  ==========================================
+``test_ramp_constants_follow_the_slice_count``                         9362 and 112 at 28 slices, 10485 and 100
+                                                                       at 25, each factor the floor below 2^20
+``test_slice_count_refused_where_the_ramp_reaches_a_whole_step``       counts of 0, 16, 32 and 33 refused
+``test_grade_ramp_steps_evenly_across_cycle_boundary``                 25 model slices through one ramp of each
+                                                                       sign: lane 3 of slice 24 to lane 0 of
+                                                                       slice 0 in the next cycle steps *u*, a
+                                                                       lane moves 100 *u* a cycle, the ramp ends
+                                                                       at *E*'
+``test_constants_of_28_slices_jump_at_every_cycle_boundary``           the same path with the constants of 28
+                                                                       slices steps 13 *u* at every boundary
+``test_grade_ramp_stays_between_old_and_new_estimate``                 every ramp value between *E* and *E*' for
+                                                                       the largest updates at all four lengths
+``test_grade_slice_index_clamped_at_24``                               indices 0 to 31 read back clamped at 24
+``test_grade_slice_index_above_24_ramps_as_slice_24``                  indices 25 and 31 ramp as index 24
+``test_grade_keeps_recursion_configuration_and_timing_of_release_11``  3,000 random cycles against release 1.1:
+                                                                       same estimate, integrator, status, capture
+                                                                       word, valid flags, block and SRAM timing
+=====================================================================  ==========================================
+
+5.3 Results
+-----------
+
+The table gives the sign-off runs of the grade (``signoff run
+signoff/parakou_jc_1g26.toml --only`` with the checks named), on commit
+2f523be with ``build/1g26/src`` made by ``make 1g26-src``.
+
+=========================  ====================================================
+Checks                     Result
+=========================  ====================================================
+lock, design, bench        FAIL. ``lock`` passed 3 of 3 items and ``design`` 14
+                           of 14. ``bench`` passed 15 of 16 items: the eleven
+                           runs with a file passed in 2.97 s of simulation,
+                           and ``status`` failed on its missing run file.
+                           FIGURE samples_per_cycle 8.000, latencies 9, 7 and
+                           7 cycles at 0.793 ns
+coverage, mutants          ERROR in both. Neither check ran, because the
+                           ``status`` run fails with no mutant on, so the
+                           grade has no coverage or mutant figure
+=========================  ====================================================
+
+Two further runs were made in a scratch copy that the project does not
+keep, so that the rest of the grade's tests could be judged. They are not
+sign-off figures. In the first, the testbench's row limit was raised to
+40,000 and the ``status`` run was written at 34,816 cycles, with nothing
+else changed. ``signoff run --only bench,coverage,mutants`` on that copy
+passed all twelve runs (3.99 s of simulation), covered 100% of lines (387
+of 387) and branches (129 of 129), and caught 29 of 30 general and 20 of
+20 control mutants. The survivor is the SRAM chip enable stuck at 1 at
+SRAM 2, as in release 1.1. The ``status`` run also passed from ten ring
+phases between 0 and 9.375 ns, with at least one capture taken in *t* + 3
+and one in *t* + 4 from each. In the second, on the same copy, each hunk
+of the grade's patch was reverted alone in the RTL, then all three, and
+the sign-off bench was run on each. The table gives the runs that failed.
+
+========================  ==================================================
+RTL                       Failing runs
+========================  ==================================================
+ramp factor 9362          10 of 12, every run with a ramp
+per-cycle step 112 *u*    10 of 12, every run with a ramp
+slice index clamp 27      ``latency``, ``reset_ring``, ``ring``
+release 1.1 (all three)   9 of 12 (``latency`` passes, because lane 3 of
+                          the last slice, the lane that it makes sensitive,
+                          reaches nearly (*c* + 1) / *L* of the update in
+                          every cycle *c* under both time lines)
+========================  ==================================================
+
+The ``delay`` and ``lanes`` runs start no ramp, so they pass on every
+variant. The mutant draw of the scratch run placed no mutant in the three
+lines of the patch.
+
+The project's bench runs with the pin and clone watches (section 3) were
+run by hand on the grade's copy, with the handshake run from eight ring
+phases over the 793 ps period (``scripts/bench_runs.py`` on commit
+18b4169). Nineteen of the 20 runs passed, and ``status`` failed on its
+missing file. The 74 model tests pass.
+
+5.4 Known gaps
+--------------
+
+The list gives what the grade's checks leave out.
+
+* The ``status`` run does not fit the testbench at 793 ps, so the grade's
+  sign-off bench fails and its coverage and mutant checks cannot run. A
+  testbench that holds more rows, or a ``status`` run with fewer ring
+  operations, would need a change to the tests.
+* No make target runs the bench runs with the watches on the grade's copy.
+* Gate-level simulation, equivalence and every layout and timing check of
+  the grade have not been run.
