@@ -25,12 +25,15 @@ set ring_scan_chain   7
 # Clock tree
 # ============================================================================
 
-# The port stages keep about 140 ps at 793 ps, so repair holds every other
-# path at this slack and gives the rest away for area.
-set setup_margin      40
+# The port stages keep 150 to 180 ps at 793 ps. Repair holds every other
+# path at this slack, which routing and extraction cut by about 30 ps, and
+# gives the rest away for area.
+set setup_margin      70
 
 # ============================================================================
 # ECO
 # ============================================================================
 
-set eco_stage_target  35
+# Inner sample stages are lifted to this slack, so that none lies more than
+# 150 ps below the port stages.
+set eco_stage_target  45
