@@ -137,13 +137,13 @@ of G2.
 ========  ========================================  ========  ==========================================  ==========================================
 ID        Failing case                              Severity  Fix or reason for none                      Covered by
 ========  ========================================  ========  ==========================================  ==========================================
-G1        the worst setup path of release 1.1 at    medium    the grade's functional constraints time     the grade's sign-off ``slack``, ``sdc``
-          SS runs from ``scan_in[7]`` to the ring             ``scan_in[6]`` and ``scan_in[7]`` against   and ``exceptions`` checks, which have not
-          shift register (+88.2 ps, run 15);                  ``ring_clk``, the clock of the flops at     run yet
-          its 400 ps ``func`` input delay counts              the head of chains 6 and 7, with the
-          from ``clk``, so the path is held to the            reason written beside them; the grade's
-          one-period crossing bound and reads                 stitching must again start those chains
-          -7.8 ps at 793 ps on the same layout                with the ring flops
+G1        the worst setup path of release 1.1 at    medium    the grade's stitch puts every ``ring_clk``  run 16 (the 1.1 layout at 793 ps: -7.9 ps
+          SS runs from ``scan_in[7]`` to the ring             flop at the head of chain 7, and its        from ``clk``, off the list from
+          shift register (+88.2 ps, run 15);                  functional constraints time ``scan_in[7]``  ``ring_clk``); the grade's floorplan check
+          its 400 ps ``func`` input delay counts              against ``ring_clk``, the clock of those    (ring flops in chain 7 alone); the grade's
+          from ``clk``, so the path is held to the            flops, with the reason written beside it;   sign-off ``slack``, ``sdc`` and
+          one-period crossing bound and reads                 run 18 had shown that a free stitch moves   ``constrained`` checks
+          -7.8 ps at 793 ps on the same layout                the ring flops between chains
 G2        a path of 25 slices, 16-cycle block:      medium    the grade counts 4 *N* = 100 chip samples   model tests
           the ramp counts chip sample 112 *c* +               a cycle with *F* = 10485 (4/25 over         ``test_grade_ramp_steps_evenly_across_cycle_boundary``
           4 *k* + *s*, so the lane phases jump                2\ :sup:`16`) and a per-cycle step of       and ``test_constants_of_28_slices_jump_at_every_cycle_boundary``;

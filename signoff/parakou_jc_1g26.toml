@@ -75,7 +75,7 @@ reason = "the snapshot holds still while the capture acknowledge is high, and th
 # ============================================================================
 
 [power]
-workload = "test=../../grade/cases/workload"
+workload = "test=workload"
 
 # ============================================================================
 # Outline and pins of release 1.1
