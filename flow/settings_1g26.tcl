@@ -25,15 +25,17 @@ set ring_scan_chain   7
 # Clock tree
 # ============================================================================
 
-# The port stages keep 150 to 180 ps at 793 ps. Repair holds every other
-# path at this slack, which routing and extraction cut by about 30 ps, and
-# gives the rest away for area.
-set setup_margin      70
+# Repair holds every path at this slack and gives the rest away for area.
+# A margin of 70 ps left the inner stages no better after routing (run 20).
+set setup_margin      40
 
 # ============================================================================
 # ECO
 # ============================================================================
 
 # Inner sample stages are lifted to this slack, so that none lies more than
-# 150 ps below the port stages.
+# 150 ps below the window select, which keeps about 177 ps. Ends that the
+# swaps cannot lift, on paths that are all SLVT, go to repair on sign-off
+# parasitics, with incremental routing.
 set eco_stage_target  45
+set eco_setup_margin  45
