@@ -114,8 +114,33 @@ report_stage_slack $build_dir/eco/stages_after.rpt
 # ends miss. Its buffers and resized cells need new routes.
 with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
 set rerouted 0
-if {[worst_slack -max] < $eco_setup_margin || [hold_slack] < $eco_hold_margin || [string trim $limits] ne ""} {
+set upsize [expr {[info exists eco_launch_master] && [llength $left]}]
+if {$upsize || [worst_slack -max] < $eco_setup_margin || [hold_slack] < $eco_hold_margin || [string trim $limits] ne ""} {
     global_route -start_incremental
+
+    # A level may size up the flop that launches the worst path into each
+    # inner end that the swaps left below the target: those paths are all
+    # SLVT and start at loaded SDFHx1 and SDFHx2 flops. The larger flop is
+    # legalized and routed below, and a size that costs hold is taken back.
+    set upsized {}
+    if {$upsize} {
+        set launch_master [lindex [get_lib_cells */$eco_launch_master] 0]
+        foreach pin $inner {
+            if {[get_property $pin slack_max] >= $eco_stage_target} continue
+            set path [lindex [find_timing_paths -to $pin -path_delay max] 0]
+            set flop [get_property [get_property $path startpoint] instance]
+            set master [get_property $flop ref_name]
+            if {$master eq "" || ![regexp {^SDFHx[123]_ASAP7_75t_L$} $master] || [get_full_name $flop] in $upsized} continue
+            replace_cell $flop $launch_master
+            if {[hold_slack] < $hold_floor} {
+                replace_cell $flop [lindex [get_lib_cells */$master] 0]
+                continue
+            }
+            lappend upsized [get_full_name $flop]
+        }
+    }
+    puts "ECO: [llength $upsized] launch flops sized up"
+
     repair_design
     if {[worst_slack -max] < $eco_setup_margin} { repair_timing -setup -setup_margin $eco_setup_margin }
     if {[hold_slack] < $eco_hold_margin} { repair_timing -hold -hold_margin $eco_hold_margin }

@@ -34,8 +34,9 @@ set setup_margin      40
 # ============================================================================
 
 # Inner sample stages are lifted to this slack, so that none lies more than
-# 150 ps below the window select, which keeps about 177 ps. Ends that the
-# swaps cannot lift, on paths that are all SLVT, go to repair on sign-off
-# parasitics, with incremental routing.
+# 150 ps below the window select, which keeps about 177 ps. The ends that
+# the swaps leave below it start at loaded SDFHx1 and SDFHx2 flops, which
+# are sized up to this cell. Repair on sign-off parasitics gained nothing
+# there (run 21).
 set eco_stage_target  45
-set eco_setup_margin  45
+set eco_launch_master SDFHx4_ASAP7_75t_L
