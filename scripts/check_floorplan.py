@@ -17,19 +17,32 @@ EDGES = {
 }
 PIN_LAYERS = {"north": "pin_layer_ns", "south": "pin_layer_ns", "west": "pin_layer_ew", "east": "pin_layer_ew"}
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
+# Outline, rows, SRAM places, keep-outs and pins, which another level's
+# settings may not change
+FROZEN_SETTINGS = ["die_width", "die_height", "core_width", "core_height", "aspect_ratio", "site_name", "row_height",
+                   "site_width", "sram_master", "sram_halo", "lane_count", "min_row_width", "pin_layer_ns",
+                   "pin_layer_ew", "pin_tracks"]
 
 
 # ============================================================================
 # Readers
 # ============================================================================
 
-def read_settings(path):
+def read_settings(paths):
+    """Settings of the files in order, the last value of a name winning, and
+    each frozen name that a later file changes."""
     settings = {}
-    text = open(path).read()
-    for name, value in re.findall(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", text, re.M):
-        settings[name] = value.strip("{}").split() if value.startswith("{") else value
+    changed = []
+    for index, path in enumerate(paths):
+        text = open(path).read()
+        for name, value in re.findall(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", text, re.M):
+            value = value.strip("{}").split() if value.startswith("{") else value
+            if index and name in FROZEN_SETTINGS and settings.get(name) != value:
+                changed.append("%s %s in %s" % (name, value, path))
+                continue
+            settings[name] = value
     settings["platform_dir"] = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
-    return settings
+    return settings, changed
 
 
 def lef_sizes(paths):
@@ -45,9 +58,9 @@ def lef_sizes(paths):
     return sizes
 
 
-def sections(text):
+def sections(text, names):
     found = {}
-    for name in ("PINS", "COMPONENTS", "NETS", "BLOCKAGES"):
+    for name in names:
         match = re.search(r"^%s \d+ ;(.*?)^END %s" % (name, name), text, re.M | re.S)
         found[name] = [item.strip() for item in match.group(1).split(";") if item.strip()] if match else []
     return found
@@ -57,11 +70,13 @@ def unescape(name):
     return name.replace("\\", "")
 
 
-def read_def(path):
+# A reference layout is read for some masters alone and without its nets,
+# since a routed layout holds hundreds of thousands of fillers and wires.
+def read_def(path, masters=None):
     text = open(path).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
-    parts = sections(text)
+    parts = sections(text, ("PINS", "COMPONENTS", "BLOCKAGES") + (() if masters else ("NETS",)))
 
     rows = []
     for x, y, count, step in re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M):
@@ -69,6 +84,8 @@ def read_def(path):
 
     components = {}
     for item in parts["COMPONENTS"]:
+        if masters and item.split(None, 3)[2] not in masters:
+            continue
         match = re.match(r"- (\S+) (\S+)(.*)", item, re.S)
         if not match:
             continue
@@ -97,14 +114,15 @@ def read_def(path):
         }
 
     nets = {}
-    for item in parts["NETS"]:
+    for item in parts.get("NETS", []):
         match = re.match(r"- (\S+)", item)
         if not match:
             continue
         nets[unescape(match.group(1))] = [(unescape(i), p) for i, p in re.findall(r"\( (\S+) (\S+) \)", item)]
 
-    special_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d)", text[text.find("SPECIALNETS"):]))
-    blockages = len(parts["BLOCKAGES"])
+    special = text[text.find("\nSPECIALNETS"):text.find("\nEND SPECIALNETS")]
+    special_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d)", special))
+    blockages = sorted(" ".join(item.split()) for item in parts["BLOCKAGES"])
     return {"die": die, "rows": rows, "components": components, "pins": pins, "nets": nets,
             "special_layers": special_layers, "blockages": blockages}
 
@@ -114,7 +132,9 @@ def read_chains(path):
     for line in open(path):
         words = line.split()
         if words and words[0] == "chain":
-            chains.append({"scan_in": unescape(words[2]), "scan_out": unescape(words[3]), "flops": []})
+            ring = int(words[words.index("ring") + 1]) if "ring" in words else None
+            chains.append({"number": int(words[1]), "scan_in": unescape(words[2]), "scan_out": unescape(words[3]),
+                           "ring": ring, "flops": []})
         elif words:
             chains[-1]["flops"].append(unescape(words[0]))
     return chains
@@ -148,7 +168,7 @@ def check_utilization(report, layout, sizes, settings):
     utilization = area / ((x1 - x0) * (y1 - y0))
     target = float(settings["start_utilization"])
     report.check(abs(utilization - target) <= 0.01,
-                 "start utilization %.2f%% against %.0f%% +- 1 point" % (100 * utilization, 100 * target))
+                 "start utilization %.2f%% against %g%% +- 1 point" % (100 * utilization, 100 * target))
 
 
 def check_outline(report, layout, settings):
@@ -196,10 +216,29 @@ def check_srams(report, layout, settings):
                      "%s keep-out %s um" % (name, sram["halo"]))
         order.append((sram["x"], lane))
     report.check([lane for _, lane in sorted(order)] == list(range(lanes)), "lanes 0 to %d from west to east" % (lanes - 1))
-    report.check(layout["blockages"] >= lanes, "%d placement blockages around the SRAMs" % layout["blockages"])
+    report.check(len(layout["blockages"]) >= lanes, "%d placement blockages around the SRAMs" % len(layout["blockages"]))
     least = float(settings["min_row_width"])
     short = [row for row in layout["rows"] if row[2] - row[0] < least - 1e-3]
     report.check(not short, "no row piece under %.0f um" % least)
+
+
+def check_frozen(report, changed, paths):
+    report.check(not changed, "floorplan settings of %s kept by %s" % (paths[0], ", ".join(paths[1:]))
+                 + ("" if not changed else ": " + ", ".join(changed)))
+
+
+def check_same_srams(report, layout, reference, settings, path):
+    master = settings["sram_master"]
+
+    def places(source):
+        return {name: (c["x"], c["y"], c["orient"], c["halo"])
+                for name, c in source["components"].items() if c["master"] == master}
+
+    ours, theirs = places(layout), places(reference)
+    moved = [name for name in sorted(set(ours) | set(theirs)) if ours.get(name) != theirs.get(name)]
+    report.check(theirs and not moved, "%d SRAMs placed, oriented and kept out as in %s" % (len(theirs), path)
+                 + ("" if not moved else ": " + ", ".join(moved)))
+    report.check(layout["blockages"] == reference["blockages"], "placement blockages as in %s" % path)
 
 
 def edge_of(pin, die):
@@ -292,6 +331,18 @@ def check_chains(report, layout, chains, settings):
     report.check(not broken, "chains stitched from scan_in to scan_out" + ("" if not broken else ": " + ", ".join(broken[:4])))
 
 
+def check_ring_chains(report, chains, allowed):
+    counts = {chain["number"]: chain["ring"] for chain in chains}
+    if None in counts.values():
+        report.check(False, "ring_clk flops by chain: the chain list has no ring column")
+        return
+    outside = ["chain %d (%d)" % (number, count) for number, count in sorted(counts.items())
+               if count and number not in allowed]
+    total = sum(counts.values())
+    report.check(total > 0 and not outside, "%d ring_clk flops, all in chains %s" % (total, " and ".join(map(str, allowed)))
+                 + ("" if not outside else ": also " + ", ".join(outside)))
+
+
 def check_layers(report, layout, settings):
     signal = settings["signal_layers"]
     top = int(signal[1].lstrip("M"))
@@ -310,26 +361,36 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--start-def", help="DEF at the start of placement, for the utilization (default --def)")
     parser.add_argument("--chains", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, nargs="+",
+                        help="settings, then a level's overrides, which may not change the floorplan")
     parser.add_argument("--edge-pins", required=True)
+    parser.add_argument("--macros-from", help="layout whose SRAM places, orientations and keep-outs must be repeated")
+    parser.add_argument("--ring-chains", type=int, nargs="+", help="the only chains that may hold ring_clk flops")
     args = parser.parse_args()
 
     report = Report()
     try:
-        settings = read_settings(args.settings)
+        settings, changed = read_settings(args.settings)
         lefs = [os.path.join(settings["platform_dir"], "lef", name) for name in
                 ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
                  "asap7sc7p5t_28_R_1x_220121a.lef", "fakeram_256x64.lef")]
         sizes = lef_sizes(lefs)
         layout = read_def(args.def_file)
         start = read_def(args.start_def) if args.start_def else layout
+        if len(args.settings) > 1:
+            check_frozen(report, changed, args.settings)
         check_utilization(report, start, sizes, settings)
         check_outline(report, layout, settings)
         check_srams(report, layout, settings)
+        if args.macros_from:
+            check_same_srams(report, layout, read_def(args.macros_from, [settings["sram_master"]]), settings, args.macros_from)
         check_pins(report, layout, settings, args.edge_pins)
-        check_chains(report, layout, read_chains(args.chains), settings)
+        chains = read_chains(args.chains)
+        check_chains(report, layout, chains, settings)
+        if args.ring_chains:
+            check_ring_chains(report, chains, args.ring_chains)
         check_layers(report, layout, settings)
-    except (OSError, KeyError, ValueError, AttributeError, TypeError) as error:
+    except (OSError, KeyError, IndexError, ValueError, AttributeError, TypeError) as error:
         report.check(False, "check could not run: %r" % error)
 
     print("%s: %d failures" % ("FLOORPLAN FAIL" if report.failures else "FLOORPLAN PASS", len(report.failures)))
