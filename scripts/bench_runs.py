@@ -20,7 +20,6 @@ ROOT = os.path.normpath(os.path.join(HERE, ".."))
 MODELS = ["sim/fakeram_256x64.v", "sim/ICGx1_ASAP7_75t_L.v"]
 WATCHES = ["tb/jc_sram_watch.sv", "tb/jc_phase_clones.sv"]
 SRAM_COUNT = 4
-CORE_PERIOD_NS = 0.889
 TIME_OUT_S = 300
 
 
@@ -33,6 +32,15 @@ def file_list(source):
 def design_runs(source):
     design = json.load(open(os.path.join(source, "design.json")))
     return [shlex.split(entry) for entry in design["bench"]["plusargs"]]
+
+
+# Each level runs the testbench at its own core period.
+def core_period(source):
+    design = json.load(open(os.path.join(source, "design.json")))
+    periods = [clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk"]
+    if len(periods) != 1:
+        raise ValueError("design.json gives %d periods of clk" % len(periods))
+    return float(periods[0])
 
 
 def verdict(lines, code):
@@ -91,6 +99,12 @@ def main():
         print("BENCH RUNS FAIL: no run given")
         return 1
 
+    try:
+        period = core_period(source)
+    except (OSError, KeyError, ValueError) as error:
+        print("BENCH RUNS FAIL: no core period (%s)" % error)
+        return 1
+
     os.makedirs(args.out, exist_ok=True)
     paths = file_list(source)
     missing = [path for path in paths if not os.path.isfile(path)]
@@ -104,7 +118,7 @@ def main():
     for plusargs in runs:
         label = " ".join(argument.lstrip("+") for argument in plusargs)
         log_path = os.path.join(os.path.abspath(args.out), re.sub(r"[^\w.=-]+", "_", label) + ".log")
-        lines, code = run_one(command, source, log_path, plusargs + ["+period_ns=%.3f" % CORE_PERIOD_NS])
+        lines, code = run_one(command, source, log_path, plusargs + ["+period_ns=%.3f" % period])
         reasons = verdict(lines, code)
         failed += bool(reasons)
         quarters = [line.split(": ")[-1] for line in lines if line.startswith("HANDSHAKE") and "quarter" in line]
