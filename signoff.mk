@@ -6,6 +6,7 @@ HANDOFF_DIR     = $(BUILD)/handoff
 HANDOFF_WORK    = $(HANDOFF_DIR)/work
 HANDOFF_THREADS ?= 4
 SIGNOFF_CONFIG  = signoff/$(DESIGN).toml
+SIGNOFF_LIMITS ?= signoff/$(DESIGN).limits.toml
 SIGNOFF_DIR     = $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_NAME    = $(basename $(notdir $(SIGNOFF_CONFIG)))
 SIGNOFF_SPEF    = $(SIGNOFF_DIR)/parasitics
@@ -33,7 +34,7 @@ handoff: handoff-check handoff-budgets
 
 $(HANDOFF_DIR)/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).gds
 $(HANDOFF_DIR)/$(DESIGN).v: $(BUILD)/final/$(DESIGN).v
-$(HANDOFF_DIR)/$(DESIGN)_func.sdc: constraints/func.sdc
+$(HANDOFF_DIR)/$(DESIGN)_func.sdc: $(FUNC_SDC)
 $(HANDOFF_DIR)/$(DESIGN)_shift.sdc: constraints/shift.sdc
 $(HANDOFF_DIR)/$(DESIGN)_edge_pins.csv: flow/edge_pins.csv
 $(HANDOFF_COPIES):
@@ -60,7 +61,7 @@ $(HANDOFF_DIR)/$(DESIGN).lef: $(BUILD)/finish/finish.odb flow/handoff.tcl
 
 # write_timing_model counts an input's driving cell into every arc, so the
 # views are written from the functional constraints without those lines.
-$(HANDOFF_WORK)/views_func.sdc: constraints/func.sdc
+$(HANDOFF_WORK)/views_func.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell ' $< > $@
 	@! grep -n 'set_driving_cell' $@ || { echo "FAIL  $@ still sets a driving cell"; exit 1; }
@@ -84,8 +85,8 @@ handoff-check: $(HANDOFF_COPIES) $(HANDOFF_SPEFS) $(HANDOFF_LIBS) $(HANDOFF_DIR)
 DRIVER_LIB    = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
 MODEL_VIEWS   = $(foreach corner,$(HANDOFF_CORNERS),--model $(corner) $(HANDOFF_DIR)/$(DESIGN)_$(corner).lib \
                     $(HANDOFF_DIR)/$(DESIGN)_$(corner)_clocks.csv $(call DRIVER_LIB,$(HANDOFF_PROCESS_$(corner))))
-MODEL_BUDGETS = python3 scripts/model_budgets.py --spec doc/interface.rst --limits signoff/$(DESIGN).limits.toml \
-                    --sdc constraints/func.sdc --slow ss
+MODEL_BUDGETS = python3 scripts/model_budgets.py --spec doc/interface.rst --limits $(SIGNOFF_LIMITS) \
+                    --sdc $(FUNC_SDC) --slow ss
 HANDOFF_PROCESS_ss = SS
 HANDOFF_PROCESS_ff = FF
 
@@ -153,13 +154,15 @@ SIGNOFF_SCAN      ?= scan-shift SIM_STAGES=finish
 SIGNOFF_RESET     ?= reset-xcheck SIM_STAGES=finish
 SIGNOFF_BENCH     ?= bench-runs
 
-# Release 1.0, then ECO 1 on its database, each with its sign-off run and
-# the project's own checks. It goes on past a failure of either.
+# Release 1.0, ECO 1 on its database, then the 1.26 GHz grade, each with
+# its sign-off run and the project's own checks. It goes on past a failure
+# of any level.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-level || status=1; \
 	$(MAKE) --no-print-directory signoff-level $(ECO_LEVEL) || status=1; \
-	echo; for level in $(SIGNOFF_LOGS) $(ECO_SIGNOFF_LOGS); do echo "$$level"; cat $$level/summary.txt; done; \
+	$(MAKE) --no-print-directory signoff-level $(GRADE_SIGNOFF) || status=1; \
+	echo; for level in $(SIGNOFF_LOGS) $(ECO_SIGNOFF_LOGS) $(GRADE_SIGNOFF_LOGS); do echo "$$level"; cat $$level/summary.txt; done; \
 	test $$status -eq 0
 
 # One level: its flow to GDS, the sign-off run, the project's own checks on

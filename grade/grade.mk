@@ -12,13 +12,14 @@ GRADE_SOURCES  = $(wildcard rtl/*.sv tb/*.sv sim/*.v tests/cases/*.hex eco/cases
 
 # The grade runs the 1.0 flow in its own build folder, with its settings
 # and constraints named here.
-GRADE_LEVEL = BUILD=$(GRADE_DIR) DESIGN_JSON=$(GRADE_DESIGN) \
+GRADE_LEVEL = BUILD=$(GRADE_DIR) GRADE_DIR=$(GRADE_DIR) DESIGN_JSON=$(GRADE_DESIGN) \
               LEVEL_SETTINGS=flow/settings_$(GRADE_NAME).tcl \
               FUNC_SDC=constraints/func_$(GRADE_NAME).sdc SYNTH_SDC=constraints/synthesis_$(GRADE_NAME).sdc \
               SIGNOFF_CONFIG=$(GRADE_CONFIG) SIGNOFF_DIR=build/signoff/$(DESIGN)_$(GRADE_NAME) \
               SYNTH_EFFORT=$(GRADE_SYNTH_EFFORT)
 
 .PHONY: 1g26-src test-1g26-src 1g26-synth 1g26-place 1g26-global-route 1g26-gds 1g26-ci-flow
+.PHONY: 1g26-bench-runs 1g26-check-floorplan test-1g26-check-floorplan signoff-1g26 handoff-1g26
 
 # ============================================================================
 # Patched sources
@@ -77,3 +78,56 @@ test-1g26-src:
 
 1g26-ci-flow: 1g26-src
 	$(MAKE) --no-print-directory $(GRADE_LEVEL) ci-flow
+
+# ============================================================================
+# Checks of the grade
+# ============================================================================
+
+# ring_clk starts at eight points spread over one clk period of 793 ps.
+GRADE_BENCH_PHASES = 0.000 0.099 0.198 0.297 0.397 0.496 0.595 0.694
+
+1g26-bench-runs: $(GRADE_SRC)/applied.sha256
+	$(need_simulator)
+	python3 scripts/bench_runs.py --source $(GRADE_SRC) --out $(GRADE_DIR)/sims/bench --design-runs \
+	    --run ../../grade/cases/handshakes $(addprefix --phase ,$(GRADE_BENCH_PHASES)) \
+	    -- $(call four_state,parakou_jc_tb,$(abspath $(GRADE_DIR)/sims/bench/files.f))
+
+# The overrides may not move the outline, the SRAMs or their keep-outs, and
+# the SRAMs must stand exactly as in release 1.1. Only chains 6 and 7 may
+# hold ring_clk flops, because func_1g26.sdc times scan_in[6] and
+# scan_in[7] from ring_clk. The first stitch goes by position alone, so the
+# chain rule holds from the restitch in the clock tree stage on.
+GRADE_SETTINGS    = --settings flow/settings.tcl flow/settings_$(GRADE_NAME).tcl --edge-pins flow/edge_pins.csv
+GRADE_RING_CHAINS = 6 7
+GRADE_FROZEN_DEF ?= $(ECO_DIR)/final/$(DESIGN).def
+GRADE_FLOORPLAN   = --def $(GRADE_DIR)/cts/cts.def --start-def $(GRADE_DIR)/place/place.def \
+                    --chains $(GRADE_DIR)/cts/chains.txt $(GRADE_SETTINGS) \
+                    --macros-from $(GRADE_FROZEN_DEF) --ring-chains $(GRADE_RING_CHAINS)
+
+1g26-check-floorplan:
+	python3 scripts/check_floorplan.py $(GRADE_FLOORPLAN)
+
+# The check must reject a moved pin, a resized die, a moved SRAM, a changed
+# keep-out and ring_clk flops in another chain.
+test-1g26-check-floorplan:
+	python3 tests/cases/check_floorplan/run.py $(GRADE_FLOORPLAN)
+
+# ============================================================================
+# Sign-off of the grade
+# ============================================================================
+
+# The level's steps run the 1.0 targets with the grade's build folder,
+# settings, constraints and limits. Its own steps are the floorplan check
+# and the bench runs, on the patched copy.
+GRADE_SIGNOFF_LOGS = $(GRADE_DIR)/handoff/signoff
+GRADE_SIGNOFF = $(GRADE_LEVEL) GRADE_FROZEN_DEF=$(GRADE_FROZEN_DEF) \
+                SIGNOFF_LIMITS=signoff/$(DESIGN)_$(GRADE_NAME).limits.toml SIGNOFF_FLOW=1g26-gds \
+                SIGNOFF_FLOORPLAN='1g26-check-floorplan test-1g26-check-floorplan' SIGNOFF_BENCH=1g26-bench-runs
+
+# The grade alone, on a release 1.1 database already built
+signoff-1g26:
+	$(MAKE) --no-print-directory signoff-level $(GRADE_SIGNOFF)
+
+# Hand-off views of the grade, from its own sign-off run's parasitics
+handoff-1g26:
+	$(MAKE) --no-print-directory handoff test-handoff $(GRADE_SIGNOFF)
