@@ -3,13 +3,14 @@
 # ----------------------------------------------------------------------------
 
 CI_DIR          = $(BUILD)/ci
-CI_SIGNOFF      = signoff/$(DESIGN).toml
+CI_SIGNOFF      = $(SIGNOFF_CONFIG)
 CI_FUNCTION     = lock,design,bench,coverage,mutants
 CI_PLACED       = $(BUILD)/scan_stitch/scan_stitch
 CI_LAYOUT_FILES = --def $(CI_PLACED).def --start-def $(BUILD)/place/place.def \
                   --chains $(BUILD)/scan_stitch/chains.txt --settings flow/settings.tcl --edge-pins flow/edge_pins.csv
 
 .PHONY: check ci-model ci-function ci-eco1-function ci-equivalence ci-early ci-floorplan test-ci-floorplan test-ci-equivalence
+.PHONY: ci-1g26-function ci-1g26-equivalence ci-1g26-early ci-1g26-floorplan
 
 # ============================================================================
 # Steps
@@ -35,6 +36,26 @@ ci-early: $(CI_PLACED).odb
 
 ci-floorplan: $(CI_PLACED).odb
 	python3 scripts/check_floorplan.py $(CI_LAYOUT_FILES)
+
+# ============================================================================
+# Speed grade
+# ============================================================================
+
+ci-1g26-function: 1g26-src
+	signoff run $(GRADE_CONFIG) -j $(THREADS) --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci-1g26-function
+
+# The grade's placement with its RTL, constraints and sign-off configuration
+ci-1g26-equivalence: 1g26-src
+	$(MAKE) --no-print-directory $(GRADE_LEVEL) ci-equivalence
+
+ci-1g26-early: 1g26-src
+	$(MAKE) --no-print-directory $(GRADE_LEVEL) ci-early
+
+# The first stitch places ring_clk flops by position, so the chain rule of
+# the grade waits for the restitched chains of its sign-off check.
+ci-1g26-floorplan:
+	python3 scripts/check_floorplan.py --def $(GRADE_DIR)/scan_stitch/scan_stitch.def --start-def $(GRADE_DIR)/place/place.def \
+	    --chains $(GRADE_DIR)/scan_stitch/chains.txt $(GRADE_SETTINGS)
 
 # ============================================================================
 # Bad inputs
@@ -80,10 +101,14 @@ check:
 	$(call ci_step,ci-model)
 	$(call ci_step,ci-function)
 	$(call ci_step,ci-eco1-function)
+	$(call ci_step,ci-1g26-function)
 	$(call ci_step,ci-flow)
+	$(call ci_step,1g26-ci-flow)
 	$(call ci_step,bench-runs)
 	$(call ci_step,eco1-bench-runs)
+	$(call ci_step,1g26-bench-runs)
 	$(call ci_step,test-eco1-src)
+	$(call ci_step,test-1g26-src)
 	$(call ci_step,test-script-checks)
 	$(call ci_step,test-sims)
 	$(call ci_step,test-ci-floorplan,ci-flow)
@@ -91,6 +116,9 @@ check:
 	$(call ci_step,ci-equivalence,ci-flow)
 	$(call ci_step,ci-early,ci-flow)
 	$(call ci_step,ci-floorplan,ci-flow)
+	$(call ci_step,ci-1g26-equivalence,1g26-ci-flow)
+	$(call ci_step,ci-1g26-early,1g26-ci-flow)
+	$(call ci_step,ci-1g26-floorplan,1g26-ci-flow)
 	@echo; cat $(CI_SUMMARY); \
 	printf '%-22s %6d s\n' total $$(( $$(date +%s) - $$(cat $(CI_DIR)/start.txt) )); \
 	passed=$$(grep -c ' pass$$' $(CI_SUMMARY)); \
