@@ -95,8 +95,8 @@ GRADE_BENCH_PHASES = 0.000 0.099 0.198 0.297 0.397 0.496 0.595 0.694
 # The overrides may not move the outline, the SRAMs or their keep-outs, and
 # the SRAMs must stand exactly as in release 1.1. Only chains 6 and 7 may
 # hold ring_clk flops, because func_1g26.sdc times scan_in[6] and
-# scan_in[7] from ring_clk. The first stitch goes by position alone, so the
-# chain rule holds from the restitch in the clock tree stage on.
+# scan_in[7] from ring_clk. The first stitch goes by position alone, so
+# the rule is held on the chains restitched in the clock tree stage.
 GRADE_SETTINGS    = --settings flow/settings.tcl flow/settings_$(GRADE_NAME).tcl --edge-pins flow/edge_pins.csv
 GRADE_RING_CHAINS = 6 7
 GRADE_FROZEN_DEF ?= $(ECO_DIR)/final/$(DESIGN).def
@@ -118,11 +118,11 @@ test-1g26-check-floorplan:
 
 # The level's steps run the 1.0 targets with the grade's build folder,
 # settings, constraints and limits. Its own steps are the floorplan check
-# and the bench runs, on the patched copy.
+# and the bench runs of the patched copy.
 GRADE_SIGNOFF_LOGS = $(GRADE_DIR)/handoff/signoff
-GRADE_SIGNOFF = $(GRADE_LEVEL) GRADE_FROZEN_DEF=$(GRADE_FROZEN_DEF) \
-                SIGNOFF_LIMITS=signoff/$(DESIGN)_$(GRADE_NAME).limits.toml SIGNOFF_FLOW=1g26-gds \
-                SIGNOFF_FLOORPLAN='1g26-check-floorplan test-1g26-check-floorplan' SIGNOFF_BENCH=1g26-bench-runs
+GRADE_SIGNOFF      = $(GRADE_LEVEL) GRADE_FROZEN_DEF=$(GRADE_FROZEN_DEF) \
+                     SIGNOFF_LIMITS=signoff/$(DESIGN)_$(GRADE_NAME).limits.toml SIGNOFF_FLOW=1g26-gds \
+                     SIGNOFF_FLOORPLAN='1g26-check-floorplan test-1g26-check-floorplan' SIGNOFF_BENCH=1g26-bench-runs
 
 # The grade alone, on a release 1.1 database already built
 signoff-1g26:
