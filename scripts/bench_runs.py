@@ -29,18 +29,16 @@ def file_list(source):
     return [os.path.join(source, name) for name in names]
 
 
+# The run files count ring timing in core cycles, so every run takes the
+# core period of the level whose copy it runs.
+def core_period_ns(source):
+    design = json.load(open(os.path.join(source, "design.json")))
+    return float(design["clocks"][0]["period_ns"])
+
+
 def design_runs(source):
     design = json.load(open(os.path.join(source, "design.json")))
     return [shlex.split(entry) for entry in design["bench"]["plusargs"]]
-
-
-# Each level runs the testbench at its own core period.
-def core_period(source):
-    design = json.load(open(os.path.join(source, "design.json")))
-    periods = [clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk"]
-    if len(periods) != 1:
-        raise ValueError("design.json gives %d periods of clk" % len(periods))
-    return float(periods[0])
 
 
 def verdict(lines, code):
@@ -99,12 +97,6 @@ def main():
         print("BENCH RUNS FAIL: no run given")
         return 1
 
-    try:
-        period = core_period(source)
-    except (OSError, KeyError, ValueError) as error:
-        print("BENCH RUNS FAIL: no core period (%s)" % error)
-        return 1
-
     os.makedirs(args.out, exist_ok=True)
     paths = file_list(source)
     missing = [path for path in paths if not os.path.isfile(path)]
@@ -114,11 +106,12 @@ def main():
     with open(os.path.join(args.out, "files.f"), "w") as handle:
         handle.write("\n".join(paths) + "\n")
 
+    period_ns = core_period_ns(source)
     failed = 0
     for plusargs in runs:
         label = " ".join(argument.lstrip("+") for argument in plusargs)
         log_path = os.path.join(os.path.abspath(args.out), re.sub(r"[^\w.=-]+", "_", label) + ".log")
-        lines, code = run_one(command, source, log_path, plusargs + ["+period_ns=%.3f" % period])
+        lines, code = run_one(command, source, log_path, plusargs + ["+period_ns=%.3f" % period_ns])
         reasons = verdict(lines, code)
         failed += bool(reasons)
         quarters = [line.split(": ")[-1] for line in lines if line.startswith("HANDSHAKE") and "quarter" in line]
