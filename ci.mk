@@ -51,8 +51,6 @@ ci-1g26-equivalence: 1g26-src
 ci-1g26-early: 1g26-src
 	$(MAKE) --no-print-directory $(GRADE_LEVEL) ci-early
 
-# The first stitch places ring_clk flops by position, so the chain rule of
-# the grade waits for the restitched chains of its sign-off check.
 ci-1g26-floorplan:
 	python3 scripts/check_floorplan.py --def $(GRADE_DIR)/scan_stitch/scan_stitch.def --start-def $(GRADE_DIR)/place/place.def \
 	    --chains $(GRADE_DIR)/scan_stitch/chains.txt $(GRADE_SETTINGS)

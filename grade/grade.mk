@@ -93,16 +93,16 @@ GRADE_BENCH_PHASES = 0.000 0.099 0.198 0.297 0.397 0.496 0.595 0.694
 	    -- $(call four_state,parakou_jc_tb,$(abspath $(GRADE_DIR)/sims/bench/files.f))
 
 # The overrides may not move the outline, the SRAMs or their keep-outs, and
-# the SRAMs must stand exactly as in release 1.1. Only chains 6 and 7 may
-# hold ring_clk flops, because func_1g26.sdc times scan_in[6] and
-# scan_in[7] from ring_clk. The first stitch goes by position alone, so
-# the rule is held on the chains restitched in the clock tree stage.
-GRADE_SETTINGS    = --settings flow/settings.tcl flow/settings_$(GRADE_NAME).tcl --edge-pins flow/edge_pins.csv
-GRADE_RING_CHAINS = 6 7
+# the SRAMs must stand exactly as in release 1.1. ring_clk flops may stand
+# only in the chains whose scan inputs the grade's constraints time from
+# ring_clk (ring_scan_inputs), since any other chain would take a ring_clk
+# flop's input on a clk budget.
+GRADE_RING_CHAINS = $(shell sed -n 's/^set ring_scan_inputs .*{\(.*\)}.*/\1/p' constraints/func_$(GRADE_NAME).sdc | grep -o '[0-9][0-9]*')
+GRADE_SETTINGS    = --settings flow/settings.tcl flow/settings_$(GRADE_NAME).tcl --edge-pins flow/edge_pins.csv \
+                    --ring-chains $(GRADE_RING_CHAINS)
 GRADE_FROZEN_DEF ?= $(ECO_DIR)/final/$(DESIGN).def
 GRADE_FLOORPLAN   = --def $(GRADE_DIR)/cts/cts.def --start-def $(GRADE_DIR)/place/place.def \
-                    --chains $(GRADE_DIR)/cts/chains.txt $(GRADE_SETTINGS) \
-                    --macros-from $(GRADE_FROZEN_DEF) --ring-chains $(GRADE_RING_CHAINS)
+                    --chains $(GRADE_DIR)/cts/chains.txt $(GRADE_SETTINGS) --macros-from $(GRADE_FROZEN_DEF)
 
 1g26-check-floorplan:
 	python3 scripts/check_floorplan.py $(GRADE_FLOORPLAN)

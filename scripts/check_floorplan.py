@@ -339,7 +339,8 @@ def check_ring_chains(report, chains, allowed):
     outside = ["chain %d (%d)" % (number, count) for number, count in sorted(counts.items())
                if count and number not in allowed]
     total = sum(counts.values())
-    report.check(total > 0 and not outside, "%d ring_clk flops, all in chains %s" % (total, " and ".join(map(str, allowed)))
+    names = "chain %d" % allowed[0] if len(allowed) == 1 else "chains %s" % " and ".join(map(str, allowed))
+    report.check(total > 0 and not outside, "%d ring_clk flops, all in %s" % (total, names)
                  + ("" if not outside else ": also " + ", ".join(outside)))
 
 
