@@ -83,13 +83,16 @@ test-1g26-src:
 # Checks of the grade
 # ============================================================================
 
-# ring_clk starts at eight points spread over one clk period of 793 ps.
+# ring_clk starts at eight points spread over one clk period of 793 ps. A
+# run listed in the pending list under 1g26-bench-runs/RUN is run and shown
+# as a miss.
 GRADE_BENCH_PHASES = 0.000 0.099 0.198 0.297 0.397 0.496 0.595 0.694
 
 1g26-bench-runs: $(GRADE_SRC)/applied.sha256
 	$(need_simulator)
 	python3 scripts/bench_runs.py --source $(GRADE_SRC) --out $(GRADE_DIR)/sims/bench --design-runs \
 	    --run ../../grade/cases/handshakes $(addprefix --phase ,$(GRADE_BENCH_PHASES)) \
+	    --pending signoff/pending --key $(GRADE_NAME)-bench-runs \
 	    -- $(call four_state,parakou_jc_tb,$(abspath $(GRADE_DIR)/sims/bench/files.f))
 
 # The overrides may not move the outline, the SRAMs or their keep-outs, and

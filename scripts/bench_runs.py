@@ -61,6 +61,25 @@ def verdict(lines, code):
     return reasons
 
 
+# Rows of the pending list under KEY/RUN name runs that are known to fail.
+# A listed run is still run and printed, and a listed run that passes fails,
+# so that its row is removed.
+def listed_misses(pending_path, key):
+    misses = {}
+    if not pending_path:
+        return misses
+    for line in open(pending_path):
+        fields = line.split(None, 1)
+        if fields and fields[0].startswith(key + "/"):
+            misses[fields[0][len(key) + 1:]] = fields[1].strip() if len(fields) > 1 else ""
+    return misses
+
+
+def run_name(plusargs):
+    tests = [argument.split("=", 1)[1] for argument in plusargs if argument.startswith("+test=")]
+    return os.path.basename(tests[0]) if tests else ""
+
+
 def run_one(command, source, log_path, plusargs):
     with open(log_path, "w") as log:
         try:
@@ -79,6 +98,8 @@ def main():
     parser.add_argument("--run", action="append", default=[], help="a run file of tests/cases (repeatable)")
     parser.add_argument("--phase", type=float, action="append", default=[],
                         help="ring_clk start in ns for each --run (repeatable)")
+    parser.add_argument("--pending", help="pending list whose rows KEY/RUN name runs known to fail")
+    parser.add_argument("--key", default="bench-runs", help="key of these runs in the pending list")
     parser.add_argument("command", nargs=argparse.REMAINDER, help="-- and the simulator command that reads OUT/files.f")
     args = parser.parse_args()
     command = args.command[1:] if args.command[:1] == ["--"] else args.command
@@ -107,15 +128,23 @@ def main():
         handle.write("\n".join(paths) + "\n")
 
     period_ns = core_period_ns(source)
+    misses = listed_misses(args.pending, args.key)
     failed = 0
+    missed = 0
     for plusargs in runs:
         label = " ".join(argument.lstrip("+") for argument in plusargs)
         log_path = os.path.join(os.path.abspath(args.out), re.sub(r"[^\w.=-]+", "_", label) + ".log")
         lines, code = run_one(command, source, log_path, plusargs + ["+period_ns=%.3f" % period_ns])
         reasons = verdict(lines, code)
-        failed += bool(reasons)
+        listed = run_name(plusargs) in misses
+        if listed and not reasons:
+            reasons = ["passes, but %s/%s stands in the pending list" % (args.key, run_name(plusargs))]
+            listed = False
+        state = "MISS" if reasons and listed else "FAIL" if reasons else "PASS"
+        failed += state == "FAIL"
+        missed += state == "MISS"
         quarters = [line.split(": ")[-1] for line in lines if line.startswith("HANDSHAKE") and "quarter" in line]
-        print("%s  %s%s" % ("FAIL" if reasons else "PASS", label,
+        print("%s  %s%s" % (state, label,
                             ("  (ring scripts by quarter of the clk period: %s)" % quarters[-1]) if quarters else ""))
         if reasons:
             shown = [line for line in lines if line.startswith(("MISMATCH", "BENCH FAIL"))]
@@ -126,6 +155,9 @@ def main():
     if failed:
         print("BENCH RUNS FAIL: %d of %d runs failed" % (failed, len(runs)))
         return 1
+    if missed:
+        print("BENCH RUNS OPEN: %d runs passed, %d listed runs failed" % (len(runs) - missed, missed))
+        return 0
     print("BENCH RUNS PASS: %d runs" % len(runs))
     return 0
 

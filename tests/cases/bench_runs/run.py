@@ -69,6 +69,24 @@ def run_case(out, name, run, regenerate, expected, command):
     return None
 
 
+# A pending row for a run that passes must fail the runs, so that the row
+# is removed once the run is mended.
+def listed_run_passes(out, command):
+    source = os.path.join(out, "listed_run_passes", "source")
+    copy_checkout(source, "latency")
+    pending = os.path.join(out, "listed_run_passes", "pending")
+    with open(pending, "w") as handle:
+        handle.write("bench-runs/latency  listed although it passes\n")
+    result = subprocess.run([sys.executable, SCRIPT, "--source", source, "--out", out, "--run", "latency",
+                             "--pending", pending, "--"] + command, capture_output=True, text=True)
+    print("\n".join("    " + line for line in result.stdout.splitlines()))
+    if result.returncode == 0:
+        return "the runs passed"
+    if "stands in the pending list" not in result.stdout:
+        return "the runs failed without naming the pending row"
+    return None
+
+
 def main():
     if len(sys.argv) < 3 or sys.argv[2] != "--":
         print("usage: run.py OUT_DIR -- SIMULATOR_COMMAND")
@@ -87,10 +105,18 @@ def main():
         else:
             print("  caught")
 
+    print("listed_run_passes (run latency)")
+    problem = listed_run_passes(out, command)
+    if problem:
+        missed += 1
+        print("  MISSED: %s" % problem)
+    else:
+        print("  caught")
+
     if missed:
-        print("test-bench-runs: %d of %d bad inputs were not caught" % (missed, len(CASES)))
+        print("test-bench-runs: %d of %d bad inputs were not caught" % (missed, len(CASES) + 1))
         return 1
-    print("test-bench-runs: PASS (all %d bad inputs caught)" % len(CASES))
+    print("test-bench-runs: PASS (all %d bad inputs caught)" % (len(CASES) + 1))
     return 0
 
 
