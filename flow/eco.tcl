@@ -122,24 +122,33 @@ if {$upsize || [worst_slack -max] < $eco_setup_margin || [hold_slack] < $eco_hol
     # inner end that the swaps left below the target: those paths are all
     # SLVT and start at loaded SDFHx1 and SDFHx2 flops. The larger flop is
     # legalized and routed below, and a size that costs hold is taken back.
+    # Each round takes the worst path again, since another flop of the same
+    # bus often leads once the first is sized up.
     set upsized {}
-    if {$upsize} {
+    set tried {}
+    for {set round 0} {$upsize && $round < 8} {incr round} {
         set launch_master [lindex [get_lib_cells */$eco_launch_master] 0]
+        set changed 0
         foreach pin $inner {
             if {[get_property $pin slack_max] >= $eco_stage_target} continue
             set path [lindex [find_timing_paths -to $pin -path_delay max] 0]
             set flop [get_property [get_property $path startpoint] instance]
             set master [get_property $flop ref_name]
-            if {$master eq "" || ![regexp {^SDFHx[123]_ASAP7_75t_L$} $master] || [get_full_name $flop] in $upsized} continue
+            set name [get_full_name $flop]
+            if {$master eq "" || ![regexp {^SDFHx[123]_ASAP7_75t_L$} $master] || $name in $tried} continue
+            lappend tried $name
             replace_cell $flop $launch_master
             if {[hold_slack] < $hold_floor} {
                 replace_cell $flop [lindex [get_lib_cells */$master] 0]
                 continue
             }
-            lappend upsized [get_full_name $flop]
+            lappend upsized $name
+            incr changed
         }
+        if {!$changed} break
     }
-    puts "ECO: [llength $upsized] launch flops sized up"
+    set left [lmap pin $inner { expr {[get_property $pin slack_max] < $eco_stage_target ? [get_full_name $pin] : [continue]} }]
+    puts "ECO: [llength $upsized] launch flops sized up, [llength $left] inner sample ends below $eco_stage_target ps"
 
     repair_design
     if {[worst_slack -max] < $eco_setup_margin} { repair_timing -setup -setup_margin $eco_setup_margin }
