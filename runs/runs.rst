@@ -29,6 +29,14 @@ Run  Commit   Stage         WNS ps     TNS ps   Hold ps  Overflow  DRC    Area u
 13   50ced18  sign-off      +87.7      0        +6.7     0         0      8,862
 14   8cce530  ECO sign-off  +87.6      0        +4.2     0         0      8,865
 15   0d621df  sign-off      +88.2      0        +6.1     0         0      8,865
+16   fd5824a  timing only   -7.9       -        +6.1     -         -      8,865
+17   f6cd8d3  synthesis     -          -        -        -         -      -
+18   f6cd8d3  global route  -34.9      -4,500   +7.2     3         -      8,724
+19   0ef00d5  slack         +5.2       0        +6.6     3         0      8,651
+20   804510a  ECO           +1.0       0        +5.9     2         0      8,633
+21   dfa6ff7  ECO           +1.3       0        +5.9     3         0      8,651
+22   da1dbcb  slack         +5.2       0        +6.6     3         0      8,651
+23   656e85f  slack         +5.2       0        +6.6     3         0      8,655
 ===  =======  ============  =========  =======  =======  ========  =====  ========
 
 Run 01 is the 9-bit row of the phase-width sweep (8 and 10 bits in its
@@ -48,3 +56,12 @@ layout exactly. Run 14 is ECO 1 on run 13's database, signed off as
 release run of release 1.1, ``make signoff`` of both levels from a clean
 checkout; its row gives the 1.1 figures, and the 1.0 level repeated run
 13 exactly.
+
+Runs 16 to 23 belong to the 1.26 GHz grade, ``parakou_jc_1g26``, at
+793 ps. Run 16 timed the final layout of release 1.1 at that clock with
+the 1.1 sign-off run's parasitics, so its area is 1.1's. Run 17 compared
+three syntheses. Runs 18 to 23 are layouts of the grade; runs 20 and 21
+were judged on the ECO stage's report, whose setup figure comes from the
+flow's extraction after its incremental routing, and runs 19, 22 and 23 on
+sign-off's ``slack`` check of the final DEF. The overflow of the grade's
+runs is the global router's last count, which detailed routing cleared.
