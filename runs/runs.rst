@@ -33,7 +33,7 @@ Run  Commit   Stage         WNS ps     TNS ps   Hold ps  Overflow  DRC    Area u
 17   f6cd8d3  synthesis     -          -        -        -         -      -
 18   f6cd8d3  global route  -34.9      -4,500   +7.2     3         -      8,724
 19   0ef00d5  slack         +5.2       0        +6.6     3         0      8,651
-20   804510a  ECO           +1.0       0        +5.9     2         0      8,633
+20   804510a  ECO           +6.5       0        +4.0     2         0      8,633
 21   dfa6ff7  ECO           +1.3       0        +5.9     3         0      8,651
 22   da1dbcb  slack         +5.2       0        +6.6     3         0      8,651
 23   656e85f  slack         +5.2       0        +6.6     3         0      8,655
@@ -61,7 +61,8 @@ Runs 16 to 23 belong to the 1.26 GHz grade, ``parakou_jc_1g26``, at
 793 ps. Run 16 timed the final layout of release 1.1 at that clock with
 the 1.1 sign-off run's parasitics, so its area is 1.1's. Run 17 compared
 three syntheses. Runs 18 to 23 are layouts of the grade; runs 20 and 21
-were judged on the ECO stage's report, whose setup figure comes from the
-flow's extraction after its incremental routing, and runs 19, 22 and 23 on
+were judged on the ECO stage's report (run 20 on sign-off's extraction of
+the routed DEF, run 21 on the flow's own extraction after its incremental
+routing), and runs 19, 22 and 23 on
 sign-off's ``slack`` check of the final DEF. The overflow of the grade's
 runs is the global router's last count, which detailed routing cleared.
