@@ -11,8 +11,10 @@ GRADE_CONFIG   = signoff/$(DESIGN)_$(GRADE_NAME).toml
 GRADE_SOURCES  = $(wildcard rtl/*.sv tb/*.sv sim/*.v tests/cases/*.hex eco/cases/*.hex grade/cases/*.hex)
 
 # The grade runs the 1.0 flow in its own build folder, with its settings
-# and constraints named here.
-GRADE_LEVEL = BUILD=$(GRADE_DIR) GRADE_DIR=$(GRADE_DIR) DESIGN_JSON=$(GRADE_DESIGN) \
+# and constraints named here. Its runs were made at 8 threads, and a layout
+# repeats exactly only at a fixed count, so the count is pinned.
+GRADE_THREADS = 8
+GRADE_LEVEL = BUILD=$(GRADE_DIR) GRADE_DIR=$(GRADE_DIR) DESIGN_JSON=$(GRADE_DESIGN) THREADS=$(GRADE_THREADS) \
               LEVEL_SETTINGS=flow/settings_$(GRADE_NAME).tcl \
               FUNC_SDC=constraints/func_$(GRADE_NAME).sdc SYNTH_SDC=constraints/synthesis_$(GRADE_NAME).sdc \
               SIGNOFF_CONFIG=$(GRADE_CONFIG) SIGNOFF_DIR=build/signoff/$(DESIGN)_$(GRADE_NAME) \
