@@ -522,3 +522,82 @@ Every port margin of the two models lies within 0.2 ps of its 1.0 value,
 and both models pass the budget check (824 ports at SS and FF), so a
 top that was closed with the 1.0 views needs no new timing work. It takes
 the 1.1 GDS, netlist and views for its final checks.
+
+11 Speed grade at 1.26 GHz
+==========================
+
+11.1 Use
+--------
+
+The grade ``parakou_jc_1g26`` is the function of release 1.1 at a core
+period of 793 ps (1.261 GHz), for a receive path of 25 slices, which
+carries the same 126 GS/s per polarization as 28 slices at 889 ps. It is
+laid out afresh in the outline of 1.1, with the same pins, pin layers,
+pin order, SRAM places and supply straps, so that 25 slices abut at the
+pitch and with the pin plan of sections 2 and 8. The sign-off's frozen
+check compares ports, pins, pin order and outline with the 1.1 final
+layout (run 24).
+
+The top programs the grade as it programs 1.1, with two differences in
+the configuration words. The slice index runs from 0 to 24, and a larger
+value is read back as 24 (interface description, section 4.1). The
+integral gain is scaled by 25/28 and the proportional gain kept, so that
+the loop responds in time as it does on 28 slices (specification, section
+7.5). The latencies stay at 9, 7 and 7 cycles, so the decision delay and
+the combiner delay that the top programs are those of 1.1, counted in
+cycles of 793 ps.
+
+11.2 Timing
+-----------
+
+The port budgets are the picoseconds of section 9.2, counted from the mean
+clock arrival at the registers. The only port whose clock differs from 1.1
+is ``scan_in[7]``: chain 7 begins with all 115 ``ring_clk`` scan flops and
+passes to ``clk`` flops through one lockup latch, and its 400 ps
+functional budget counts from ``ring_clk``. In 1.1 the ring flops stand at
+the head of chains 6 and 7 with both inputs timed from ``clk``. In
+``shift`` every scan input is timed as in 1.1.
+
+The grade's views are written by ``make handoff-1g26`` into
+``build/1g26/handoff``, in the same sessions and with the same checks as
+the views of 1.0. The table compares the figures that the top balances
+and budgets against (run 24; arrivals and setup from the SS model, hold
+from the FF model).
+
+=========================================  ==========  ==========
+Figure                                     1.1         grade
+=========================================  ==========  ==========
+``clk`` mean arrival at the registers, ps  204.2       189.1
+``clk`` latest arrival with derate, ps     222.7       206.3
+``clk`` registers                          8,843       8,843
+``ring_clk`` mean arrival, ps              243.8       220.3
+model's minimum ``clk`` period (SS), ps    799.0       787.8
+smallest port setup margin (SS), ps        147.4       72.3
+smallest port hold margin (FF), ps         10.1        10.5
+=========================================  ==========  ==========
+
+The smallest setup margin is that of ``csum_in_data`` at 485 ps, which
+leaves the top's combiner 72.3 ps of the grade's period beyond its
+budget, against 147.4 ps in 1.1. Both models pass the budget check
+(824 ports at SS and FF). The neighbor paths keep 513.8 ps of setup and
+73.8 ps of hold, so the spine skew between neighboring slices must stay
+within 73.8 ps on ``clk`` and 77.1 ps on ``ring_clk``.
+
+11.3 Power
+----------
+
+The grade draws 68.3 mW on the sustained workload at TT and 793 ps, of
+which the four SRAMs take 22.2 mW by their typical-only Liberty view, an
+estimate (run 24; 1.1: 61.8 mW). Its own static drop is 0.38% on ``VDD`` and 0.48% on ``VSS``, so the
+top's grid must keep its own drop at the grade's straps within 1.62% and
+1.52%.
+
+11.4 Open items
+---------------
+
+The grade is not signed off. Its ``status`` run, which sweeps one update
+pattern across a whole ring period, needs 34,866 rows of the testbench at
+793 ps, and the testbench holds 32,768, so that run has no file and its
+bench, gate-level, coverage and mutant checks stand open (verification
+summary, section 5). Every layout, timing, power and drawing check of the
+grade passed (run 24).

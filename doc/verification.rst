@@ -444,11 +444,20 @@ The ``delay`` and ``lanes`` runs start no ramp, so they pass on every
 variant. The mutant draw of the scratch run placed no mutant in the three
 lines of the patch.
 
-The project's bench runs with the pin and clone watches (section 3) were
-run by hand on the grade's copy, with the handshake run from eight ring
-phases over the 793 ps period (``scripts/bench_runs.py`` on commit
-18b4169). Nineteen of the 20 runs passed, and ``status`` failed on its
-missing file. The 74 model tests pass.
+The project's bench runs with the pin and clone watches (section 3) run on
+the grade's copy as ``make 1g26-bench-runs``, with the handshake run from
+eight ring phases over the 793 ps period. Nineteen of the 20 runs passed,
+and ``status`` failed on its missing run file, which the pending list
+names (``1g26-bench-runs/status``), so the runs end OPEN. A pending row
+over a run that passes fails them, and ``make test-bench-runs`` shows it.
+The 74 model tests pass.
+
+The whole sign-off of the grade (run 24) ran every run of the design file
+on the synthesized and the final netlist from three random starts and from
+all ones. The eleven runs with a file passed on both, and ``status``
+failed on its missing file. The four-state reset check passed on the
+grade's RTL and final netlist, and the scan shift passed through all 16
+chains of the final netlist.
 
 5.4 Known gaps
 --------------
@@ -456,9 +465,9 @@ missing file. The 74 model tests pass.
 The list gives what the grade's checks leave out.
 
 * The ``status`` run does not fit the testbench at 793 ps, so the grade's
-  sign-off bench fails and its coverage and mutant checks cannot run. A
-  testbench that holds more rows, or a ``status`` run with fewer ring
-  operations, would need a change to the tests.
-* No make target runs the bench runs with the watches on the grade's copy.
-* Gate-level simulation, equivalence and every layout and timing check of
-  the grade have not been run.
+  sign-off bench and gate-level checks fail on that run alone and its
+  coverage and mutant checks cannot run. A testbench that holds more rows,
+  or a ``status`` run with fewer ring operations, would need a change to
+  the tests, which are locked for the grade.
+* The scratch results of section 5.3 are the only coverage and mutant
+  figures of the grade's RTL, and they rest on a changed testbench.
