@@ -237,6 +237,17 @@ the sign-off extraction and moves the low-Vt cells on the worst path into
 every inner stage endpoint below 125 ps to SLVT cells of the same
 footprint, which leaves the routes as they are (run 10).
 
+In the 1.26 GHz grade the same stages have about 655 ps at 793 ps. The
+port stages lose none of their budgets, so their slack falls by the 96 ps
+of the period and the inner stages must keep at least their slack less
+150 ps. The grade synthesizes with 70 ps of margin at high effort (run 17)
+and repairs to 40 ps after the tree. Its ECO stage lifts every inner
+endpoint below 45 ps by the same swaps, then sizes the flop that launches
+each remaining worst path up to SDFHx4, because those paths start at
+loaded SDFHx1 and SDFHx2 flops and are all SLVT (runs 22 and 23). The
+window select then keeps 177.3 ps and the inner stages 45.0 to 48.1 ps
+(run 24).
+
 =====  ==================================================  ===============
 Stage  Work ending in this register                        Depth budget
 =====  ==================================================  ===============
