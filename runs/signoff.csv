@@ -17,6 +17,24 @@ parakou_jc,setup_slack_ns,0.087684
 parakou_jc,synth_cells,53326
 parakou_jc,timed_endpoints,37376
 parakou_jc,wire_length_um,224149
+parakou_jc_1g26,bench_cycles,2600
+parakou_jc_1g26,bench_error_latency_cycles,7
+parakou_jc_1g26,bench_sample_latency_cycles,9
+parakou_jc_1g26,bench_samples_per_cycle,8
+parakou_jc_1g26,bench_sum_latency_cycles,7
+parakou_jc_1g26,cell_area_um2,8655.2
+parakou_jc_1g26,core_area_um2,20407.3
+parakou_jc_1g26,die_area_um2,21170.2
+parakou_jc_1g26,excepted_endpoints,226
+parakou_jc_1g26,exceptions,6
+parakou_jc_1g26,hold_slack_ns,0.006578
+parakou_jc_1g26,max_delays_ns,0.793
+parakou_jc_1g26,period_ns,0.793
+parakou_jc_1g26,power_mw,68.299
+parakou_jc_1g26,setup_slack_ns,0.005235
+parakou_jc_1g26,synth_cells,52021
+parakou_jc_1g26,timed_endpoints,37394
+parakou_jc_1g26,wire_length_um,232720
 parakou_jc_eco1,bench_cycles,2600
 parakou_jc_eco1,bench_error_latency_cycles,7
 parakou_jc_eco1,bench_sample_latency_cycles,9
