@@ -7,7 +7,7 @@ Run 24: first whole sign-off of the grade
 =========================================
 
 Run 24 ran ``make signoff-1g26 THREADS=8`` on the layout of run 23
-(commit 1cef031 plus the ECO rounds of 656e85f), with the 1.1 final DEF of
+(commit 656e85f), with the 1.1 final DEF of
 run 15 as the frozen reference. It took 26 minutes, 22 of them in the
 sign-off run. The summary was
 

@@ -37,7 +37,7 @@ Run  Commit   Stage         WNS ps     TNS ps   Hold ps  Overflow  DRC    Area u
 21   dfa6ff7  ECO           +1.3       0        +5.9     3         0      8,651
 22   da1dbcb  slack         +5.2       0        +6.6     3         0      8,651
 23   656e85f  slack         +5.2       0        +6.6     3         0      8,655
-24   1cef031  sign-off      +5.2       0        +6.6     3         0      8,655
+24   656e85f  sign-off      +5.2       0        +6.6     3         0      8,655
 25   e3ae172  sign-off      +5.2       0        +6.6     3         0      8,655
 ===  =======  ============  =========  =======  =======  ========  =====  ========
 
