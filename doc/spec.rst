@@ -721,7 +721,9 @@ Full scan uses 16 chains from ``scan_in``\ [*i*] to ``scan_out``\ [*i*],
 balanced to within one flop, inserted after synthesis. The synchronizer
 flops are the only flops left out, and no chain ends on a first
 synchronizer stage. A lockup latch sits where a chain passes from
-``ring_clk`` flops to ``clk`` flops. Clock gates (``jc_clock_gate``) are
+``ring_clk`` flops to ``clk`` flops. In the 1.26 GHz grade every
+``ring_clk`` scan flop heads chain 7, so that chain alone holds a lockup
+latch and its scan input is timed against ``ring_clk``. Clock gates (``jc_clock_gate``) are
 used throughout, with their test enable on ``scan_en``.
 
 The chains are stitched by position after global placement and stitched
