@@ -538,6 +538,12 @@ pitch and with the pin plan of sections 2 and 8. The sign-off's frozen
 check compares ports, pins, pin order and outline with the 1.1 final
 layout (run 24).
 
+Inside the slice the grade differs from 1.1 only in the ramp's time line,
+which counts 100 chip samples a cycle (4 x 25) with the ramp factor 10485
+in place of 112 and 9362 (specification, section 7.2), so that lane 3 of
+slice 24 and lane 0 of slice 0 in the next cycle are one chip sample
+apart. A grade slice in a path of 28 would ramp wrongly, and the reverse.
+
 The top programs the grade as it programs 1.1, with two differences in
 the configuration words. The slice index runs from 0 to 24, and a larger
 value is read back as 24 (interface description, section 4.1). The
