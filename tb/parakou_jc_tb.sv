@@ -11,7 +11,7 @@ module parakou_jc_tb;
     // ------------------------------------------------------------------------
 
     localparam int          ROW_BITS   = 600;
-    localparam int          MAX_ROWS   = 32768;
+    localparam int          MAX_ROWS   = 65536;
     localparam logic [31:0] FILE_MAGIC = 32'h4a43_5442;
 
     localparam logic [63:0] RING_RESET_WORD = 64'h0000_0000_4000_0000;
