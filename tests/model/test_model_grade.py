@@ -165,3 +165,20 @@ def test_grade_keeps_recursion_configuration_and_timing_of_release_11():
         assert models[0].capture_word() == models[1].capture_word()
         phases_differ += grade['lane_phase_full'] != release['lane_phase_full']
     assert phases_differ > 1000
+
+
+# ----------------------------------------------------------------------------
+# Run file length
+# ----------------------------------------------------------------------------
+
+def test_grade_status_run_written_within_testbench_capacity(monkeypatch):
+    from tests import gen_cases
+
+    rows = len(gen_cases.build('status', '1.1', '1g26').content())
+    assert rows == 34_866
+    assert rows <= gen_cases.MAX_ROWS
+
+    # The same run is refused once the capacity is one row short of it.
+    monkeypatch.setattr(gen_cases, 'MAX_ROWS', rows - 1)
+    with pytest.raises(RuntimeError, match='34866 rows'):
+        gen_cases.build('status', '1.1', '1g26')
