@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -87,6 +88,58 @@ def listed_run_passes(out, command):
     return None
 
 
+# The bench refuses a run file whose header counts more rows than it holds.
+# A run padded to one row over the capacity must fail on its header, and the
+# same run padded to exactly the capacity must get past it to the padded rows,
+# which repeat the last row with every expected output inverted and checked.
+def padded_run(path, rows_wanted):
+    lines = open(path).read().splitlines()
+    banner = [line for line in lines if line.startswith("//")]
+    rows = [line for line in lines if line and not line.startswith("//")]
+    header = int(rows[0], 16)
+    cycles = header >> 536 & 0xFFFFFFFF
+    ops = header >> 504 & 0xFFFFFFFF
+    if 1 + ops + cycles != len(rows):
+        raise RuntimeError("%s: header counts %d rows, the file has %d" % (path, 1 + ops + cycles, len(rows)))
+    digits = len(rows[0])
+    inverted = "%0*x" % (digits, int(rows[-1], 16) ^ ((1 << 154) - 1) | 1 << 597)
+    padding = rows_wanted - len(rows)
+    header = header & ~(0xFFFFFFFF << 536) | (cycles + padding) << 536
+    rows = ["%0*x" % (digits, header)] + rows[1:] + [inverted] * padding
+    with open(path, "w") as handle:
+        handle.write("\n".join(banner + rows) + "\n")
+    return cycles
+
+
+def bench_capacity(source):
+    text = open(os.path.join(source, "tb", "parakou_jc_tb.sv")).read()
+    found = re.search(r"localparam\s+int\s+MAX_ROWS\s*=\s*(\d+)\s*;", text)
+    if not found:
+        raise RuntimeError("no MAX_ROWS in the testbench")
+    return int(found.group(1))
+
+
+def row_capacity(out, command, over):
+    name = "rows_over_capacity" if over else "rows_at_capacity"
+    source = os.path.join(out, name, "source")
+    copy_checkout(source, "latency")
+    capacity = bench_capacity(source)
+    cycles = padded_run(os.path.join(source, "tests", "cases", "latency.hex"), capacity + over)
+    result = subprocess.run([sys.executable, SCRIPT, "--source", source, "--out", out,
+                             "--run", "latency", "--"] + command, capture_output=True, text=True)
+    print("\n".join("    " + line for line in result.stdout.splitlines()))
+    print("    (%d rows, capacity %d)" % (capacity + over, capacity))
+    if result.returncode == 0:
+        return "the run passed"
+    if over and "BENCH FAIL latency: bad header" not in result.stdout:
+        return "the run failed, but not on its header"
+    # Outputs are compared one cycle after their row is driven.
+    first = [line.strip() for line in result.stdout.splitlines() if line.strip().startswith("MISMATCH")][:1]
+    if not over and ("bad header" in result.stdout or not first or not first[0].startswith("MISMATCH cycle %d:" % (cycles + 1))):
+        return "the run did not fail first at its first padded row, cycle %d" % (cycles + 1)
+    return None
+
+
 def main():
     if len(sys.argv) < 3 or sys.argv[2] != "--":
         print("usage: run.py OUT_DIR -- SIMULATOR_COMMAND")
@@ -113,10 +166,20 @@ def main():
     else:
         print("  caught")
 
+    for over in (1, 0):
+        print("%s (run latency)" % ("rows_over_capacity" if over else "rows_at_capacity"))
+        problem = row_capacity(out, command, over)
+        if problem:
+            missed += 1
+            print("  MISSED: %s" % problem)
+        else:
+            print("  caught" if over else "  past the header")
+
+    cases = len(CASES) + 2
     if missed:
-        print("test-bench-runs: %d of %d bad inputs were not caught" % (missed, len(CASES) + 1))
+        print("test-bench-runs: %d of %d bad inputs and the capacity control went wrong" % (missed, cases))
         return 1
-    print("test-bench-runs: PASS (all %d bad inputs caught)" % (len(CASES) + 1))
+    print("test-bench-runs: PASS (all %d bad inputs caught, the run at capacity read)" % cases)
     return 0
 
 
