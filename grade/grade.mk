@@ -21,7 +21,7 @@ GRADE_LEVEL = BUILD=$(GRADE_DIR) GRADE_DIR=$(GRADE_DIR) DESIGN_JSON=$(GRADE_DESI
               SYNTH_EFFORT=$(GRADE_SYNTH_EFFORT)
 
 .PHONY: 1g26-src test-1g26-src 1g26-synth 1g26-place 1g26-global-route 1g26-gds 1g26-ci-flow
-.PHONY: 1g26-bench-runs 1g26-check-floorplan test-1g26-check-floorplan signoff-1g26 handoff-1g26
+.PHONY: 1g26-bench-runs 1g26-check-floorplan test-1g26-check-floorplan signoff-1g26 handoff-1g26 1g26-picture
 
 # ============================================================================
 # Patched sources
@@ -136,3 +136,18 @@ signoff-1g26:
 # Hand-off views of the grade, from its own sign-off run's parasitics
 handoff-1g26:
 	$(MAKE) --no-print-directory handoff test-handoff $(GRADE_SIGNOFF)
+
+# ============================================================================
+# Picture of the final layout
+# ============================================================================
+
+# Committed with the run record of the grade's release run. Fillers cover
+# the final layout's rows, so the picture shows the signal wires of M2 to M7.
+GRADE_PICTURE = runs/27-grade-final.png
+
+1g26-picture: $(GRADE_PICTURE)
+
+$(GRADE_PICTURE): $(GRADE_DIR)/final/$(DESIGN).def flow/picture.tcl tools/tools.mk
+	PICTURE_DEF=$(GRADE_DIR)/final/$(DESIGN).def PICTURE_OUT=$(GRADE_DIR)/final/layout.png PICTURE_HIDE='M1 V1 V7 M8 V8 M9' \
+	    $(PICTURE) flow/picture.tcl > $(GRADE_DIR)/final/picture.log 2>&1 || { tail -20 $(GRADE_DIR)/final/picture.log; exit 1; }
+	$(SHRINK) $(GRADE_DIR)/final/layout.png $@
