@@ -40,6 +40,7 @@ Run  Commit   Stage         WNS ps     TNS ps   Hold ps  Overflow  DRC    Area u
 24   656e85f  sign-off      +5.2       0        +6.6     3         0      8,655
 25   e3ae172  sign-off      +5.2       0        +6.6     3         0      8,655
 26   b35410e  sign-off      +5.2       0        +6.6     3         0      8,655
+27   74688fb  sign-off      +5.2       0        +6.6     3         0      8,655
 ===  =======  ============  =========  =======  =======  ========  =====  ========
 
 Run 01 is the 9-bit row of the phase-width sweep (8 and 10 bits in its
@@ -60,7 +61,7 @@ release run of release 1.1, ``make signoff`` of both levels from a clean
 checkout; its row gives the 1.1 figures, and the 1.0 level repeated run
 13 exactly.
 
-Runs 16 to 26 belong to the 1.26 GHz grade, ``parakou_jc_1g26``, at
+Runs 16 to 27 belong to the 1.26 GHz grade, ``parakou_jc_1g26``, at
 793 ps. Run 16 timed the final layout of release 1.1 at that clock with
 the 1.1 sign-off run's parasitics, so its area is 1.1's. Run 17 compared
 three syntheses. Runs 18 to 23 are layouts of the grade; runs 20 and 21
@@ -72,5 +73,7 @@ whole sign-off (``make signoff-1g26``) and run 25 the whole sign-off run
 that recorded its figures in ``signoff.csv``. Run 26 is the release run of
 release 1.2, ``make signoff`` of all three levels from a clean checkout;
 its row gives the grade's figures, and the 1.0 and 1.1 levels repeated
-runs 13 and 15 exactly. The overflow of the grade's
+runs 13 and 15 exactly. Run 27 is the release run of release 1.2.1, the same
+command after the testbench's row capacity was raised, on the same three
+layouts; its row gives the grade's figures. The overflow of the grade's
 runs is the global router's last count, which detailed routing cleared.
