@@ -567,8 +567,8 @@ the head of chains 6 and 7 with both inputs timed from ``clk``. In
 The grade's views are written by ``make handoff-1g26`` into
 ``build/1g26/handoff``, in the same sessions and with the same checks as
 the views of 1.0. The table compares the figures that the top balances
-and budgets against (run 24; arrivals and setup from the SS model, hold
-from the FF model).
+and budgets against (run 24, repeated by run 27 on the same layout;
+arrivals and setup from the SS model, hold from the FF model).
 
 =========================================  ==========  ==========
 Figure                                     1.1         grade
@@ -598,12 +598,15 @@ estimate (run 24; 1.1: 61.8 mW). Its own static drop is 0.38% on ``VDD`` and 0.4
 top's grid must keep its own drop at the grade's straps within 1.62% and
 1.52%.
 
-11.4 Open items
----------------
+11.4 Status
+-----------
 
-The grade is not signed off. Its ``status`` run, which sweeps one update
-pattern across a whole ring period, needs 34,866 rows of the testbench at
-793 ps, and the testbench holds 32,768, so that run has no file and its
-bench, gate-level, coverage and mutant checks stand open (verification
-summary, section 5). Every layout, timing, power and drawing check of the
-grade passed (run 24).
+The grade is signed off in release 1.2.1 (run 27, commit 74688fb), with
+every project script passing. Release 1.2 had left its bench, gate-level,
+coverage and mutant checks open, because its ``status`` run needs 34,866
+testbench rows at 793 ps and the testbench then held 32,768. Release 1.2.1
+raises that capacity to 65,536 rows and changes nothing in the slice, so
+the views of release 1.2 and 1.2.1 come from the same final DEF (checksum
+30dbee5d) and the top needs no change between them. SRAM timing, power
+and drop rest on the SRAM's typical-only view and are estimates
+(verification summary, section 5).

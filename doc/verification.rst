@@ -74,6 +74,38 @@ coverage was 100% of lines and branches, the runs caught 29 of the 30
 general mutants and all 20 control mutants, and the gate-level runs
 passed on the synthesized and final netlists.
 
+The testbench holds 65,536 rows of a run file, counting the header, one
+row per ring operation and one per cycle. The table gives the longest run
+of each level.
+
+===================  ======  ==============  ======  ==========  ======  ========
+Level                Period  Longest run     Cycles  Ring ops    Rows    Capacity
+===================  ======  ==============  ======  ==========  ======  ========
+``parakou_jc``       889 ps  ``handshakes``  25,598  59          25,658  39%
+``parakou_jc_eco1``  889 ps  ``status``      30,273  49          30,323  46%
+``parakou_jc_1g26``  793 ps  ``status``      34,816  49          34,866  53%
+===================  ======  ==============  ======  ==========  ======  ========
+
+The ``status`` run is longest because the ring sets its length. Its ring
+operations and their waits take 2,621 ring cycles, which is 33,052 core
+cycles at 793 ps (12.61 core cycles a ring cycle), and 1,764 core cycles
+come before and after them. A run of the same operations therefore needs
+about 1,814 + 2,621 *r* rows at a ratio of *r* core cycles a ring cycle.
+The estimate is high, since at 889 ps (*r* = 11.25) it gives 31,300 rows
+and the run takes 30,323. It stays within 65,536 rows up to *r* = 24.3, a
+core period of 411 ps with the 10 ns ring clock. The earlier capacity of
+32,768 rows held it only up to *r* = 11.8 (847 ps), which is why the
+grade's ``status`` run had no file in release 1.2.
+
+A run file whose header counts more rows than the capacity fails on its
+header (``BENCH FAIL NAME: bad header``) before the first cycle, and the
+simulator warns that the file holds more words than the array.
+``make test-bench-runs`` shows both sides of the bound on the ``latency``
+run. Padded to 65,537 rows it fails on its header. Padded to exactly
+65,536 rows, with the padded rows' expected outputs inverted, it passes
+the header and fails first at its first padded row (cycle 970), on
+commit 4cf2940.
+
 2 Release 1.1
 =============
 
@@ -349,16 +381,14 @@ Run                 Cycles     File
 ``freeze_invalid``  3,505      written
 ``lanes``           839        written
 ``handshakes``      28,602     written
-``status``          34,816     none: 34,866 rows with its 49 ring
-                               operations, over the 32,768 that the
-                               testbench holds
+``status``          34,816     written, 34,866 rows with its 49 ring
+                               operations
 ==================  =========  ====================================
 
-The generator refuses the ``status`` run, removes any older file of it and
-exits with an error. Its ring operations alone keep the ring busy for
-33,052 core cycles at 793 ps, so no arrangement of the same operations
-fits. The run files of releases 1.0 and 1.1 regenerate byte for byte with
-the slice count as a model option.
+Release 1.2 had no file for the ``status`` run, because the testbench then
+held 32,768 rows (section 1). The run files of releases 1.0 and 1.1
+regenerate byte for byte with the slice count as a model option, and so
+do the grade's other eleven files with the generator's new row limit.
 
 5.2 Model tests
 ---------------
@@ -368,8 +398,8 @@ The table gives the model tests of the grade
 input in a scratch copy of the model and tests: the constants of 28
 slices at any count, a ramp factor one above the floor, the slice count
 check removed, the constants of 25 slices at any count, a ramp held one
-cycle past its length, and the comparison with release 1.1 configured with
-slice index 27.
+cycle past its length, the comparison with release 1.1 configured with
+slice index 27, and the generator's old row limit of 32,768.
 
 =====================================================================  ==========================================
 Test                                                                   Check
@@ -391,42 +421,41 @@ Test                                                                   Check
 ``test_grade_keeps_recursion_configuration_and_timing_of_release_11``  3,000 random cycles against release 1.1:
                                                                        same estimate, integrator, status, capture
                                                                        word, valid flags, block and SRAM timing
+``test_grade_status_run_written_within_testbench_capacity``            the ``status`` run written at 34,866 rows
+                                                                       and refused at a capacity one row short
 =====================================================================  ==========================================
 
 5.3 Results
 -----------
 
 The table gives the sign-off runs of the grade (``signoff run
-signoff/parakou_jc_1g26.toml --only`` with the checks named), on commit
-2f523be with ``build/1g26/src`` made by ``make 1g26-src``.
+signoff/parakou_jc_1g26.toml --only`` with the checks named) on commit
+74688fb, with ``build/1g26/src`` made by ``make 1g26-src`` and the
+netlists of the grade's layout whose final DEF has checksum 30dbee5d.
 
 =========================  ====================================================
 Checks                     Result
 =========================  ====================================================
-lock, design, bench        FAIL. ``lock`` passed 3 of 3 items and ``design`` 14
-                           of 14. ``bench`` passed 15 of 16 items: the eleven
-                           runs with a file passed in 2.97 s of simulation,
-                           and ``status`` failed on its missing run file.
-                           FIGURE samples_per_cycle 8.000, latencies 9, 7 and
-                           7 cycles at 0.793 ns
-coverage, mutants          ERROR in both. Neither check ran, because the
-                           ``status`` run fails with no mutant on, so the
-                           grade has no coverage or mutant figure
+lock, design, bench        PASS. ``bench`` passed 16 of 16 items, the twelve
+                           runs among them. FIGURE samples_per_cycle 8.000,
+                           latencies 9, 7 and 7 cycles at 0.793 ns
+coverage                   PASS. 100% of lines (387 of 387) and branches (129
+                           of 129)
+mutants                    PASS. 29 of 30 general mutants (96.7%) and 20 of 20
+                           control mutants caught. The survivor is the SRAM
+                           chip enable stuck at 1 at SRAM 2, as in releases
+                           1.0 and 1.1
+gatesim                    PASS. 24 of 24 items, the twelve runs on the
+                           synthesized and on the final netlist
 =========================  ====================================================
 
-Two further runs were made in a scratch copy that the project does not
-keep, so that the rest of the grade's tests could be judged. They are not
-sign-off figures. In the first, the testbench's row limit was raised to
-40,000 and the ``status`` run was written at 34,816 cycles, with nothing
-else changed. ``signoff run --only bench,coverage,mutants`` on that copy
-passed all twelve runs (3.99 s of simulation), covered 100% of lines (387
-of 387) and branches (129 of 129), and caught 29 of 30 general and 20 of
-20 control mutants. The survivor is the SRAM chip enable stuck at 1 at
-SRAM 2, as in release 1.1. The ``status`` run also passed from ten ring
-phases between 0 and 9.375 ns, with at least one capture taken in *t* + 3
-and one in *t* + 4 from each. In the second, on the same copy, each hunk
-of the grade's patch was reverted alone in the RTL, then all three, and
-the sign-off bench was run on each. The table gives the runs that failed.
+The ``status`` run took 34,816 cycles. From the default ring phase
+(3.27 ns) two of its 16 status captures were taken in the cycle of each
+event. Release 1.2 had no such figures, since that run had no file. A
+scratch copy of the testbench that held 40,000 rows then gave the same
+coverage and mutant figures, and on that copy each hunk of the grade's
+patch was reverted alone in the RTL, then all three, and the sign-off
+bench was run on each. The table gives the runs that failed.
 
 ========================  ==================================================
 RTL                       Failing runs
@@ -446,28 +475,23 @@ lines of the patch.
 
 The project's bench runs with the pin and clone watches (section 3) run on
 the grade's copy as ``make 1g26-bench-runs``, with the handshake run from
-eight ring phases over the 793 ps period. Nineteen of the 20 runs passed,
-and ``status`` failed on its missing run file, which the pending list
-names (``1g26-bench-runs/status``), so the runs end OPEN. A pending row
-over a run that passes fails them, and ``make test-bench-runs`` shows it.
-The 74 model tests pass.
+eight ring phases over the 793 ps period. All 20 runs passed on commit
+8bc9d7f, where release 1.2 had ended OPEN with ``status`` listed. A
+pending row over a run that passes fails them, and ``make
+test-bench-runs`` shows it. The 75 model tests pass.
 
-The whole sign-off of the grade (run 24) ran every run of the design file
-on the synthesized and the final netlist from three random starts and from
-all ones. The eleven runs with a file passed on both, and ``status``
-failed on its missing file. The four-state reset check passed on the
-grade's RTL and final netlist, and the scan shift passed through all 16
-chains of the final netlist.
+The four-state reset check passed on the grade's RTL and final netlist,
+and the scan shift passed through all 16 chains of the final netlist (run
+24).
 
 5.4 Known gaps
 --------------
 
 The list gives what the grade's checks leave out.
 
-* The ``status`` run does not fit the testbench at 793 ps, so the grade's
-  sign-off bench and gate-level checks fail on that run alone and its
-  coverage and mutant checks cannot run. A testbench that holds more rows,
-  or a ``status`` run with fewer ring operations, would need a change to
-  the tests, which are locked for the grade.
-* The scratch results of section 5.3 are the only coverage and mutant
-  figures of the grade's RTL, and they rest on a changed testbench.
+* The sign-off runs and the bench runs take the ``status`` run from the
+  default ring phase alone. Release 1.2 ran it from ten ring phases, on
+  the scratch copy of section 5.3 only.
+* The table of reverted hunks in section 5.3 rests on that scratch copy,
+  not on the testbench of this release.
+* The gaps of section 4 hold for the grade too.
