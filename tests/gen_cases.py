@@ -15,10 +15,11 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 if ROOT not in sys.path:
     sys.path.insert(0, ROOT)
 
-from model.jc_model import (HOLD_BIT, LIMIT_BIT, PHASE_MAX, PHASE_MIN, SLICES,  # noqa: E402
-                            RingSide, Slice, edge_words, lagrange_terms, pack_errors,
-                            pack_samples, partial_sum, phase_fields, round_half_away,
-                            to_signed, to_unsigned, unpack_samples, update_word)
+from model.jc_model import (ACKNOWLEDGE_EDGES, DELAY_MIN, HOLD_BIT, LIMIT_BIT,  # noqa: E402
+                            PHASE_MAX, PHASE_MIN, SLICES, WITHDRAW_CYCLES, RingSide, Slice,
+                            edge_words, lagrange_terms, pack_errors, pack_samples,
+                            partial_sum, phase_fields, round_half_away, to_signed,
+                            to_unsigned, unpack_samples, update_word)
 
 CASE_DIR = os.path.join(ROOT, 'tests', 'cases')
 RELEASE_CASE_DIR = {'1.0': CASE_DIR, '1.1': os.path.join(ROOT, 'eco', 'cases')}
@@ -105,6 +106,12 @@ SUM_DEPTH = 8
 EXPECTED_LATENCY = {'sample': 9, 'error': 7, 'sum': 7}
 BOUND = {'sample': 12, 'error': 10, 'sum': 8}
 
+# rst_n low in cycle n puts the core in reset in n + 2, so its registers
+# clear at edge n + 3. A reset placed between two ring edges keeps this many
+# core cycles clear of each.
+RESET_CLEAR = 3
+RESET_MARGIN = 2
+
 MASK32 = (1 << 32) - 1
 
 
@@ -115,6 +122,19 @@ def saturate(value, width):
 def phase_word(samples):
     """Phase in samples as a 32-bit word value."""
     return int(round(samples * (1 << 30)))
+
+
+def ring_trace(word, script, answer, edge, keep_shift=False):
+    """Ring_out after each edge of a script and its final word, the answer loaded at edge."""
+    outs = []
+    for index, command in enumerate(script):
+        shift = command.get('shift', False) and (index != edge or keep_shift)
+        if index == edge:
+            word = answer
+        if shift:
+            word = (command.get('data', 0) & 1) << 63 | word >> 1
+        outs.append(word & 1)
+    return outs, word
 
 
 # ----------------------------------------------------------------------------
@@ -419,6 +439,11 @@ class Case:
             if not refused and not self.ring_exact and not on_last:
                 raise RuntimeError(f'{self.name}: update of an unknown shift register')
 
+            # The shadow takes the shift register before the answer loads it
+            if capture_at_update:
+                self.ring_word = 1 << 63
+                self.ring_exact = False
+
         deadline = start + math.ceil((steps + 1) * self.ring_cycles) + COMMIT_WAIT + 3
         op = {'flags': flags, 'start': start, 'deadline': deadline, 'word': shift or 0,
               'expect': 0, 'reset': reset, 'bits': bits % 64, 'commands': commands,
@@ -494,6 +519,35 @@ class Case:
         self.ring_word = trial.shift_register
         return deadline
 
+    def edge_span(self, start, index):
+        """Earliest and latest core time of ring edge index of an op planned at start.
+
+        The bench begins an op at the first ring_clk falling edge after the
+        cycle count reaches start, and each command is sampled half a ring
+        period later. Times count core cycles from edge 0.
+        """
+        return (start + (index + 0.5) * self.ring_cycles,
+                start + (index + 1.5) * self.ring_cycles)
+
+    def reset_after_answer(self, op, edge, count=None):
+        """Hold rst_n low once the answer to the capture at script edge edge has loaded.
+
+        At every ring phase the core clears after the last ring edge that can
+        load the answer and before the first at which the handshake is free
+        again, so the answer is the snapshot taken before the reset. A count
+        of None holds the reset until the script has ended. Returns T0.
+        """
+        take = next(watch for index, watch in op['takes'] if index == edge)
+        _, loaded = self.edge_span(op['start'], edge + ACKNOWLEDGE_EDGES)
+        free, _ = self.edge_span(op['start'], edge + ACKNOWLEDGE_EDGES + 2)
+        low = math.ceil(loaded) + RESET_MARGIN - RESET_CLEAR
+        if low + RESET_CLEAR + RESET_MARGIN > free or low <= take['last']:
+            raise RuntimeError(f'{self.name}: no core reset fits after the answer at {op["start"]}')
+        op['reset_from'] = low
+        op['answer_edge'] = edge + ACKNOWLEDGE_EDGES
+        self.advance_to(low)
+        return self.reset(count or op['deadline'] + 1 - 2 - low)
+
     def status_capture(self, start, shift):
         """Schedule a status op at start and return its window of take cycles.
 
@@ -517,17 +571,19 @@ class Case:
         self.ring_exact = True
         return first, last
 
-    def sweep_spacing(self, count):
-        """Spacing at which count status ops take their captures across a ring period.
+    def sweep_spacing(self, count, shortest=None, step=1):
+        """Spacing at which count ops meet the ring edge across a ring period.
 
-        It is the shortest spacing past one op at which each op meets the ring
-        edge less than one cycle earlier than the op before, so that no take
-        cycle is skipped, and count ops span at least one ring period.
+        It is the shortest spacing from shortest (past one status op unless
+        given) at which each op meets the ring edge less than step cycles
+        earlier than the op before, and count ops span at least one ring
+        period. With a step of one, no take cycle of a status op is skipped.
         """
-        shortest = math.ceil((STATUS_RING_STEPS + 1) * self.ring_cycles) + COMMIT_WAIT + 4
+        if shortest is None:
+            shortest = math.ceil((STATUS_RING_STEPS + 1) * self.ring_cycles) + COMMIT_WAIT + 4
         for spacing in range(shortest, shortest + 100 * math.ceil(self.ring_cycles)):
             drift = spacing * self.period_ns % RING_PERIOD_NS / self.period_ns
-            if self.ring_cycles <= (count - 1) * drift and drift < 1:
+            if self.ring_cycles <= (count - 1) * drift and drift < step:
                 return spacing
         raise RuntimeError(f'{self.name}: no spacing sweeps a ring period in {count} ops')
 
@@ -587,6 +643,23 @@ class Case:
         op['outs'] = outs
         op['expect'] = ring.shift_register
 
+        # A script that pins its answer edge must show it: the answer one
+        # edge early or late, a shift kept at that edge, or a withdrawn
+        # request must each leave other ring_out or another final word.
+        edge = op.get('answer_edge')
+        if edge is not None:
+            answer = next(value for index, value in takes if index == edge - ACKNOWLEDGE_EDGES)
+            planned = (outs, ring.shift_register)
+            if ring_trace(op['first_word'], op['script'], answer, edge) != planned:
+                raise RuntimeError(f'{self.name}: script at {op["start"]} loads no answer at edge {edge}')
+            others = [ring_trace(op['first_word'], op['script'], answer, edge - 1),
+                      ring_trace(op['first_word'], op['script'], answer, edge + 1),
+                      ring_trace(op['first_word'], op['script'], answer, edge, keep_shift=True),
+                      ring_trace(op['first_word'], op['script'], Slice.stale_word(),
+                                 edge - ACKNOWLEDGE_EDGES + WITHDRAW_CYCLES)]
+            if planned in others:
+                raise RuntimeError(f'{self.name}: script at {op["start"]} cannot show its answer edge')
+
     # ------------------------------------------------------------------------
     # Checks of the run itself
     # ------------------------------------------------------------------------
@@ -628,7 +701,8 @@ class Case:
                     if not all(in_reset):
                         raise RuntimeError(f'{self.name}: {kind} at {first} must meet a core reset')
                 else:
-                    guard = range(max(0, first - 60), min(self.cycle, op['deadline'] + 1))
+                    end = min(self.cycle, op['deadline'] + 1, op.get('reset_from', self.cycle))
+                    guard = range(max(0, first - 60), end)
                     if any(self.inputs[c]['rst_n'] == 0 for c in guard):
                         raise RuntimeError(f'{self.name}: {kind} at {first} meets a core reset')
         if len(self.rows) + len(self.ops) + 1 > MAX_ROWS:
@@ -1002,6 +1076,59 @@ def run_handshakes():
     return case
 
 
+def run_reset_capture():
+    case = Case('reset_capture', 113, 0, 'core reset after the ring side sees a capture answered')
+    case.sums = LoopTop(case)
+    case.reset(12)
+    gains = dict(proportional_gain=170, proportional_shift=2, integral_gain=90, integral_shift=6)
+    case.ring(shift=update_word(length_code=1, delay=19, slice=7, **gains), update=True)
+    case.want_commit()
+    case.advance_to(case.commit_ready)
+    settle_commit(case)
+    cleared = (1 << 63) | (DELAY_MIN << 32)
+
+    # Each script captures at edge 0 and again while that capture is busy,
+    # with a shift at every edge, and the answer loads at edge 3 in place of
+    # its shift. The core reset follows while the handshake is still busy.
+    # Each script meets the ring edge up to 2 cycles earlier than the one
+    # before, so at any ring phase one reset comes within 2 cycles of the
+    # earliest place allowed.
+    count = math.ceil(case.ring_cycles / 2) + 1
+    spacing = case.sweep_spacing(count, shortest=math.ceil(170 * case.ring_cycles), step=2)
+    base = case.ring_free + 200
+    for index in range(count):
+        start = base + index * spacing
+        case.advance_to(start - 10)
+        steps = [{'capture': edge <= 5, 'shift': True, 'data': case.rng.getrandbits(1)}
+                 for edge in range(16)]
+        case.script(steps, start=start)
+
+        # Reset held past the script, or of one or six cycles
+        t0 = case.reset_after_answer(case.ops[-1], 0, (None, 1, 6)[index % 3])
+
+        # Access in the first cycle out of reset on both sides
+        case.advance_to(t0)
+        case.ring(start=max(t0, case.ring_free), shift=case.rng.getrandbits(64))
+        case.combined_sum(case.rng.getrandbits(31), commit=1, early_commit=True)
+
+        # Cleared state, then the update repeated before the next commit
+        if case.model.capture_word() != cleared:
+            raise RuntimeError(f'reset_capture: state after reset {index} not cleared')
+        case.ring(capture='fresh')
+        case.ring(shift=update_word(length_code=index % 2, delay=30 + index, slice=11 + index,
+                                    **gains), update=True)
+        case.want_commit()
+        case.advance_to(case.commit_ready)
+        settle_commit(case)
+
+    case.advance(180)
+    case.ring(capture='fresh')
+    case.ring(shift=case.rng.getrandbits(64))
+    case.advance_to(case.ring_free + 10)
+    case.stats['scripts'] = count
+    return case
+
+
 class DirectSums:
     """Combined sums that set the estimate directly (proportional gain 1)."""
 
@@ -1371,6 +1498,31 @@ def run_lanes():
     return case
 
 
+def drive_into(case, combined_sum, limit, extra=2):
+    """Equal sums back to back until E' sits at the limit, then extra more."""
+    for _ in range(64):
+        case.combined_sum(combined_sum)
+        if case.model.estimate_next == limit:
+            break
+    else:
+        raise RuntimeError(f'{case.name}: limit not reached')
+    for _ in range(extra):
+        case.combined_sum(combined_sum)
+
+
+def drive_away(case, combined_sum, limit, extra=1):
+    """Equal sums until E' leaves the limit, extra more, then a quiet stretch."""
+    for _ in range(64):
+        case.combined_sum(combined_sum)
+        if case.model.estimate_next != limit:
+            break
+    else:
+        raise RuntimeError(f'{case.name}: limit not left')
+    for _ in range(extra):
+        case.combined_sum(combined_sum)
+    case.advance(20)
+
+
 def run_status():
     case = Case('status', 112, 0, 'status bits of the capture word')
     case.reset(12)
@@ -1397,28 +1549,6 @@ def run_status():
             case.ring(shift=configure(**fields), update=True)
         case.advance_to(last + 1)
 
-    def into(combined_sum, limit, extra=2):
-        """Equal sums back to back until E' sits at the limit, then extra more."""
-        for _ in range(64):
-            case.combined_sum(combined_sum)
-            if model.estimate_next == limit:
-                break
-        else:
-            raise RuntimeError('status: limit not reached')
-        for _ in range(extra):
-            case.combined_sum(combined_sum)
-
-    def away(combined_sum, limit, extra=1):
-        for _ in range(64):
-            case.combined_sum(combined_sum)
-            if model.estimate_next != limit:
-                break
-        else:
-            raise RuntimeError('status: limit not left')
-        for _ in range(extra):
-            case.combined_sum(combined_sum)
-        case.advance(20)
-
     # Nothing set yet
     case.ring(shift=configure(proportional_gain=1), update=True)
     commit(0)
@@ -1426,21 +1556,21 @@ def run_status():
     capture(0)
 
     # Estimate limit alone, at both limits, held across updates back in range
-    into(unit // 2, PHASE_MAX)
-    away(-unit // 4, PHASE_MAX, extra=2)
+    drive_into(case, unit // 2, PHASE_MAX)
+    drive_away(case, -unit // 4, PHASE_MAX, extra=2)
     capture(1)
     capture(0)
-    into(-unit // 2, PHASE_MIN)
-    away(unit // 8, PHASE_MIN)
+    drive_into(case, -unit // 2, PHASE_MIN)
+    drive_away(case, unit // 8, PHASE_MIN)
     capture(1, dict(proportional_gain=1, integral_gain=1, integral_shift=3))
 
     # Integrator hold, at both limits
     commit(0)
-    into(unit // 2, PHASE_MAX)
-    away(-unit, PHASE_MAX)
+    drive_into(case, unit // 2, PHASE_MAX)
+    drive_away(case, -unit, PHASE_MAX)
     capture(3)
-    into(-unit // 2, PHASE_MIN)
-    away(unit, PHASE_MIN)
+    drive_into(case, -unit // 2, PHASE_MIN)
+    drive_away(case, unit, PHASE_MIN)
     capture(3, dict(integral_gain=1))
 
     # Hold alone: the integrator at -0.5 and the estimate slammed to +2, then
@@ -1495,7 +1625,7 @@ def run_status():
 
     # Freeze at the upper limit: frozen sums push further out and set nothing
     case.advance_to(case.ring_free)
-    into(PHASE_MAX, PHASE_MAX, extra=0)
+    drive_into(case, PHASE_MAX, PHASE_MAX, extra=0)
     case.advance(10)
     capture(1, dict(freeze=1, **fine))
     commit(PHASE_MAX)
@@ -1509,15 +1639,15 @@ def run_status():
     case.advance(10)
 
     # A ring reset loses the answer and the bits that it carried
-    into(-(1 << 31), PHASE_MIN, extra=0)
-    away(unit, PHASE_MIN)
+    drive_into(case, -(1 << 31), PHASE_MIN, extra=0)
+    drive_away(case, unit, PHASE_MIN)
     case.script([{'capture': True}, {'reset': True}] + [{}] * 8)
     case.advance_to(case.ring_free)
     capture(0)
 
     # Core reset: bits set before it and a capture withdrawn during it
-    into(PHASE_MAX, PHASE_MAX, extra=0)
-    away(-unit, PHASE_MAX)
+    drive_into(case, PHASE_MAX, PHASE_MAX, extra=0)
+    drive_away(case, -unit, PHASE_MAX)
     case.advance_to(case.ring_free)
     case.ring(start=case.cycle + 6, capture='stale')
     case.reset(60)
@@ -1529,8 +1659,8 @@ def run_status():
 
     # Core reset with a capture refused at once and a limit sum accepted in
     # the cycle rst_n falls, then a limit reached after it
-    into(-(1 << 31), PHASE_MIN, extra=0)
-    away(unit, PHASE_MIN)
+    drive_into(case, -(1 << 31), PHASE_MIN, extra=0)
+    drive_away(case, unit, PHASE_MIN)
     case.advance_to(case.ring_free)
     case.ring(start=case.cycle + 60, capture='stale', at_once=True,
               shift=case.rng.getrandbits(64))
@@ -1539,8 +1669,8 @@ def run_status():
     case.advance_to(case.ring_free)
     case.ring(shift=configure(**fine), update=True)
     commit(0)
-    into(PHASE_MAX, PHASE_MAX, extra=0)
-    away(-unit, PHASE_MAX)
+    drive_into(case, PHASE_MAX, PHASE_MAX, extra=0)
+    drive_away(case, -unit, PHASE_MAX)
     capture(1)
     case.advance_to(case.ring_free + 10)
 
@@ -1550,6 +1680,79 @@ def run_status():
             raise RuntimeError(f'status: capture at {watch["first"]} holds {found}, planned {bits}')
     case.stats['captures'] = len(checks)
     case.stats['status_ops'] = len(case.status_watches)
+    return case
+
+
+def run_capture_update():
+    case = Case('capture_update', 114, 0, 'status bits in the answer of a capture given with an update')
+    case.reset(12)
+    model = case.model
+    planned = []
+    unit = 1 << 30
+    limit = 1
+    hold = 2
+
+    def configure(**fields):
+        return update_word(delay=23, slice=12, **fields)
+
+    def commit(combined_sum):
+        case.advance_to(case.commit_ready)
+        case.combined_sum(combined_sum, commit=1)
+
+    def capture(bits, **fields):
+        """Capture given with an update of fields, then the whole answer shifted out."""
+        if model.status_view() != bits:
+            raise RuntimeError(f'capture_update: bits {model.status_view()} before the capture, '
+                               f'planned {bits}')
+        case.ring(shift=configure(**fields), update=True, capture='fresh', capture_at_update=True)
+        planned.append((case.watches[-1], bits))
+        case.ring(shift=case.rng.getrandbits(64))
+        case.advance_to(case.ring_free)
+
+    # Nothing set yet
+    case.ring(shift=configure(proportional_gain=1), update=True)
+    commit(0)
+    case.advance(10)
+    capture(0, proportional_gain=1)
+
+    # Estimate limit alone: no integral gain, so the integrator never holds
+    drive_into(case, unit // 2, PHASE_MAX)
+    drive_away(case, -unit // 4, PHASE_MAX)
+    capture(limit, proportional_gain=1, integral_gain=1, integral_shift=3)
+    capture(0, proportional_gain=1, integral_gain=1, integral_shift=3)
+
+    # Both bits, the limit reached and then held against, kept across an
+    # update without a capture
+    commit(0)
+    drive_into(case, unit // 2, PHASE_MAX)
+    drive_away(case, -unit, PHASE_MAX)
+    case.ring(shift=configure(proportional_gain=1, integral_gain=1, integral_shift=3), update=True)
+    case.advance_to(case.ring_free)
+    capture(limit | hold, integral_gain=1)
+
+    # Hold alone: the integrator at -0.5 and the estimate slammed to +2,
+    # then a sum whose integral term points further out while E' falls back
+    commit(-unit // 2 - model.integrator_next)
+    if model.estimate_next in (PHASE_MAX, PHASE_MIN):
+        raise RuntimeError('capture_update: integrator step reached a limit')
+    case.ring(shift=configure(proportional_gain=255, integral_gain=1, integral_shift=24),
+              update=True)
+    commit(1 << 24)
+    case.advance(10)
+    capture(limit, proportional_gain=1, integral_gain=1, integral_shift=24)
+    commit(1 << 24)
+    if model.estimate_next == PHASE_MAX:
+        raise RuntimeError('capture_update: hold alone reached the limit')
+    case.advance(10)
+    capture(hold, proportional_gain=1)
+    case.advance_to(case.ring_free + 10)
+
+    for watch, bits in planned:
+        found = {value >> LIMIT_BIT & 3 for value in watch['values']}
+        if found != {bits}:
+            raise RuntimeError(f'capture_update: capture at {watch["first"]} holds {found}, '
+                               f'planned {bits}')
+    case.stats['captures'] = len(planned)
     return case
 
 
@@ -1565,12 +1768,14 @@ RUNS = {
     'freeze_invalid': run_freeze_invalid,
     'lanes': run_lanes,
     'handshakes': run_handshakes,
+    'reset_capture': run_reset_capture,
     'status': run_status,
+    'capture_update': run_capture_update,
 }
 
 
 # Runs of one release only
-RELEASE_RUNS = {'1.0': [], '1.1': ['status']}
+RELEASE_RUNS = {'1.0': [], '1.1': ['status', 'capture_update']}
 
 
 def build(name, release, grade=None):

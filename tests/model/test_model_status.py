@@ -4,7 +4,7 @@
 
 import random
 
-from model.jc_model import PHASE_MAX, PHASE_MIN, Slice, update_word
+from model.jc_model import PHASE_MAX, PHASE_MIN, RingSide, Slice, update_word
 from slice_driver import combined, configure, run, start
 
 UNIT = 1 << 30
@@ -218,6 +218,50 @@ def test_capture_not_taken_leaves_bits():
     run(model, 100)
     assert model.outputs['status'] == 1
     assert status_of(model.take_capture()) == LIMIT
+
+
+# ----------------------------------------------------------------------------
+# Capture given with an update
+# ----------------------------------------------------------------------------
+
+def test_capture_with_update_reports_status_bits():
+    model = start(release='1.1')
+    configure(model, 0, proportional_gain=1, integral_gain=1, integral_shift=3, delay=23, slice=12)
+    run(model, 10)
+    drive(model, UNIT // 2, 8)
+    drive(model, -UNIT, 2)
+    run(model, 20)
+    assert model.outputs['estimate'] < PHASE_MAX
+    assert model.outputs['status'] == 3
+
+    # An update alone leaves the bits
+    model.load_pending(update_word(proportional_gain=1, delay=30, slice=5))
+    model.step({})
+    assert model.outputs['status'] == 3
+
+    # Update and capture at one ring edge: the core takes both in one cycle,
+    # and the answer that loads 3 edges later carries the bits
+    word = update_word(proportional_gain=2, delay=31, slice=6)
+    ring = RingSide(word)
+    events = ring.edge(update=True, capture=True)
+    assert events['update'] == word
+    model.load_pending(events['update'])
+    answer = model.take_capture()
+    run(model, 30)
+    for _ in range(3):
+        events = ring.edge(snapshot=answer)
+    assert 'answer' in events
+    assert status_of(answer) == STATUS
+    assert answer & 0xffffffff == model.outputs['estimate'] & 0xffffffff
+    assert answer >> 62 == 3
+
+    # Shifted out whole, bit 0 first, and reported once
+    shown = []
+    for _ in range(64):
+        shown.append(ring.ring_out)
+        ring.edge(shift=True)
+    assert shown == [answer >> bit & 1 for bit in range(64)]
+    assert status_of(model.take_capture()) == 0
 
 
 # ----------------------------------------------------------------------------
