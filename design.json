@@ -30,7 +30,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=reset_core", "+test=reset_ring", "+test=ring", "+test=blocks", "+test=delay", "+test=extremes", "+test=freeze_invalid", "+test=lanes", "+test=handshakes +ring_phase_ns=5.61"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=reset_core", "+test=reset_ring", "+test=ring", "+test=blocks", "+test=delay", "+test=extremes", "+test=freeze_invalid", "+test=lanes", "+test=handshakes +ring_phase_ns=5.61", "+test=reset_capture"]
   },
   "spec": "doc/spec.rst",
   "model": "model/jc_model.py",
