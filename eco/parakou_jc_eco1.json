@@ -63,7 +63,9 @@
       "+test=freeze_invalid",
       "+test=lanes",
       "+test=handshakes +ring_phase_ns=5.61",
-      "+test=status"
+      "+test=reset_capture",
+      "+test=status",
+      "+test=capture_update"
     ]
   },
   "spec": "doc/spec.rst",
