@@ -92,14 +92,37 @@ define ci_step
 	printf '%-22s %6d s  %s\n' $(1) $$(( $$(date +%s) - start )) "$$verdict" | tee -a $(CI_SUMMARY)
 endef
 
+# $(call ci_together,TARGETS) runs independent targets side by side at
+# CI_SHARED_THREADS each, then adds their logs and verdicts in order.
+CI_SHARED_THREADS ?= 5
+
+define ci_together
+	@for target in $(1); do \
+	    ( start=$$(date +%s); \
+	      if $(MAKE) --no-print-directory $$target THREADS=$(CI_SHARED_THREADS) > $(CI_DIR)/$$target.log 2>&1; then \
+	          verdict=pass; \
+	      else \
+	          verdict=FAIL; \
+	      fi; \
+	      printf '%-22s %6d s  %s\n' $$target $$(( $$(date +%s) - start )) "$$verdict" > $(CI_DIR)/$$target.verdict ) & \
+	done; \
+	wait; \
+	for target in $(1); do \
+	    cat $(CI_DIR)/$$target.log; \
+	    if [ -f $(CI_DIR)/$$target.verdict ]; then \
+	        tee -a $(CI_SUMMARY) < $(CI_DIR)/$$target.verdict; \
+	    else \
+	        printf '%-22s %6s    %s\n' $$target - "FAIL (no verdict)" | tee -a $(CI_SUMMARY); \
+	    fi; \
+	done
+endef
+
 check:
 	@mkdir -p $(CI_DIR)
-	@rm -f $(CI_SUMMARY)
+	@rm -f $(CI_SUMMARY) $(CI_DIR)/*.verdict
 	@date +%s > $(CI_DIR)/start.txt
 	$(call ci_step,ci-model)
-	$(call ci_step,ci-function)
-	$(call ci_step,ci-eco1-function)
-	$(call ci_step,ci-1g26-function)
+	$(call ci_together,ci-function ci-eco1-function ci-1g26-function)
 	$(call ci_step,ci-flow)
 	$(call ci_step,1g26-ci-flow)
 	$(call ci_step,bench-runs)
