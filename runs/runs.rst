@@ -75,5 +75,7 @@ release 1.2, ``make signoff`` of all three levels from a clean checkout;
 its row gives the grade's figures, and the 1.0 and 1.1 levels repeated
 runs 13 and 15 exactly. Run 27 is the release run of release 1.2.1, the same
 command after the testbench's row capacity was raised, on the same three
-layouts; its row gives the grade's figures. The overflow of the grade's
+layouts; its row gives the grade's figures. Run 28 reran the function checks of every
+level after the runs ``reset_capture`` and ``capture_update`` were added,
+on the layouts of run 27, and has no row of its own. The overflow of the grade's
 runs is the global router's last count, which detailed routing cleared.
