@@ -86,9 +86,14 @@ ID    Failing case                                Severity  Fix or reason for no
 ====  ==========================================  ========  ============================================  ==========================================
 E1    core reset after the ring side has seen     medium    no change to the 1.0 snapshot reset, which    interface description, section 5; the
       the acknowledge: the answer still loads,              the ECO may not touch; the ordering table     ring master's rule in the specification,
-      from a snapshot that the reset may clear              now gives the outcome by phase, and the       section 8 (not simulated: no run resets
-      at the load edge; the 1.0 table said the              master discards a capture answer whose        the core after the acknowledge)
-      request is withdrawn                                  handshake overlapped a core reset
+      from a snapshot that the reset may clear              now gives the outcome by phase, and the       section 8; bench run ``reset_capture``
+      at the load edge; the 1.0 table said the              master discards a capture answer whose        at every level (reset after the answer
+      request is withdrawn                                  handshake overlapped a core reset             loads, before the handshake is free);
+                                                                                                          model test
+                                                                                                          ``test_core_reset_after_the_answer_loads``;
+                                                                                                          a reset that clears the snapshot before
+                                                                                                          the load edge is not simulated, since its
+                                                                                                          answer is open
 E2    a frozen sum at the limit would set the     medium    none needed: ``u3_valid_q`` carries only      bench run ``status`` (commit with freeze
       bits if the event valid ignored freeze                sums accepted with freeze clear, since the    on a sum at the limit)
                                                             sum's own freeze stops it at U2; the plan

@@ -57,7 +57,30 @@ Run                 Content
                     cycles after each reset, the pending copy shown by a
                     commit and a capture; ``ring_out`` checked at every
                     edge; sign-off runs it from ring phase 5.61 ns
+``reset_capture``   core resets that arrive after the ring side has loaded
+                    a capture's answer and before the handshake is free
+                    (design review E1), in scripts swept over a ring
+                    period, held past the script and of one and six
+                    cycles, each with inputs, a combined sum and a ring
+                    shift in the first cycle out of reset, the cleared
+                    state captured and the update repeated before the next
+                    commit
 ==================  ========================================================
+
+Each script of ``reset_capture`` captures at edge 0 and again at edges 1
+to 5, while that capture is busy, with a shift at every edge, so that the
+answer loads at edge 3 in place of that edge's shift. The core reset
+clears the core at least 2 cycles after the latest ring edge that can load
+the answer and 2 cycles before the earliest edge at which the handshake is
+free, at every ring phase. The answer is therefore the snapshot taken
+before the reset, which a core reset leaves in the shift register, and it
+is compared in every bit. Each script meets the ring edge up to 2 cycles
+earlier than the one before, so at any ring phase one reset clears the
+core within about 4 cycles of the load, while the core may still hold its
+acknowledge. The generator refuses a script whose ``ring_out`` would not
+tell the planned answer edge from one edge early or late, from a shift
+kept at that edge or from a withdrawn request. The run has 7 scripts,
+15,761 cycles and 31 ring operations at 889 ps.
 
 The sign-off bench check gives 1.9 s of simulation for the eleven runs
 (``signoff run --only design,bench`` on commit e0b6b01). The sign-off
@@ -72,7 +95,10 @@ The release run of release 1.0 (run 13, ``make signoff`` on commit
 50ced18) repeated all of this. The bench took 2.3 s of simulation,
 coverage was 100% of lines and branches, the runs caught 29 of the 30
 general mutants and all 20 control mutants, and the gate-level runs
-passed on the synthesized and final netlists.
+passed on the synthesized and final netlists. With ``reset_capture`` as
+the twelfth run, the function checks of run 28 (commit 4ed6f05) gave
+3.05 s of simulation, 24 of 24 gate-level items and the same coverage and
+mutant figures.
 
 The testbench holds 65,536 rows of a run file, counting the header, one
 row per ring operation and one per cycle. The table gives the longest run
@@ -118,30 +144,36 @@ section 7.4). Its testbench is ``tb/parakou_jc_tb.sv`` with
 ``build/eco1/src``. The patched testbench reads a run file from
 ``eco/cases`` where one exists and from ``tests/cases`` otherwise.
 ``tests/gen_cases.py --release 1.1`` writes into ``eco/cases`` only the
-runs whose content differs from release 1.0, and the run ``status``, which
-release 1.0 does not have. The model keeps release 1.0 as its default, and
+runs whose content differs from release 1.0, and the runs ``status`` and
+``capture_update``, which release 1.0 does not have. The model keeps release 1.0 as its default, and
 the run files of 1.0 regenerate byte for byte.
 
-The table gives the runs that have a file of release 1.1. The other nine
+The table gives the runs that have a file of release 1.1. The other ten
 runs use the files of release 1.0.
 
-==============  ==========================================================
-Run             Content under release 1.1
-==============  ==========================================================
-``reset_ring``  as in 1.0; the loop reaches a limit before its captures,
-                so the captured words carry status bits
-``ring``        as in 1.0; the word captured with an update carries status
-                bits
-``status``      each bit set by a loop driven into both limits, the hold
-                alone, bits held across updates back in range, reported
-                once and cleared by the answered capture, a commit with
-                freeze on a sum at the limit and frozen sums after it, a
-                ring reset that loses an answer with its bits, a core reset
-                with a withdrawn capture, a core reset with a capture
-                refused at once and a limit sum accepted in the cycle in
-                which ``rst_n`` falls, and the update that meets the
-                snapshot (section 2.2)
-==============  ==========================================================
+==================  ==========================================================
+Run                 Content under release 1.1
+==================  ==========================================================
+``reset_ring``      as in 1.0; the loop reaches a limit before its captures,
+                    so the captured words carry status bits
+``ring``            as in 1.0; the word captured with an update carries status
+                    bits
+``status``          each bit set by a loop driven into both limits, the hold
+                    alone, bits held across updates back in range, reported
+                    once and cleared by the answered capture, a commit with
+                    freeze on a sum at the limit and frozen sums after it, a
+                    ring reset that loses an answer with its bits, a core reset
+                    with a withdrawn capture, a core reset with a capture
+                    refused at once and a limit sum accepted in the cycle in
+                    which ``rst_n`` falls, and the update that meets the
+                    snapshot (section 2.2)
+``capture_update``  six captures given with an update, each answer shifted
+                    out whole after the wait and compared in every bit, with
+                    bits 50 and 49 at 00, 01 (estimate limit alone), 00
+                    (reported once), 11 (kept across an update without a
+                    capture), 01 and 10 (hold alone); 12,209 cycles and 15
+                    ring operations
+==================  ==========================================================
 
 2.2 Status operations
 ---------------------
@@ -202,7 +234,21 @@ Test                                                  Check
 ``test_every_limit_reported_by_exactly_one_capture``  20,000 random cycles; each update at the
                                                       limit, read from the estimate alone, is
                                                       reported by the first take from *t* + 3 on
+``test_capture_with_update_reports_status_bits``      bits kept across an update, reported by a
+                                                      capture given with an update at the same
+                                                      ring edge, shifted out whole, cleared by
+                                                      the take
 ====================================================  ===========================================
+
+The ring tests (``tests/model/test_model_ring.py``) hold
+``test_core_reset_after_the_answer_loads``, which places a core reset
+after the ring side has seen a capture's acknowledge. It checks one
+request, the answer at edge 3 in place of the shift, busy at edges 1 to
+5, the answer equal to the snapshot from before the reset and shifted out
+bit 0 first, and the core cleared as after power-up. Both new tests were
+seen to fail once in a scratch copy of the model: the ring side keeping
+the shift at the answer edge, a core reset keeping the pending-written
+flag, an update clearing the status bits, and a take leaving them.
 
 2.4 Results
 -----------
@@ -237,6 +283,12 @@ too. Neither mutant draw placed a mutant in the status logic, so nine
 mutants of that logic were written by hand after the tests, in a scratch
 copy that the project does not keep, and the ``status`` run caught all
 nine.
+
+Run 28 (commit 4ed6f05) added ``reset_capture`` and ``capture_update``.
+All fourteen runs passed the sign-off bench (4.79 s of simulation) and
+the gate-level runs on both netlists (28 of 28 items), with coverage and
+mutant figures as above, and ``make eco1-bench-runs`` passed 22 runs. The
+sign-off design check fails on the run count alone (section 4).
 
 3 Own checks
 ============
@@ -326,13 +378,26 @@ The list gives what the checks above leave out or could not decide.
   run therefore shows that such a capture carries no bit and that bits set
   after it reach the next answered capture, but no run can show it leaving
   bits that were set.
-* The answer of the capture given with an update in the ``ring`` run is
-  never shifted out, because the next operation loads the stale word over
-  it. Only its bit 0 is compared, so the status bits that release 1.1 sets
-  in that word go unchecked. The ``status`` run compares every bit of its
-  own answers.
-* A core reset after the ring side has seen a capture's acknowledge
-  (design review E1) is not simulated.
+* The ``capture_update`` run compares every bit of six answers to
+  captures given with an update, on release 1.1 and the grade. The answer
+  of such a capture in the ``ring`` run is still overwritten after its
+  bit 0.
+* ``reset_capture`` simulates a core reset after the ring side has seen a
+  capture's acknowledge (design review E1) only where the core clears
+  after the ring edge that loads the answer. A reset that clears the
+  snapshot before or at that edge gives an answer whose content the
+  specification leaves open, and the testbench compares ``ring_out`` at
+  every edge of a script and bit 0 of every answer, so no run can place
+  the reset there without depending on that content. A ring side that
+  drops an acknowledged answer once it sees the core in reset therefore
+  passes every run. A scratch copy of the RTL with that change passed
+  them all, while five other changes of the ring and status logic each
+  failed ``reset_capture`` or ``capture_update``.
+* The sign-off command's design check admits twelve bench runs. Release
+  1.0 has twelve with ``reset_capture``, while release 1.1 and the grade
+  name fourteen, so their design checks fail on the run count and stand
+  in the pending list. Their sign-off bench, gate-level, coverage and
+  mutant checks still run all fourteen.
 * The status operations spread their takes over a ring period by the
   testbench's 0.889 ns and 10 ns clocks. At other periods the run can meet
   no take in *t* + 3 or *t* + 4, and it then fails.
@@ -383,6 +448,8 @@ Run                 Cycles     File
 ``handshakes``      28,602     written
 ``status``          34,816     written, 34,866 rows with its 49 ring
                                operations
+``reset_capture``   20,149     written, 8 scripts, 35 ring operations
+``capture_update``  13,654     written, 15 ring operations
 ==================  =========  ====================================
 
 Release 1.2 had no file for the ``status`` run, because the testbench then
@@ -494,4 +561,9 @@ The list gives what the grade's checks leave out.
   the scratch copy of section 5.3 only.
 * The table of reverted hunks in section 5.3 rests on that scratch copy,
   not on the testbench of this release.
-* The gaps of section 4 hold for the grade too.
+* The gaps of section 4 hold for the grade too. With ``reset_capture`` and
+  ``capture_update`` the grade names fourteen runs, which passed the
+  sign-off bench (5.61 s of simulation), the gate-level runs (28 of 28
+  items), coverage and mutants as in section 5.3, and ``make
+  1g26-bench-runs`` (22 runs) in run 28, while its design check fails on
+  the run count.
