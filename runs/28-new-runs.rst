@@ -88,3 +88,15 @@ without depending on content that the specification leaves open
 The layout checks were not rerun, since neither the design nor the
 constraints changed. The new runs were run from eight ring phases by hand
 only, and in sign-off from the default phase.
+
+4 CI
+====
+
+``.ci/run`` on a clean clone of commit 173ea39, beside the folder of the
+locked limits and with an empty home, passed its 21 steps in 915 s at 8
+threads. The three function sign-offs now run side by side at five
+threads each and took 293 s (1.0), 288 s (1.1) and 286 s (grade), the
+last with the grade's coverage and mutants, which release 1.2 could not
+run. The function sign-offs of 1.1 and the grade ended OPEN on the design
+check's run count, as listed, and ``test-bench-runs`` showed the run file
+one row over the capacity failing on its header.
