@@ -455,7 +455,7 @@ Run                 Cycles     File
 Release 1.2 had no file for the ``status`` run, because the testbench then
 held 32,768 rows (section 1). The run files of releases 1.0 and 1.1
 regenerate byte for byte with the slice count as a model option, and so
-do the grade's other eleven files with the generator's new row limit.
+do the grade's other files with the generator's new row limit.
 
 5.2 Model tests
 ---------------
