@@ -20,6 +20,9 @@ module parakou_jc_tb;
     localparam int          RING_WAIT       = 8;
     localparam int          COMMIT_WAIT     = 4;
 
+    localparam real FILE_GAP_NS      = 20.0;
+    localparam real WATCHDOG_STEP_NS = 100.0;
+
     // Ring operation flags
     localparam int OP_RESET               = 0;
     localparam int OP_CAPTURE             = 1;
@@ -115,6 +118,14 @@ module parakou_jc_tb;
     bit          core_done   = 1'b0;
     bit          ring_done   = 1'b0;
 
+    // Run files played in turn, each from its own time zero
+    string       file_names [$];
+    int          file_index;
+    int          total_cycles = 0;
+    realtime     file_deadline;
+    bit          clk_running  = 1'b0;
+    bit          ring_running = 1'b0;
+
     // SRAM pins expected in the next cycle, read by jc_sram_watch
     logic        sram_check_next = 1'b0;
     logic        sram_enable_next;
@@ -142,9 +153,12 @@ module parakou_jc_tb;
     // Failure reporting
     // ------------------------------------------------------------------------
 
+    bit failed = 1'b0;
+
     task automatic finish_fail(input string why);
         $display("BENCH FAIL %s: %s", test_name, why);
         $error("%s", why);
+        failed = 1'b1;
         $finish;
     endtask
 
@@ -161,24 +175,35 @@ module parakou_jc_tb;
     // ------------------------------------------------------------------------
 
     // The high phase is rounded to whole picoseconds, so an odd period
-    // keeps its length and only loses the half-picosecond symmetry.
+    // keeps its length and only loses the half-picosecond symmetry. Both
+    // clocks start again with each run file, at the same offsets from its
+    // load, and stop low at the end of a period once it has passed.
     initial begin
         real high_ns;
         clk = 1'b0;
-        wait (loaded);
-        high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
         forever begin
-            #(period_ns - high_ns) clk = 1'b1;
-            #(high_ns) clk = 1'b0;
+            wait (loaded);
+            clk_running = 1'b1;
+            high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+            while (loaded) begin
+                #(period_ns - high_ns) clk = 1'b1;
+                #(high_ns) clk = 1'b0;
+            end
+            clk_running = 1'b0;
         end
     end
 
     initial begin
         ring_clk = 1'b0;
-        wait (loaded);
-        #(ring_phase_ns);
         forever begin
-            #5.0 ring_clk = ~ring_clk;
+            wait (loaded);
+            ring_running = 1'b1;
+            #(ring_phase_ns);
+            while (loaded) begin
+                #5.0 ring_clk = 1'b1;
+                #5.0 ring_clk = 1'b0;
+            end
+            ring_running = 1'b0;
         end
     end
 
@@ -211,12 +236,10 @@ module parakou_jc_tb;
     end
 
     // ------------------------------------------------------------------------
-    // Run file
+    // Run files
     // ------------------------------------------------------------------------
 
-    initial begin
-        logic [ROW_BITS-1:0] header;
-
+    task automatic idle_inputs();
         rst_n          = 1'b0;
         smp_in_data    = '0;
         smp_in_valid   = 1'b0;
@@ -229,14 +252,53 @@ module parakou_jc_tb;
         east_in_data   = '0;
         scan_en        = 1'b0;
         scan_in        = '0;
+        ring_rst_n     = 1'b0;
+        ring_in        = 1'b0;
+        ring_shift     = 1'b0;
+        ring_update    = 1'b0;
+        ring_capture   = 1'b0;
+    endtask
 
-        if (!$value$plusargs("period_ns=%f", period_ns)) begin
-            period_ns = 0.889;
+    // +test=A+B plays A, then B. A later name without a folder is read from
+    // the folder of the first.
+    task automatic split_names(input string list);
+        string folder;
+        int    from;
+
+        from = 0;
+        for (int i = 0; i <= list.len(); i++) begin
+            if (i == list.len() || list[i] == "+") begin
+                file_names.push_back(i > from ? list.substr(from, i - 1) : "");
+                from = i + 1;
+            end
         end
-        if (!$value$plusargs("ring_phase_ns=%f", ring_phase_ns)) begin
-            ring_phase_ns = 3.27;
+
+        folder = "";
+        for (int i = file_names[0].len() - 1; i >= 0; i--) begin
+            if (folder.len() == 0 && file_names[0][i] == "/") begin
+                folder = file_names[0].substr(0, i);
+            end
         end
-        if (!$value$plusargs("test=%s", test_name)) begin
+        for (int k = 1; k < file_names.size(); k++) begin
+            bit has_folder;
+            has_folder = 1'b0;
+            for (int i = 0; i < file_names[k].len(); i++) begin
+                has_folder |= file_names[k][i] == "/";
+            end
+            if (!has_folder && file_names[k].len() > 0) begin
+                file_names[k] = {folder, file_names[k]};
+            end
+        end
+    endtask
+
+    task automatic load_file(input string name);
+        logic [ROW_BITS-1:0] header;
+
+        for (int i = 0; i < MAX_ROWS; i++) begin
+            rows[i] = '0;
+        end
+        test_name = name;
+        if (test_name.len() == 0) begin
             test_name = "none";
             finish_fail("no +test=NAME given");
         end
@@ -253,18 +315,43 @@ module parakou_jc_tb;
         if (cycle_count < 1 || 1 + op_count + cycle_count > MAX_ROWS) begin
             finish_fail("bad header");
         end
+        if (failed) begin
+            return;
+        end
+
+        $display("FILE %0d/%0d %s: %0d cycles, %0d ring operations",
+                 file_index + 1, file_names.size(), test_name, cycle_count, op_count);
+        file_deadline = $realtime + (cycle_count + 4000) * period_ns + 2000.0;
         loaded = 1'b1;
-    end
+    endtask
+
+    // The next file starts as a run of its own would, from inputs at their
+    // time-zero levels and both clocks stopped. Only the design's own state
+    // carries over.
+    task automatic next_file();
+        loaded = 1'b0;
+        wait (!clk_running && !ring_running);
+        idle_inputs();
+        cyc             = -1;
+        core_done       = 1'b0;
+        ring_done       = 1'b0;
+        script_pending  = -1;
+        script_quarters = '{0, 0, 0, 0};
+        #(FILE_GAP_NS);
+    endtask
 
     // ------------------------------------------------------------------------
     // Watchdog
     // ------------------------------------------------------------------------
 
     initial begin
-        wait (loaded);
-        #((cycle_count + 4000) * period_ns + 2000.0);
-        finish_fail($sformatf("watchdog at cycle %0d, core done %0d, ring done %0d",
-                              cyc, core_done, ring_done));
+        forever begin
+            #(WATCHDOG_STEP_NS);
+            if (loaded && $realtime > file_deadline) begin
+                finish_fail($sformatf("watchdog at cycle %0d, core done %0d, ring done %0d",
+                                      cyc, core_done, ring_done));
+            end
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -356,7 +443,7 @@ module parakou_jc_tb;
         previous_out = smp_out_data;
     endtask
 
-    initial begin
+    task automatic play_core();
         logic [ROW_BITS-1:0] row;
         logic [127:0]        sent;
 
@@ -372,7 +459,6 @@ module parakou_jc_tb;
         previous_out     = '0;
         sent             = '0;
 
-        wait (loaded);
         for (int j = 0; j <= cycle_count; j++) begin
             @(negedge clk);
             if (cyc != j) begin
@@ -399,7 +485,7 @@ module parakou_jc_tb;
             end
         end
         core_done = 1'b1;
-    end
+    endtask
 
     // ------------------------------------------------------------------------
     // Ring side
@@ -550,17 +636,11 @@ module parakou_jc_tb;
         end
     endtask
 
-    initial begin
-        ring_rst_n   = 1'b0;
-        ring_in      = 1'b0;
-        ring_shift   = 1'b0;
-        ring_update  = 1'b0;
-        ring_capture = 1'b0;
+    task automatic play_ring();
         ring_expect  = '0;
         ring_known   = 1'b0;
         capture_hold = 0;
 
-        wait (loaded);
         @(negedge ring_clk);
         for (int i = 0; i < 4; i++) begin
             ring_step(1'b0, 1'b0, 1'b0, 1'b0, 1'b0);
@@ -572,16 +652,13 @@ module parakou_jc_tb;
             ring_idle(1);
         end
         ring_done = 1'b1;
-    end
+    endtask
 
     // ------------------------------------------------------------------------
     // Figures and verdict
     // ------------------------------------------------------------------------
 
-    initial begin
-        wait (loaded);
-        wait (core_done && ring_done);
-
+    task automatic file_verdict();
         if (run_flags[0]) begin
             if (valid_count == 0) begin
                 finish_fail("no valid output to measure throughput");
@@ -607,8 +684,54 @@ module parakou_jc_tb;
         if (error_count > 0) begin
             finish_fail($sformatf("%0d mismatches", error_count));
         end
-        $display("BENCH PASS");
-        $finish;
+        if (!failed) begin
+            $display("FILE %0d/%0d %s passed", file_index + 1, file_names.size(), test_name);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run
+    // ------------------------------------------------------------------------
+
+    // A run passes only once its last file has passed. The cycles figure of
+    // a run of several files is their sum.
+    initial begin
+        string list;
+
+        idle_inputs();
+        if (!$value$plusargs("period_ns=%f", period_ns)) begin
+            period_ns = 0.889;
+        end
+        if (!$value$plusargs("ring_phase_ns=%f", ring_phase_ns)) begin
+            ring_phase_ns = 3.27;
+        end
+        if (!$value$plusargs("test=%s", list)) begin
+            list = "";
+        end
+        split_names(list);
+
+        for (file_index = 0; file_index < file_names.size() && !failed; file_index++) begin
+            if (file_index > 0) begin
+                next_file();
+            end
+            load_file(file_names[file_index]);
+            if (!failed) begin
+                fork
+                    play_core();
+                    play_ring();
+                join
+                file_verdict();
+                total_cycles += cycle_count;
+            end
+        end
+
+        if (!failed) begin
+            if (file_names.size() > 1) begin
+                $display("FIGURE cycles %0d", total_cycles);
+            end
+            $display("BENCH PASS");
+            $finish;
+        end
     end
 
 endmodule
