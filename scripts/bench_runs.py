@@ -36,13 +36,36 @@ def core_period_ns(source):
     return float(design["clocks"][0]["period_ns"])
 
 
+def test_value(plusargs):
+    tests = [argument.split("=", 1)[1] for argument in plusargs if argument.startswith("+test=")]
+    return tests[0] if tests else ""
+
+
+# +test=A+B plays A, then B, in one simulation. A later name without a
+# folder is read from the folder of the first.
+def test_names(value):
+    names = value.split("+")
+    folder = os.path.dirname(names[0])
+    return names[:1] + [name if "/" in name else os.path.join(folder, name) for name in names[1:]]
+
+
+# The design's paired entries are run here one file at a time, so that a
+# failure names its run and the pending list keeps one row per file.
 def design_runs(source):
     design = json.load(open(os.path.join(source, "design.json")))
-    return [shlex.split(entry) for entry in design["bench"]["plusargs"]]
+    runs = []
+    for entry in design["bench"]["plusargs"]:
+        plusargs = shlex.split(entry)
+        if not test_value(plusargs):
+            runs.append(plusargs)
+            continue
+        for name in test_names(test_value(plusargs)):
+            runs.append([("+test=" + name) if argument.startswith("+test=") else argument for argument in plusargs])
+    return runs
 
 
-def verdict(lines, code):
-    """Reasons why a run failed; none when it passed."""
+def verdict(lines, code, files):
+    """Reasons why a run of FILES run files failed; none when it passed."""
     reasons = []
     bench = [line for line in lines if line.startswith("BENCH")]
     if code != 0:
@@ -50,14 +73,16 @@ def verdict(lines, code):
     if not bench or bench[-1] != "BENCH PASS" or any(line.startswith("BENCH FAIL") for line in bench):
         reasons.append("no BENCH PASS as the last verdict")
 
-    # Each watch reports how often it compared, so a missing bind fails.
+    # Each watch reports how often it compared at the end of every file, so
+    # a missing bind or a file that was never played fails.
     clones = [line for line in lines if line.startswith("CLONES")]
     lanes = [int(found.group(1)) for found in (re.search(r"lane phases (\d+)", line) for line in clones) if found]
-    if len(lanes) != 1 or lanes[0] == 0:
-        reasons.append("the clone check of jc_phase did not report compares")
+    if len(clones) != files or len(lanes) != files or 0 in lanes:
+        reasons.append("the clone check of jc_phase reported compares for %d of %d files"
+                       % (len([count for count in lanes if count]), files))
     watched = [line for line in lines if line.startswith("SRAM WATCH")]
-    if len(watched) != SRAM_COUNT:
-        reasons.append("%d of %d SRAM pin watches reported" % (len(watched), SRAM_COUNT))
+    if len(watched) != SRAM_COUNT * files:
+        reasons.append("%d of %d SRAM pin watches reported" % (len(watched), SRAM_COUNT * files))
     return reasons
 
 
@@ -76,8 +101,7 @@ def listed_misses(pending_path, key):
 
 
 def run_name(plusargs):
-    tests = [argument.split("=", 1)[1] for argument in plusargs if argument.startswith("+test=")]
-    return os.path.basename(tests[0]) if tests else ""
+    return "+".join(os.path.basename(name) for name in test_value(plusargs).split("+"))
 
 
 def run_one(command, source, log_path, plusargs):
@@ -95,7 +119,8 @@ def main():
     parser.add_argument("--out", required=True, help="build folder, which gets files.f and the logs")
     parser.add_argument("--source", default=ROOT, help="checkout or copy that holds the RTL and the run files")
     parser.add_argument("--design-runs", action="store_true", help="every run that design.json lists")
-    parser.add_argument("--run", action="append", default=[], help="a run file of tests/cases (repeatable)")
+    parser.add_argument("--run", action="append", default=[],
+                        help="a run file of tests/cases, or several joined by + (repeatable)")
     parser.add_argument("--phase", type=float, action="append", default=[],
                         help="ring_clk start in ns for each --run (repeatable)")
     parser.add_argument("--pending", help="pending list whose rows KEY/RUN name runs known to fail")
@@ -135,7 +160,7 @@ def main():
         label = " ".join(argument.lstrip("+") for argument in plusargs)
         log_path = os.path.join(os.path.abspath(args.out), re.sub(r"[^\w.=-]+", "_", label) + ".log")
         lines, code = run_one(command, source, log_path, plusargs + ["+period_ns=%.3f" % period_ns])
-        reasons = verdict(lines, code)
+        reasons = verdict(lines, code, len(test_value(plusargs).split("+")))
         listed = run_name(plusargs) in misses
         if listed and not reasons:
             reasons = ["passes, but %s/%s stands in the pending list" % (args.key, run_name(plusargs))]

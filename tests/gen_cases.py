@@ -56,7 +56,11 @@ def design_period_ns(design):
 def design_runs(design):
     with open(os.path.join(ROOT, design)) as source:
         plusargs = json.load(source)['bench']['plusargs']
-    return [re.search(r'\+test=(\S+)', entry).group(1).rsplit('/', 1)[-1] for entry in plusargs]
+    names = []
+    for entry in plusargs:
+        tests = re.search(r'\+test=(\S+)', entry).group(1)
+        names.extend(name.rsplit('/', 1)[-1] for name in tests.split('+'))
+    return names
 
 # ----------------------------------------------------------------------------
 # File layout, shared with the testbench

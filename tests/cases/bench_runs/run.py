@@ -44,7 +44,8 @@ def copy_checkout(target, run):
             os.makedirs(os.path.dirname(os.path.join(target, name)), exist_ok=True)
             shutil.copy(source, os.path.join(target, name))
     os.makedirs(os.path.join(target, "tests", "cases"), exist_ok=True)
-    shutil.copy(os.path.join(ROOT, "tests", "cases", run + ".hex"), os.path.join(target, "tests", "cases"))
+    for name in run.split("+"):
+        shutil.copy(os.path.join(ROOT, "tests", "cases", name + ".hex"), os.path.join(target, "tests", "cases"))
 
 
 def run_case(out, name, run, regenerate, expected, command):
@@ -140,6 +141,81 @@ def row_capacity(out, command, over):
     return None
 
 
+# A paired run plays latency and then lanes. Only the scratch copy of lanes
+# is altered, so a failure must name lanes and come after latency passed.
+PAIRED = "latency+lanes"
+
+
+def unaltered(source):
+    return ["FILE 1/2 latency passed", "FILE 2/2 lanes passed", "BENCH PASS"]
+
+
+def second_header_over_capacity(source):
+    padded_run(os.path.join(source, "tests", "cases", "lanes.hex"), bench_capacity(source) + 1)
+    return ["FILE 1/2 latency passed", "BENCH FAIL lanes: bad header"]
+
+
+# The middle checked row gets smp_out_valid inverted. The bench compares a
+# row one cycle after driving it and counts cycles afresh in every file, so
+# the mismatch must carry the row's own cycle plus one.
+def second_output_inverted(source):
+    path = os.path.join(source, "tests", "cases", "lanes.hex")
+    lines = open(path).read().splitlines()
+    rows = [index for index, line in enumerate(lines) if line and not line.startswith("//")]
+    ops = int(lines[rows[0]], 16) >> 504 & 0xFFFFFFFF
+    checked = [cycle for cycle, index in enumerate(rows[1 + ops:]) if int(lines[index], 16) >> 597 & 1]
+    if not checked:
+        raise RuntimeError("%s has no checked row" % path)
+    cycle = checked[len(checked) // 2]
+    index = rows[1 + ops + cycle]
+    lines[index] = "%0*x" % (len(lines[index]), int(lines[index], 16) ^ 1 << 152)
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return ["FILE 1/2 latency passed", "MISMATCH cycle %d: smp_out_valid" % (cycle + 1), "BENCH FAIL lanes"]
+
+
+PAIR_CASES = [
+    ("pair_control", unaltered, True),
+    ("pair_second_bad_header", second_header_over_capacity, False),
+    ("pair_second_mismatch", second_output_inverted, False),
+]
+
+
+def first_not_shown(lines, wanted):
+    position = 0
+    for text in wanted:
+        found = [index for index in range(position, len(lines)) if lines[index].startswith(text)]
+        if not found:
+            return text
+        position = found[0] + 1
+    return None
+
+
+def paired_run(out, command, name, alteration, passes):
+    source = os.path.join(out, name, "source")
+    copy_checkout(source, PAIRED)
+    wanted = alteration(source)
+
+    # The log is named as bench_runs.py names it. A log left by the previous
+    # case is removed first, so that it is never read for this one.
+    log_path = os.path.join(out, re.sub(r"[^\w.=-]+", "_", "test=" + PAIRED) + ".log")
+    if os.path.exists(log_path):
+        os.remove(log_path)
+    result = subprocess.run([sys.executable, SCRIPT, "--source", source, "--out", out, "--run", PAIRED]
+                            + ["--"] + command, capture_output=True, text=True)
+    print("\n".join("    " + line for line in result.stdout.splitlines()))
+    if not os.path.isfile(log_path):
+        return "no log %s" % log_path
+    if passes and result.returncode != 0:
+        return "the run failed"
+    if not passes and result.returncode == 0:
+        return "the run passed"
+    missing = first_not_shown(open(log_path).read().splitlines(), wanted)
+    if missing:
+        return "the log does not show '%s' in its place" % missing
+    return None
+
+
 def main():
     if len(sys.argv) < 3 or sys.argv[2] != "--":
         print("usage: run.py OUT_DIR -- SIMULATOR_COMMAND")
@@ -175,11 +251,22 @@ def main():
         else:
             print("  caught" if over else "  past the header")
 
-    cases = len(CASES) + 2
+    for name, alteration, passes in PAIR_CASES:
+        print("%s (run %s)" % (name, PAIRED))
+        problem = paired_run(out, command, name, alteration, passes)
+        if problem:
+            missed += 1
+            print("  MISSED: %s" % problem)
+        else:
+            print("  passed" if passes else "  caught")
+
+    bad_inputs = len(CASES) + 2 + len([case for case in PAIR_CASES if not case[2]])
+    controls = 1 + len([case for case in PAIR_CASES if case[2]])
     if missed:
-        print("test-bench-runs: %d of %d bad inputs and the capacity control went wrong" % (missed, cases))
+        print("test-bench-runs: %d of %d bad inputs and controls went wrong" % (missed, bad_inputs + controls))
         return 1
-    print("test-bench-runs: PASS (all %d bad inputs caught, the run at capacity read)" % cases)
+    print("test-bench-runs: PASS (all %d bad inputs caught, the run at capacity and the paired control read)"
+          % bad_inputs)
     return 0
 
 
