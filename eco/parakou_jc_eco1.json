@@ -54,7 +54,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=reset_core",
+      "+test=reset_core+reset_capture",
       "+test=reset_ring",
       "+test=ring",
       "+test=blocks",
@@ -63,9 +63,7 @@
       "+test=freeze_invalid",
       "+test=lanes",
       "+test=handshakes +ring_phase_ns=5.61",
-      "+test=reset_capture",
-      "+test=status",
-      "+test=capture_update"
+      "+test=capture_update+status"
     ]
   },
   "spec": "doc/spec.rst",
