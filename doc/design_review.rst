@@ -154,7 +154,7 @@ G2        a path of 25 slices, 16-cycle block:      medium    the grade counts 4
           4 *k* + *s*, so the lane phases jump                2\ :sup:`16`) and a per-cycle step of       and ``test_constants_of_28_slices_jump_at_every_cycle_boundary``;
           13 *u* from lane 3 of slice 24 to lane              100 *u*, as a patch on the 1.1 copy; the    the grade's bench runs from run files
           0 of slice 0 in the next cycle, and the             model takes the slice count, 28 by          that the model writes for 25 slices
-          model had the same indexing, so the                 default (specification, section 7.2)        (all twelve since release 1.2.1)
+          model had the same indexing, so the                 default (specification, section 7.2)        (all fourteen since release 1.2.2)
           bench would pass
 G2 index  a slice index of 25 to 31 on a path of    medium    the grade's patch clamps the index at 24    model tests
           25 is clamped to 27 by the 1.1 ring, so             as the shadow copy takes it, and 24 is      ``test_grade_slice_index_clamped_at_24``

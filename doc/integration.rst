@@ -601,12 +601,13 @@ top's grid must keep its own drop at the grade's straps within 1.62% and
 11.4 Status
 -----------
 
-The grade is signed off in release 1.2.1 (run 27, commit 74688fb), with
+The grade is signed off in release 1.2.2 (run 29, commit 0f7c4d3), with
 every project script passing. Release 1.2 had left its bench, gate-level,
 coverage and mutant checks open, because its ``status`` run needs 34,866
 testbench rows at 793 ps and the testbench then held 32,768. Release 1.2.1
-raises that capacity to 65,536 rows and changes nothing in the slice, so
-the views of release 1.2 and 1.2.1 come from the same final DEF (checksum
-30dbee5d) and the top needs no change between them. SRAM timing, power
+raises that capacity to 65,536 rows, and release 1.2.2 adds two runs to
+the sign-off bench. Neither changes the slice, so the views of releases
+1.2 to 1.2.2 come from the same final DEF (checksum 30dbee5d) and the top
+needs no change between them. SRAM timing, power
 and drop rest on the SRAM's typical-only view and are estimates
 (verification summary, section 5).

@@ -98,7 +98,8 @@ general mutants and all 20 control mutants, and the gate-level runs
 passed on the synthesized and final netlists. With ``reset_capture`` as
 the twelfth run, the function checks of run 28 (commit 4ed6f05) gave
 3.05 s of simulation, 24 of 24 gate-level items and the same coverage and
-mutant figures.
+mutant figures. Run 29 (commit 0f7c4d3), with the testbench that plays
+several files, gave 3.00 s and the same item counts and figures.
 
 The testbench holds 65,536 rows of a run file, counting the header, one
 row per ring operation and one per cycle. The table gives the longest run
@@ -131,6 +132,70 @@ run. Padded to 65,537 rows it fails on its header. Padded to exactly
 65,536 rows, with the padded rows' expected outputs inverted, it passes
 the header and fails first at its first padded row (cycle 970), on
 commit 4cf2940.
+
+A run can play several run files in turn, named with ``+`` between them
+(``+test=reset_core+reset_capture``). A later name without a folder is
+read from the folder of the first, so the grade writes
+``+test=../../grade/cases/reset_core+reset_capture``. Each file is loaded
+and checked as a run of its own: its header and the row capacity, every
+output in every cycle, ``ring_out`` at every ring edge, the SRAM pin and
+clone watches in the project's bench runs, its end checks, and a watchdog
+of its own length. A failure in any file ends the run with ``BENCH FAIL`` and that
+file's name, and the run prints ``BENCH PASS`` only after its last file
+has passed. A ``FILE`` line marks the start and the pass of each file, and
+the cycle figure of a run of several files is the sum of their cycles.
+
+Between two files the testbench lets both clocks finish their period and
+stop low, returns every input to its level at time zero (``rst_n`` and
+``ring_rst_n`` asserted, every valid, command and data input at 0) and
+clears its own state: the cycle count, the expected ring word, the
+latency and throughput counters and the ring script counts. After 20 ns
+it loads the next file and starts both clocks at the offsets from the
+load that a run of its own has, so the ring phase against ``clk`` is that
+of the file alone. The next file then applies its own 12 rows of core
+reset, and the testbench its four ring reset cycles, as at the start of
+every run. Outputs are compared from the file's cycle 10, after the core
+registers have cleared, and ``ring_out`` from the first ring reset.
+
+Only the design's own state carries from one file to the next: the words
+in the SRAMs and the registers without a reset. A file played alone
+starts them at zero in the sign-off bench and at random or all ones in
+the gate-level runs, so the second file of a pair starts from one more
+such state, a state that the slice reaches in operation. The pairing
+therefore hides no fault of either file from the sign-off bench. Every
+check of both files runs in full, a failure in either fails the run, the
+first file starts exactly as it would alone, and the second differs from
+a run of its own only in state that its reset rows clear or that no
+checked output may depend on. At gate level the second file loses the
+random starts of a run of its own (section 4). The runs that print figures (``workload``, ``latency``) and
+``handshakes``, which runs from its own ring phase, stay single, because
+the throughput and latency counters also see the cycles before the reset
+has acted.
+
+The table gives the runs that sign-off plays as pairs. Release 1.0 keeps
+its twelve runs single, and release 1.1 and the grade name twelve runs
+with these two pairs.
+
+================================  ===========================================
+Run                               Reason
+================================  ===========================================
+``reset_core+reset_capture``      the two runs that reset the core in mid
+                                  traffic, the second after a capture's
+                                  answer has loaded
+``capture_update+status``         the two runs of the status bits of release
+                                  1.1, ``status`` last so that its status
+                                  summary and its check of a take in the
+                                  cycle of each event stand at the end
+================================  ===========================================
+
+The project's bench runs (section 3) still play every file alone, each
+from its own start, with the watches and ring phases of section 3.
+``make test-bench-runs`` plays ``latency+lanes`` three times: unaltered,
+it passes both files; with the row count of ``lanes`` raised past the
+capacity, it fails with ``BENCH FAIL lanes: bad header`` after ``latency``
+has passed; and with one expected ``smp_out_valid`` of ``lanes`` inverted,
+it fails with a mismatch at that row's cycle counted within ``lanes``. So
+a pair cannot pass on its first file alone.
 
 2 Release 1.1
 =============
@@ -288,7 +353,12 @@ Run 28 (commit 4ed6f05) added ``reset_capture`` and ``capture_update``.
 All fourteen runs passed the sign-off bench (4.79 s of simulation) and
 the gate-level runs on both netlists (28 of 28 items), with coverage and
 mutant figures as above, and ``make eco1-bench-runs`` passed 22 runs. The
-sign-off design check fails on the run count alone (section 4).
+sign-off design check then failed on the run count, since it admits
+twelve runs. From run 29 (commit 0f7c4d3) release 1.1 plays the fourteen
+files in twelve runs, with the two pairs of section 1, and its design
+check passes. The sign-off bench took 4.91 s of simulation, the
+gate-level runs passed 24 of 24 items, and the coverage and mutant
+figures are those above, from the same draw of mutants.
 
 3 Own checks
 ============
@@ -326,7 +396,8 @@ period (``make bench-runs`` on commit a9a824b). The bad inputs
 the lost reset of the detector's output-shift selection, one broken lane
 phase copy, a clone watch that never compares, a model whose capture busy
 window ignores the acknowledge (a wrong expected set) and the same fault
-in the ring RTL. Every one fails its run. On a netlist the clone watch
+in the ring RTL. Every one fails its run, and so do the two pairs of
+section 1 whose second file was altered. On a netlist the clone watch
 finds no ``jc_phase``, and the equivalence check covers the copies there:
 the sign-off ``equiv`` check and the project's own proof of the placed
 netlist in CI.
@@ -393,11 +464,16 @@ The list gives what the checks above leave out or could not decide.
   passes every run. A scratch copy of the RTL with that change passed
   them all, while five other changes of the ring and status logic each
   failed ``reset_capture`` or ``capture_update``.
-* The sign-off command's design check admits twelve bench runs. Release
-  1.0 has twelve with ``reset_capture``, while release 1.1 and the grade
-  name fourteen, so their design checks fail on the run count and stand
-  in the pending list. Their sign-off bench, gate-level, coverage and
-  mutant checks still run all fourteen.
+* The second file of a pair (``reset_capture`` and ``status`` at release
+  1.1 and the grade) starts its gate-level runs from the state that the
+  first file left, not from the three random starts and all ones that a
+  run of its own gets. The project's bench runs play both files alone
+  from an unknown start in four states, on the RTL only, and release 1.0
+  plays ``reset_capture`` alone at gate level.
+* In a run of several files the watches of section 3 add their counts
+  over the files, so a watch that stopped comparing in a later file would
+  still report a nonzero count. The project's bench runs play every file
+  alone, so only ``make test-bench-runs`` runs the watches over a pair.
 * The status operations spread their takes over a ring period by the
   testbench's 0.889 ns and 10 ns clocks. At other periods the run can meet
   no take in *t* + 3 or *t* + 4, and it then fails.
@@ -416,7 +492,8 @@ writes its run files into ``grade/cases`` with release 1.1's function, a
 path of 25 slices and the core period of the grade's design file (793 ps).
 Every run gets a file, because the design file names each run as
 ``+test=../../grade/cases/NAME``, which the testbench resolves to the
-grade's folder alone. The runs are those of release 1.1, with these
+grade's folder alone, and the second file of a pair is read from the same
+folder. The runs are those of release 1.1, with these
 differences:
 
 * the model ramps over 100 chip samples a cycle and clamps the slice index
@@ -497,15 +574,18 @@ Test                                                                   Check
 
 The table gives the sign-off runs of the grade (``signoff run
 signoff/parakou_jc_1g26.toml --only`` with the checks named) on commit
-74688fb, with ``build/1g26/src`` made by ``make 1g26-src`` and the
-netlists of the grade's layout whose final DEF has checksum 30dbee5d.
+0f7c4d3 (run 29), with ``build/1g26/src`` made by ``make 1g26-src`` and
+the netlists of the grade's layout whose final DEF has checksum 30dbee5d.
+Release 1.2.1 (commit 74688fb, run 27) gave the same figures with twelve
+single runs.
 
 =========================  ====================================================
 Checks                     Result
 =========================  ====================================================
 lock, design, bench        PASS. ``bench`` passed 16 of 16 items, the twelve
-                           runs among them. FIGURE samples_per_cycle 8.000,
-                           latencies 9, 7 and 7 cycles at 0.793 ns
+                           runs among them, which play the fourteen run
+                           files. FIGURE samples_per_cycle 8.000, latencies
+                           9, 7 and 7 cycles at 0.793 ns
 coverage                   PASS. 100% of lines (387 of 387) and branches (129
                            of 129)
 mutants                    PASS. 29 of 30 general mutants (96.7%) and 20 of 20
@@ -543,9 +623,10 @@ lines of the patch.
 The project's bench runs with the pin and clone watches (section 3) run on
 the grade's copy as ``make 1g26-bench-runs``, with the handshake run from
 eight ring phases over the 793 ps period. All 20 runs passed on commit
-8bc9d7f, where release 1.2 had ended OPEN with ``status`` listed. A
-pending row over a run that passes fails them, and ``make
-test-bench-runs`` shows it. The 75 model tests pass.
+8bc9d7f, where release 1.2 had ended OPEN with ``status`` listed, and all
+22, each file alone, in run 29 on commit 0f7c4d3. A pending row over a
+run that passes fails them, and ``make test-bench-runs`` shows it. The 77
+model tests pass.
 
 The four-state reset check passed on the grade's RTL and final netlist,
 and the scan shift passed through all 16 chains of the final netlist (run
@@ -561,9 +642,5 @@ The list gives what the grade's checks leave out.
   the scratch copy of section 5.3 only.
 * The table of reverted hunks in section 5.3 rests on that scratch copy,
   not on the testbench of this release.
-* The gaps of section 4 hold for the grade too. With ``reset_capture`` and
-  ``capture_update`` the grade names fourteen runs, which passed the
-  sign-off bench (5.61 s of simulation), the gate-level runs (28 of 28
-  items), coverage and mutants as in section 5.3, and ``make
-  1g26-bench-runs`` (22 runs) in run 28, while its design check fails on
-  the run count.
+* The gaps of section 4 hold for the grade too, the second files of its
+  two pairs included.
