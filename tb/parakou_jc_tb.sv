@@ -20,8 +20,7 @@ module parakou_jc_tb;
     localparam int          RING_WAIT       = 8;
     localparam int          COMMIT_WAIT     = 4;
 
-    localparam real FILE_GAP_NS      = 20.0;
-    localparam real WATCHDOG_STEP_NS = 100.0;
+    localparam real FILE_GAP_NS = 20.0;
 
     // Ring operation flags
     localparam int OP_RESET               = 0;
@@ -291,11 +290,13 @@ module parakou_jc_tb;
         end
     endtask
 
+    // Rows past the end of a short file keep the fill of all ones, which
+    // no cycle row holds.
     task automatic load_file(input string name);
         logic [ROW_BITS-1:0] header;
 
         for (int i = 0; i < MAX_ROWS; i++) begin
-            rows[i] = '0;
+            rows[i] = '1;
         end
         test_name = name;
         if (test_name.len() == 0) begin
@@ -314,6 +315,8 @@ module parakou_jc_tb;
         run_flags   = header[503:496];
         if (cycle_count < 1 || 1 + op_count + cycle_count > MAX_ROWS) begin
             finish_fail("bad header");
+        end else if (rows[op_count + cycle_count] === '1) begin
+            finish_fail("the file holds fewer rows than its header counts");
         end
         if (failed) begin
             return;
@@ -344,10 +347,15 @@ module parakou_jc_tb;
     // Watchdog
     // ------------------------------------------------------------------------
 
+    // Each file's deadline lies past the one before, so the wait always
+    // ends at the deadline of the file being played.
     initial begin
-        forever begin
-            #(WATCHDOG_STEP_NS);
-            if (loaded && $realtime > file_deadline) begin
+        int index;
+        while (!failed) begin
+            wait (loaded);
+            index = file_index;
+            #(file_deadline - $realtime);
+            if (loaded && file_index == index) begin
                 finish_fail($sformatf("watchdog at cycle %0d, core done %0d, ring done %0d",
                                       cyc, core_done, ring_done));
             end
