@@ -3,6 +3,7 @@
 # run.py  The testbench's own checks reject their bad inputs
 # ----------------------------------------------------------------------------
 
+import json
 import os
 import re
 import shutil
@@ -174,10 +175,50 @@ def second_output_inverted(source):
     return ["FILE 1/2 latency passed", "MISMATCH cycle %d: smp_out_valid" % (cycle + 1), "BENCH FAIL lanes"]
 
 
+def second_file_short(source):
+    path = os.path.join(source, "tests", "cases", "lanes.hex")
+    lines = open(path).read().splitlines()
+    last = max(index for index, line in enumerate(lines) if line and not line.startswith("//"))
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines[:last] + lines[last + 1:]) + "\n")
+    return ["FILE 1/2 latency passed", "BENCH FAIL lanes: the file holds fewer rows than its header counts"]
+
+
+# A ring operation planned past any cycle keeps the ring side waiting, so
+# only the watchdog ends the run. Its deadline counts from the load of
+# lanes, which gives the cycle that the failure must name.
+def second_ring_never_ends(source):
+    path = os.path.join(source, "tests", "cases", "lanes.hex")
+    lines = open(path).read().splitlines()
+    rows = [index for index, line in enumerate(lines) if line and not line.startswith("//")]
+    header = int(lines[rows[0]], 16)
+    cycles = header >> 536 & 0xFFFFFFFF
+    ops = header >> 504 & 0xFFFFFFFF
+    digits = len(lines[rows[0]])
+    lines[rows[0]] = "%0*x" % (digits, header & ~(0xFFFFFFFF << 504) | (ops + 1) << 504)
+    lines.insert(rows[1 + ops], "%0*x" % (digits, 0x7FFFFFFF << 560))
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    period_ps = round(1000 * bench_period_ns(source))
+    high_ps = (period_ps + 1) // 2
+    deadline_ps = (cycles + 4000) * period_ps + 2000000
+    cycle = (deadline_ps - (period_ps - high_ps)) // period_ps
+    return ["FILE 1/2 latency passed", "FILE 2/2 lanes: %d cycles, %d ring operations" % (cycles, ops + 1),
+            "BENCH FAIL lanes: watchdog at cycle %d, core done 1, ring done 0" % cycle]
+
+
+def bench_period_ns(source):
+    design = json.load(open(os.path.join(source, "design.json")))
+    return float("%.3f" % design["clocks"][0]["period_ns"])
+
+
 PAIR_CASES = [
     ("pair_control", unaltered, True),
     ("pair_second_bad_header", second_header_over_capacity, False),
     ("pair_second_mismatch", second_output_inverted, False),
+    ("pair_second_short", second_file_short, False),
+    ("pair_second_watchdog", second_ring_never_ends, False),
 ]
 
 
