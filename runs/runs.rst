@@ -42,6 +42,7 @@ Run  Commit   Stage         WNS ps     TNS ps   Hold ps  Overflow  DRC    Area u
 26   b35410e  sign-off      +5.2       0        +6.6     3         0      8,655
 27   74688fb  sign-off      +5.2       0        +6.6     3         0      8,655
 29   0f7c4d3  sign-off      +5.2       0        +6.6     3         0      8,655
+30   58f0826  sign-off      +5.2       0        +6.6     3         0      8,655
 ===  =======  ============  =========  =======  =======  ========  =====  ========
 
 Run 01 is the 9-bit row of the phase-width sweep (8 and 10 bits in its
@@ -78,8 +79,10 @@ runs 13 and 15 exactly. Run 27 is the release run of release 1.2.1, the same
 command after the testbench's row capacity was raised, on the same three
 layouts; its row gives the grade's figures. Run 28 reran the function checks of every
 level after the runs ``reset_capture`` and ``capture_update`` were added,
-on the layouts of run 27, and has no row of its own. Run 29 is the release
-run of release 1.2.2, the same command after release 1.1 and the grade
-were brought within twelve bench runs, on the same three layouts; its row
-gives the grade's figures. The overflow of the grade's
+on the layouts of run 27, and has no row of its own. Run 29 is ``make
+signoff`` of all three levels from a clean checkout after release 1.1 and
+the grade were brought within twelve bench runs, on the same three
+layouts. Run 30 is the release run of release 1.2.2, the same command
+after the testbench's watchdog was made exact; its row gives the grade's
+figures. The overflow of the grade's
 runs is the global router's last count, which detailed routing cleared.

@@ -1,9 +1,9 @@
 .. ----------------------------------------------------------------------------
-.. 29-release-1.2.2.rst  Release 1.2.2, twelve sign-off runs a level
+.. 29-paired-runs.rst  Sign-off of three levels with paired runs
 .. ----------------------------------------------------------------------------
 
 =========================================================
-Run 29: release 1.2.2, make signoff of three levels
+Run 29: make signoff of three levels with paired runs
 =========================================================
 
 Run 28 added ``reset_capture`` to every level and ``capture_update`` to
@@ -25,6 +25,13 @@ test-bench-runs``. Commit 0f7c4d3 pairs the runs at release 1.1 and the
 grade and empties the pending list. The RTL, the patches, the
 constraints, the flow and the run files are those of release 1.2.1, and
 ``eco/tb.patch`` still applies with fuzz 0.
+
+This run signed off all three levels, but it is not the release run. Its
+testbench looked for a file's watchdog deadline every 100 ns, so the
+watchdog could fire up to 100 ns later than in a run of its own, and a
+run file shorter than its header read zeros for its missing rows.
+Commit 334514b made the watchdog exact and a short file fail, and run 30
+is the release run of release 1.2.2.
 
 The table gives each level's runs.
 
@@ -88,11 +95,11 @@ so the fast view carries no slow delays.
 2 Function
 ==========
 
-Before the release run, the function checks of each level ran on commit
+Before this run, the function checks of each level ran on commit
 0f7c4d3 with ``signoff run CONFIG -j 5 --only
 lock,design,bench,coverage,mutants,gatesim`` on the netlists of run 27's
-layouts, and passed at every level with the figures of the table. The
-release run repeated them. The table compares run 28 with this run.
+layouts, and passed at every level with the figures of the table. This
+run repeated them. The table compares run 28 with this run.
 
 =============  ====  ================  ========  ================  ======
 Level          Runs  Bench             Gatesim   Coverage          Mutants
