@@ -601,7 +601,7 @@ top's grid must keep its own drop at the grade's straps within 1.62% and
 11.4 Status
 -----------
 
-The grade is signed off in release 1.2.2 (run 29, commit 0f7c4d3), with
+The grade is signed off in release 1.2.2 (run 30, commit 58f0826), with
 every project script passing. Release 1.2 had left its bench, gate-level,
 coverage and mutant checks open, because its ``status`` run needs 34,866
 testbench rows at 793 ps and the testbench then held 32,768. Release 1.2.1

@@ -98,8 +98,8 @@ general mutants and all 20 control mutants, and the gate-level runs
 passed on the synthesized and final netlists. With ``reset_capture`` as
 the twelfth run, the function checks of run 28 (commit 4ed6f05) gave
 3.05 s of simulation, 24 of 24 gate-level items and the same coverage and
-mutant figures. Run 29 (commit 0f7c4d3), with the testbench that plays
-several files, gave 3.00 s and the same item counts and figures.
+mutant figures. Run 30 (commit 58f0826), with the testbench that plays
+several files, gave 3.01 s and the same item counts and figures.
 
 The testbench holds 65,536 rows of a run file, counting the header, one
 row per ring operation and one per cycle. The table gives the longest run
@@ -140,7 +140,9 @@ read from the folder of the first, so the grade writes
 and checked as a run of its own: its header and the row capacity, every
 output in every cycle, ``ring_out`` at every ring edge, the SRAM pin and
 clone watches in the project's bench runs, its end checks, and a watchdog
-of its own length. A failure in any file ends the run with ``BENCH FAIL`` and that
+that fires at the file's own deadline, counted from its load. The rows
+are filled with ones before a file is read, which no cycle row holds, so
+a file that ends before its header's count fails. A failure in any file ends the run with ``BENCH FAIL`` and that
 file's name, and the run prints ``BENCH PASS`` only after its last file
 has passed. A ``FILE`` line marks the start and the pass of each file, and
 the cycle figure of a run of several files is the sum of their cycles.
@@ -190,12 +192,19 @@ Run                               Reason
 
 The project's bench runs (section 3) still play every file alone, each
 from its own start, with the watches and ring phases of section 3.
-``make test-bench-runs`` plays ``latency+lanes`` three times: unaltered,
-it passes both files; with the row count of ``lanes`` raised past the
-capacity, it fails with ``BENCH FAIL lanes: bad header`` after ``latency``
-has passed; and with one expected ``smp_out_valid`` of ``lanes`` inverted,
-it fails with a mismatch at that row's cycle counted within ``lanes``. So
-a pair cannot pass on its first file alone.
+``make test-bench-runs`` plays ``latency+lanes`` five times. Unaltered,
+it passes both files. With ``lanes`` altered, each run fails after
+``latency`` has passed:
+
+* with its row count raised past the capacity, on ``bad header``
+* with one expected ``smp_out_valid`` inverted, on a mismatch at that
+  row's cycle counted within ``lanes``
+* with its last row removed, on the row count
+* with a ring operation planned past every cycle, on the watchdog at
+  cycle 7,088, the cycle that the deadline of ``lanes`` alone gives at
+  889 ps
+
+So a pair cannot pass on its first file alone.
 
 2 Release 1.1
 =============
@@ -356,9 +365,10 @@ mutant figures as above, and ``make eco1-bench-runs`` passed 22 runs. The
 sign-off design check then failed on the run count, since it admits
 twelve runs. From run 29 (commit 0f7c4d3) release 1.1 plays the fourteen
 files in twelve runs, with the two pairs of section 1, and its design
-check passes. The sign-off bench took 4.91 s of simulation, the
-gate-level runs passed 24 of 24 items, and the coverage and mutant
-figures are those above, from the same draw of mutants.
+check passes. In the release run (run 30, commit 58f0826) the sign-off
+bench took 4.79 s of simulation, the gate-level runs passed 24 of
+24 items, and the coverage and mutant figures are those above, from the
+same draw of mutants.
 
 3 Own checks
 ============
@@ -396,7 +406,7 @@ period (``make bench-runs`` on commit a9a824b). The bad inputs
 the lost reset of the detector's output-shift selection, one broken lane
 phase copy, a clone watch that never compares, a model whose capture busy
 window ignores the acknowledge (a wrong expected set) and the same fault
-in the ring RTL. Every one fails its run, and so do the two pairs of
+in the ring RTL. Every one fails its run, and so do the four pairs of
 section 1 whose second file was altered. On a netlist the clone watch
 finds no ``jc_phase``, and the equivalence check covers the copies there:
 the sign-off ``equiv`` check and the project's own proof of the placed
@@ -574,7 +584,7 @@ Test                                                                   Check
 
 The table gives the sign-off runs of the grade (``signoff run
 signoff/parakou_jc_1g26.toml --only`` with the checks named) on commit
-0f7c4d3 (run 29), with ``build/1g26/src`` made by ``make 1g26-src`` and
+58f0826 (run 30), with ``build/1g26/src`` made by ``make 1g26-src`` and
 the netlists of the grade's layout whose final DEF has checksum 30dbee5d.
 Release 1.2.1 (commit 74688fb, run 27) gave the same figures with twelve
 single runs.
@@ -624,7 +634,7 @@ The project's bench runs with the pin and clone watches (section 3) run on
 the grade's copy as ``make 1g26-bench-runs``, with the handshake run from
 eight ring phases over the 793 ps period. All 20 runs passed on commit
 8bc9d7f, where release 1.2 had ended OPEN with ``status`` listed, and all
-22, each file alone, in run 29 on commit 0f7c4d3. A pending row over a
+22, each file alone, in run 30 on commit 58f0826. A pending row over a
 run that passes fails them, and ``make test-bench-runs`` shows it. The 77
 model tests pass.
 
