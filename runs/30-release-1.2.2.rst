@@ -126,4 +126,7 @@ of its own gets. In a run of several files the project's watches add
 their counts over the files. Both are listed in the verification
 summary, section 4. The ``status`` run still runs from the default ring
 phase alone, and SRAM timing, power and drop rest on the SRAM's
-typical-only view. CI was not part of this run.
+typical-only view. CI was not part of this run. It ran afterwards as
+``.ci/run`` on a clean clone of commit 12246d7, with an empty home, and
+passed all 21 steps in 841 s, ``make test-bench-runs`` with its five
+paired cases among them.
