@@ -13,10 +13,12 @@ set_thread_count $threads
 # Libraries
 # ============================================================================
 
-# LVT first, so that flops and clock buffers come from it. The RVT buffers are
-# read only for the port driver that the constraints name.
+# LVT first, so that flops and clock buffers come from it. A level may add
+# RVT to the logic; otherwise the RVT buffers are read only for the port
+# driver that the constraints name.
+set logic_vts [expr {[info exists ::env(SYNTH_VTS)] && $::env(SYNTH_VTS) ne "" ? $::env(SYNTH_VTS) : "LVT SLVT"}]
 set libraries {}
-foreach vt {LVT SLVT} {
+foreach vt $logic_vts {
     lappend libraries \
         $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
         $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
@@ -24,28 +26,28 @@ foreach vt {LVT SLVT} {
         $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
         $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
-lappend libraries $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+if {"RVT" ni $logic_vts} { lappend libraries $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz }
 lappend libraries $lib_dir/fakeram_256x64.lib
 read_liberty $libraries
 
-read_lef [list $lef_dir/asap7_tech_1x_201209.lef \
-               $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
-               $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef \
-               $lef_dir/fakeram_256x64.lef]
+set vt_lefs {LVT L SLVT SL RVT R}
+read_lef [concat [list $lef_dir/asap7_tech_1x_201209.lef] \
+              [lmap vt $logic_vts { string cat $lef_dir/asap7sc7p5t_28_ [dict get $vt_lefs $vt] _1x_220121a.lef }] \
+              [list $lef_dir/fakeram_256x64.lef]]
 
 # ============================================================================
 # Cells
 # ============================================================================
 
 # DFFHQx4 has no scan twin, and scan flops, latches and set/reset flops are
-# placed only by the scan scripts. Weak xp and x1p sizes crowd the pins.
-# Sequential cells and clock gates stay LVT.
-set_dont_use {
-    *_ASAP7_75t_R
-    *x1p*_ASAP7_75t_*  *xp*_ASAP7_75t_*
-    DFFHQx4_*  DFFLQ*  DFFASRHQN*  SDF*  DHL*  DLL*  ICG*
-    DFF*_ASAP7_75t_SL  ICG*_ASAP7_75t_SL
+# placed only by the scan scripts. Sequential cells and clock gates stay
+# LVT. Weak xp and x1p sizes crowd the pins, unless a level asks for them.
+set dont_use [expr {"RVT" in $logic_vts ? {DFF*_ASAP7_75t_R ICG*_ASAP7_75t_R} : {*_ASAP7_75t_R}}]
+if {![info exists ::env(SYNTH_SMALL_DRIVES)] || $::env(SYNTH_SMALL_DRIVES) ne "1"} {
+    lappend dont_use *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
 }
+lappend dont_use DFFHQx4_* DFFLQ* DFFASRHQN* SDF* DHL* DLL* ICG* DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
+set_dont_use $dont_use
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # ============================================================================

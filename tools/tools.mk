@@ -13,6 +13,10 @@ SYNTH_EFFORT ?= medium
 GRADE_SYNTH_EFFORT = high
 export SYNTH_EFFORT
 
+# Threshold voltages of the logic; the low-power revision adds RVT.
+SYNTH_VTS ?=
+export SYNTH_VTS
+
 # Layout: OpenROAD commands in flow/*.tcl, one session a stage
 LAYOUT_TOOL  = laypnr
 LAYOUT       = $(LAYOUT_TOOL) -exit
