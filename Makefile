@@ -55,7 +55,7 @@ endef
 synth: $(BUILD)/synth/$(DESIGN).v
 
 $(BUILD)/synth/inputs.sha256: FORCE
-	$(call stamp,$(DESIGN_JSON) $(RTL) tools/synth.tcl tools/tools.mk $(FUNC_SDC) $(SYNTH_SDC),PHASE_FRAC_BITS=$(PHASE_FRAC_BITS) SYNTH_EFFORT=$(SYNTH_EFFORT))
+	$(call stamp,$(DESIGN_JSON) $(RTL) tools/synth.tcl tools/tools.mk $(FUNC_SDC) $(SYNTH_SDC),PHASE_FRAC_BITS=$(PHASE_FRAC_BITS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_VTS=$(SYNTH_VTS))
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256
 	rm -rf $(BUILD)/synth/stages
@@ -152,3 +152,4 @@ include ci.mk
 include signoff.mk
 include eco/eco.mk
 include grade/grade.mk
+include lp/lp.mk
