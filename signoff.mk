@@ -85,8 +85,10 @@ handoff-check: $(HANDOFF_COPIES) $(HANDOFF_SPEFS) $(HANDOFF_LIBS) $(HANDOFF_DIR)
 DRIVER_LIB    = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
 MODEL_VIEWS   = $(foreach corner,$(HANDOFF_CORNERS),--model $(corner) $(HANDOFF_DIR)/$(DESIGN)_$(corner).lib \
                     $(HANDOFF_DIR)/$(DESIGN)_$(corner)_clocks.csv $(call DRIVER_LIB,$(HANDOFF_PROCESS_$(corner))))
+# A level's own options, such as reference clock arrivals
+MODEL_OPTIONS ?=
 MODEL_BUDGETS = python3 scripts/model_budgets.py --spec doc/interface.rst --limits $(SIGNOFF_LIMITS) \
-                    --sdc $(FUNC_SDC) --slow ss
+                    --sdc $(FUNC_SDC) --slow ss $(MODEL_OPTIONS)
 HANDOFF_PROCESS_ss = SS
 HANDOFF_PROCESS_ff = FF
 
@@ -113,7 +115,8 @@ test-handoff-check: $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/
 	    && echo "test-handoff-check: PASS (the renamed pin is found)"
 
 # The budget check must reject the slow view with an arc removed, an arc
-# beyond its budget, an arc on the wrong clock, a deep clock tree, or cut short.
+# beyond its budget, an arc on the wrong clock, a deep clock tree, cut short,
+# or a clk mean arrival more than the tolerance from its reference.
 test-handoff-budgets: $(HANDOFF_LIBS) $(HANDOFF_CLOCKS)
 	python3 tests/cases/model_budgets/run.py $(HANDOFF_WORK)/bad_models -- $(MODEL_BUDGETS) $(MODEL_VIEWS)
 

@@ -69,9 +69,15 @@ test-lp-check-floorplan:
 # Sign-off of the revision
 # ============================================================================
 
+# The top balances its clk spine to the mean arrival in release 1.1's
+# models, 204.2 ps at SS and 125.4 ps at FF (integration notes, sections 3.1
+# and 10.2), so the revision's models must stay within 10 ps of it.
+LP_ARRIVALS     = --arrival-reference ss 204.2 --arrival-reference ff 125.4 --arrival-tolerance 10
+
 LP_SIGNOFF_LOGS = $(LP_DIR)/handoff/signoff
 LP_SIGNOFF      = $(LP_LEVEL) LP_FROZEN_DEF=$(LP_FROZEN_DEF) SIGNOFF_LIMITS=$(LP_LIMITS) SIGNOFF_FLOW=lp-gds \
-                  SIGNOFF_FLOORPLAN='lp-check-floorplan test-lp-check-floorplan' SIGNOFF_BENCH=lp-bench-runs
+                  SIGNOFF_FLOORPLAN='lp-check-floorplan test-lp-check-floorplan' SIGNOFF_BENCH=lp-bench-runs \
+                  MODEL_OPTIONS='$(LP_ARRIVALS)'
 
 # The revision alone, on a release 1.1 database already built
 signoff-lp:

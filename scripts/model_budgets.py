@@ -19,6 +19,7 @@ INPUT_ARCS = {"setup_rising", "hold_rising"}
 OUTPUT_ARCS = {"rising_edge"}
 CLOCK_ARCS = {"min_clock_tree_path", "max_clock_tree_path", "minimum_period", "min_pulse_width"}
 LISTED_FAILURES = 20
+REFERENCE_CLOCK = "clk"
 # Outputs that drive the next slice's inputs directly: the edge pins by
 # abutment, and the ring from one slice to the next.
 ABUTTED = [("east_out_data", "west_in_data"), ("west_out_data", "east_in_data"), ("ring_out", "ring_in")]
@@ -423,6 +424,37 @@ def judge_corner(corner, model_path, clocks_path, driver, ports, periods, load, 
     return failures
 
 
+# ============================================================================
+# Reference arrivals
+# ============================================================================
+
+def judge_arrivals(references, tolerance, models, report):
+    """The core clock's mean arrival of each named corner against its reference."""
+    failures = []
+    clocks_paths = {corner: clocks_path for corner, _, clocks_path, _ in models}
+    report.append("%s mean arrival against the reference, within %.1f ps" % (REFERENCE_CLOCK, tolerance))
+    report.append("  %-7s %9s %13s %14s" % ("corner", "mean ps", "reference ps", "difference ps"))
+    for corner, reference in references:
+        if corner not in clocks_paths:
+            failures.append("no model of the corner %s for the %s arrival reference" % (corner, REFERENCE_CLOCK))
+            continue
+        try:
+            arrival = read_clocks(clocks_paths[corner]).get(REFERENCE_CLOCK)
+        except (OSError, KeyError, ValueError) as error:
+            failures.append("%s: cannot read the clock arrivals %s (%s)" % (corner, clocks_paths[corner], error))
+            continue
+        if arrival is None:
+            failures.append("%s: %s has no mean arrival in %s" % (corner, REFERENCE_CLOCK, clocks_paths[corner]))
+            continue
+        difference = arrival["mean_ps"] - reference
+        report.append("  %-7s %9.1f %13.1f %+14.1f" % (corner, arrival["mean_ps"], reference, difference))
+        if abs(difference) > tolerance:
+            failures.append("%s: %s mean arrival %.1f ps is %+.1f ps from the reference %.1f ps, beyond %.1f ps" % (
+                corner, REFERENCE_CLOCK, arrival["mean_ps"], difference, reference, tolerance))
+    report.append("")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold the hand-off Liberty models against the port table and budgets.")
     parser.add_argument("--spec", required=True, help="interface description with the port table")
@@ -434,7 +466,22 @@ def main():
     parser.add_argument("--slow", required=True, help="corner at which the insertion delay is capped")
     parser.add_argument("--out", required=True, help="file for the printed result")
     parser.add_argument("--margins", help="file for the setup and hold margin of every port bit")
+    parser.add_argument("--arrival-reference", nargs=2, action="append", default=[], metavar=("CORNER", "PS"),
+                        help="mean arrival of clk that a corner's model must keep")
+    parser.add_argument("--arrival-tolerance", type=float, metavar="PS",
+                        help="largest difference from each reference arrival")
     args = parser.parse_args()
+
+    references = []
+    for corner, value in args.arrival_reference:
+        try:
+            references.append((corner, float(value)))
+        except ValueError:
+            parser.error("--arrival-reference %s: %r is no arrival in ps" % (corner, value))
+    if references and (args.arrival_tolerance is None or args.arrival_tolerance < 0):
+        parser.error("--arrival-reference needs a --arrival-tolerance of zero or more")
+    if args.arrival_tolerance is not None and not references:
+        parser.error("--arrival-tolerance needs at least one --arrival-reference")
 
     report = []
     failures = []
@@ -463,6 +510,9 @@ def main():
                 continue
             failures += judge_corner(corner, model_path, clocks_path, driver, ports, periods, load, ocv,
                                      args.slow, report, margins)
+    # Listed first, so that a cut list of failures never hides them
+    if references:
+        failures[:0] = judge_arrivals(references, args.arrival_tolerance, args.model, report)
 
     kinds = collections.Counter(re.sub(r"\[\d+\]", "[*]", failure) for failure in failures)
     shown = failures[:LISTED_FAILURES]

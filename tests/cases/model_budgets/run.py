@@ -96,6 +96,79 @@ CASES = [
 ]
 
 
+# case, clk mean arrival from the reference in tolerances plus ps, expected
+# failures, or none where the views must pass
+ARRIVAL_CASES = [
+    ("late_arrival", (1, 1.0), ["ss: clk mean arrival", "beyond"]),
+    ("early_arrival", (-1, -1.0), ["ss: clk mean arrival", "beyond"]),
+    ("inside_arrival", (1, -0.5), None),
+]
+ARRIVAL_TOLERANCE = 10.0
+
+
+def arrival_options(command, clocks):
+    """The command without its arrival options, and the slow corner's
+    reference and tolerance: the command's where it names them, else the slow
+    view's own arrival and 10 ps."""
+    base, references, tolerance = [], {}, ARRIVAL_TOLERANCE
+    index = 0
+    while index < len(command):
+        if command[index] == "--arrival-reference":
+            references[command[index + 1]] = float(command[index + 2])
+            index += 3
+        elif command[index] == "--arrival-tolerance":
+            tolerance = float(command[index + 1])
+            index += 2
+        else:
+            base.append(command[index])
+            index += 1
+    return base, references.get("ss", clock_mean(clocks)), tolerance
+
+
+def clock_rows(text):
+    lines = text.splitlines()
+    header = next(index for index, line in enumerate(lines) if not line.startswith("#"))
+    columns = lines[header].split(",")
+    rows = [index for index in range(header + 1, len(lines)) if lines[index].split(",")[0] == "clk"]
+    if len(rows) != 1:
+        raise ValueError("the clock arrivals hold %d rows of clk" % len(rows))
+    return lines, columns.index("mean_ps"), rows[0]
+
+
+def clock_mean(text):
+    lines, column, row = clock_rows(text)
+    return float(lines[row].split(",")[column])
+
+
+# Only the mean column moves, so that no port margin changes and the
+# arrival check alone decides.
+def move_mean(text, mean):
+    lines, column, row = clock_rows(text)
+    fields = lines[row].split(",")
+    fields[column] = "%.2f" % mean
+    lines[row] = ",".join(fields)
+    return "\n".join(lines) + "\n"
+
+
+def judge(name, arguments, expected):
+    """Whether the check fails with every expected message, or passes where
+    none is expected."""
+    result = subprocess.run(arguments, capture_output=True, text=True)
+    failures = [line for line in result.stdout.splitlines() if line.startswith("FAIL")]
+    if expected is None:
+        right = result.returncode == 0 and not failures
+        rows = [" ".join(line.split()) for line in result.stdout.splitlines() if line.startswith("  ss ")]
+        shown = "; ".join(failures) or "passes" + (", ss mean, reference and difference " + rows[-1][3:] if rows else "")
+    else:
+        missing = [message for message in expected if not any(message in line for line in failures)]
+        right = result.returncode != 0 and not missing
+        shown = "; ".join(failures) or "passes"
+    print("%-15s %-5s %s" % (name, "ok" if right else "WRONG", shown))
+    if not right:
+        print(result.stdout[-2000:] + result.stderr[-2000:])
+    return right
+
+
 def main():
     if len(sys.argv) < 3 or sys.argv[2] != "--":
         print("usage: run.py WORK_FOLDER -- CHECK_COMMAND --model ss LIBERTY CLOCKS DRIVER ...")
@@ -123,19 +196,35 @@ def main():
         with open(model, "w") as handle:
             handle.write(text)
         arguments = command[:slow] + [model] + command[slow + 1:] + ["--out", os.path.join(folder, name + ".txt")]
-        result = subprocess.run(arguments, capture_output=True, text=True)
-        failures = [line for line in result.stdout.splitlines() if line.startswith("FAIL")]
-        missing = [message for message in expected if not any(message in line for line in failures)]
-        right = result.returncode != 0 and not missing
-        print("%-15s %-5s %s" % (name, "ok" if right else "WRONG", "; ".join(failures) or "passes"))
-        if not right:
-            print(result.stdout[-2000:] + result.stderr[-2000:])
-            wrong += 1
+        wrong += not judge(name, arguments, expected)
+
+    # Arrival of clk against its reference
+    cases = len(CASES) + len(ARRIVAL_CASES) + 1
+    try:
+        clocks = open(command[slow + 1]).read()
+        base, reference, tolerance = arrival_options(command, clocks)
+    except (ValueError, IndexError, OSError, StopIteration) as error:
+        print("test-handoff-budgets: the slow clock arrivals cannot be read (%s)" % error)
+        return 1
+    slow = base.index("--model") + 2
+    options = ["--arrival-reference", "ss", "%.2f" % reference, "--arrival-tolerance", "%g" % tolerance]
+    for name, (side, beyond), expected in ARRIVAL_CASES:
+        arrivals = os.path.join(folder, name + "_clocks.csv")
+        with open(arrivals, "w") as handle:
+            handle.write(move_mean(clocks, reference + side * tolerance + beyond))
+        arguments = base[:slow + 1] + [arrivals] + base[slow + 2:] + options + [
+            "--out", os.path.join(folder, name + ".txt")]
+        wrong += not judge(name, arguments, expected)
+    arguments = base + options + ["--arrival-reference", "tt", "%.2f" % reference,
+                                  "--out", os.path.join(folder, "unknown_corner.txt")]
+    wrong += not judge("unknown_corner", arguments, ["no model of the corner tt"])
+
     if wrong:
-        print("test-handoff-budgets: %d of %d doctored models judged wrongly" % (wrong, len(CASES)))
+        print("test-handoff-budgets: %d of %d doctored views judged wrongly" % (wrong, cases))
         return 1
     print("test-handoff-budgets: PASS (a removed arc, arcs beyond their budgets, an arc on the wrong clock, "
-          "a deep clock tree and a cut model all fail)")
+          "a deep clock tree, a cut model, a clk arrival beyond its tolerance and a reference without a model "
+          "all fail, and an arrival just inside passes)")
     return 0
 
 
