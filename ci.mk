@@ -11,6 +11,7 @@ CI_LAYOUT_FILES = --def $(CI_PLACED).def --start-def $(BUILD)/place/place.def \
 
 .PHONY: check ci-model ci-function ci-eco1-function ci-equivalence ci-early ci-floorplan test-ci-floorplan test-ci-equivalence
 .PHONY: ci-1g26-function ci-1g26-equivalence ci-1g26-early ci-1g26-floorplan
+.PHONY: ci-lp-equivalence ci-lp-early ci-lp-floorplan
 
 # ============================================================================
 # Steps
@@ -56,6 +57,28 @@ ci-1g26-floorplan:
 	    --chains $(GRADE_DIR)/scan_stitch/chains.txt $(GRADE_SETTINGS)
 
 # ============================================================================
+# Low-power revision
+# ============================================================================
+
+# The revision has no function checks of its own in CI, because its design
+# file, RTL and run files are those of release 1.1, which ci-eco1-function
+# already runs.
+
+# The revision's placement with the 1.1 RTL and its own sign-off configuration
+ci-lp-equivalence: eco1-src
+	$(MAKE) --no-print-directory $(LP_LEVEL) ci-equivalence
+
+ci-lp-early: eco1-src
+	$(MAKE) --no-print-directory $(LP_LEVEL) ci-early
+
+# CI lays out no release 1.1. ECO 1 left the SRAMs and placement blockages of
+# 1.0 where they were, so the 1.0 placement of the same run stands in for the
+# 1.1 final layout.
+ci-lp-floorplan:
+	python3 scripts/check_floorplan.py --def $(LP_DIR)/scan_stitch/scan_stitch.def --start-def $(LP_DIR)/place/place.def \
+	    --chains $(LP_DIR)/scan_stitch/chains.txt $(LP_SETTINGS) --macros-from $(CI_PLACED).def
+
+# ============================================================================
 # Bad inputs
 # ============================================================================
 
@@ -92,14 +115,18 @@ define ci_step
 	printf '%-22s %6d s  %s\n' $(1) $$(( $$(date +%s) - start )) "$$verdict" | tee -a $(CI_SUMMARY)
 endef
 
-# $(call ci_together,TARGETS) runs independent targets side by side at
-# CI_SHARED_THREADS each, then adds their logs and verdicts in order.
+# $(call ci_together,TARGETS,NEEDED_STEP) runs independent targets side by
+# side at CI_SHARED_THREADS each, then adds their logs and verdicts in order.
+# A level's own settings pin its thread count over this one.
 CI_SHARED_THREADS ?= 5
 
 define ci_together
 	@for target in $(1); do \
 	    ( start=$$(date +%s); \
-	      if $(MAKE) --no-print-directory $$target THREADS=$(CI_SHARED_THREADS) > $(CI_DIR)/$$target.log 2>&1; then \
+	      : > $(CI_DIR)/$$target.log; \
+	      if [ -n "$(2)" ] && ! grep -q '^$(2) .* pass$$' $(CI_SUMMARY); then \
+	          verdict="FAIL (not run, $(2) failed)"; \
+	      elif $(MAKE) --no-print-directory $$target THREADS=$(CI_SHARED_THREADS) > $(CI_DIR)/$$target.log 2>&1; then \
 	          verdict=pass; \
 	      else \
 	          verdict=FAIL; \
@@ -124,7 +151,7 @@ check:
 	$(call ci_step,ci-model)
 	$(call ci_together,ci-function ci-eco1-function ci-1g26-function)
 	$(call ci_step,ci-flow)
-	$(call ci_step,1g26-ci-flow)
+	$(call ci_together,1g26-ci-flow lp-ci-flow)
 	$(call ci_step,bench-runs)
 	$(call ci_step,eco1-bench-runs)
 	$(call ci_step,1g26-bench-runs)
@@ -140,6 +167,7 @@ check:
 	$(call ci_step,ci-1g26-equivalence,1g26-ci-flow)
 	$(call ci_step,ci-1g26-early,1g26-ci-flow)
 	$(call ci_step,ci-1g26-floorplan,1g26-ci-flow)
+	$(call ci_together,ci-lp-equivalence ci-lp-early ci-lp-floorplan,lp-ci-flow)
 	@echo; cat $(CI_SUMMARY); \
 	printf '%-22s %6d s\n' total $$(( $$(date +%s) - $$(cat $(CI_DIR)/start.txt) )); \
 	passed=$$(grep -c ' pass$$' $(CI_SUMMARY)); \
