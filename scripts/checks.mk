@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# checks.mk  Stage slack, broadcast loads, Vt share and hold buffers
+# checks.mk  Stage slack, broadcast loads, Vt share, hold buffers, power
 # ----------------------------------------------------------------------------
 
 STAGE         ?= detail_place
@@ -10,12 +10,14 @@ CHECK_DIR     = $(BUILD)/scripts
 STAGE_DB      = $(BUILD)/$(STAGE)/$(STAGE).odb
 STAGE_NETLIST = $(BUILD)/$(STAGE)/$(STAGE).v
 
-.PHONY: script-checks stage-slack broadcast-loads vt-share hold-buffers endpoint-classes
+.PHONY: script-checks stage-slack broadcast-loads vt-share hold-buffers endpoint-classes power-breakdown
 .PHONY: test-script-checks test-stage-slack test-broadcast-loads test-vt-share test-hold-buffers
+.PHONY: test-power-breakdown
 
 script-checks: stage-slack broadcast-loads vt-share
 
-test-script-checks: test-stage-slack test-broadcast-loads test-vt-share test-hold-buffers
+test-script-checks: test-stage-slack test-broadcast-loads test-vt-share test-hold-buffers \
+                    test-power-breakdown
 
 # ============================================================================
 # Measurements on a layout stage
@@ -55,6 +57,16 @@ hold-buffers: $(BUILD)/finish/finish.odb
 	@mkdir -p $(CHECK_DIR)
 	python3 scripts/hold_buffers.py $(BUILD)/final/$(DESIGN).v $(CHECK_DIR)/hold_buffers.txt
 
+# Power of the final netlist by group, from the power check of a sign-off
+# run whose output folder is POWER_DIR. Like endpoint-classes, it never
+# remakes the layout.
+POWER_DIR ?=
+
+power-breakdown:
+	@mkdir -p $(CHECK_DIR)
+	@test -n "$(POWER_DIR)" || { echo "FAIL  POWER_DIR names no sign-off output folder"; exit 1; }
+	python3 scripts/power_breakdown.py $(POWER_DIR) $(BUILD)/final/$(DESIGN).v $(CHECK_DIR)/power_breakdown.txt
+
 # ============================================================================
 # Bad inputs
 # ============================================================================
@@ -71,3 +83,6 @@ test-vt-share:
 
 test-hold-buffers:
 	python3 tests/cases/hold_buffers/run.py
+
+test-power-breakdown:
+	python3 tests/cases/power_breakdown/run.py
