@@ -64,12 +64,14 @@ ci-1g26-floorplan:
 # file, RTL and run files are those of release 1.1, which ci-eco1-function
 # already runs.
 
-# The revision's placement with the 1.1 RTL and its own sign-off configuration
+# The revision's placement with the 1.1 RTL and its own sign-off
+# configuration. The early run runs beside the equivalence, so it keeps make
+# off the placement's stamps (-o), which the equivalence checks and rewrites.
 ci-lp-equivalence: eco1-src
 	$(MAKE) --no-print-directory $(LP_LEVEL) ci-equivalence
 
-ci-lp-early: eco1-src
-	$(MAKE) --no-print-directory $(LP_LEVEL) ci-early
+ci-lp-early:
+	$(MAKE) --no-print-directory $(LP_LEVEL) -o $(LP_DIR)/scan_stitch/scan_stitch.odb ci-early
 
 # CI lays out no release 1.1. ECO 1 left the SRAMs and placement blockages of
 # 1.0 where they were, so the 1.0 placement of the same run stands in for the
