@@ -59,6 +59,9 @@ proc driver_pin {net} {
     return ""
 }
 
+# A level may move registers to other branches of the built tree.
+if {[llength [info procs clock_tree_changes]]} { clock_tree_changes }
+
 # ============================================================================
 # ring_clk delayed to the clk tree
 # ============================================================================
@@ -159,6 +162,7 @@ report_timing_summary $build_dir/cts/tree.rpt
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+if {[info exists power_recovery]} { repair_timing -recover_power $power_recovery -setup_margin $setup_margin }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -32,14 +32,15 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_di
 # Threshold-voltage swaps on the inner sample stages
 # ============================================================================
 
-# Low-Vt cells on the worst path into each endpoint below the target go to
-# their SLVT twin of the same footprint, so the routes stand as they are.
-# Flops, clock gates and the kept port buffers stay as they are. A swap
-# that costs hold at either corner is taken back.
-proc slvt_twin {master} {
-    if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} { return "" }
+# Cells on the worst path into each endpoint below the target go to their
+# next lower threshold voltage (RVT to LVT, LVT to SLVT) of the same
+# footprint, so the routes stand as they are. Flops, clock gates and the
+# kept port buffers stay as they are. A swap that costs hold at either
+# corner is taken back.
+proc faster_twin {master} {
+    if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base vt]} { return "" }
     if {[regexp {^(DFF|SDF|DHL|DLL|ICG|TAP|FILL)} $base]} { return "" }
-    set twin [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
+    set twin [get_lib_cells -quiet */${base}_ASAP7_75t_[dict get {R L L SL} $vt]]
     expr {[llength $twin] ? [lindex $twin 0] : ""}
 }
 
@@ -85,7 +86,7 @@ for {set round 0} {$round < 8} {incr round} {
             if {$cell eq "" || [get_property $cell ref_name] eq ""} continue
             set name [get_full_name $cell]
             if {[[[ord::get_db_block] findInst $name] isDoNotTouch]} continue
-            set twin [slvt_twin [get_property $cell ref_name]]
+            set twin [faster_twin [get_property $cell ref_name]]
             if {$twin eq "" || [dict exists $round_swaps $name]} continue
             dict set round_swaps $name [get_property $cell ref_name]
             replace_cell $cell $twin
@@ -102,8 +103,15 @@ for {set round 0} {$round < 8} {incr round} {
     if {!$changed} break
 }
 set left [lmap pin $inner { expr {[get_property $pin slack_max] < $eco_stage_target ? [get_full_name $pin] : [continue]} }]
-puts [format "ECO: %d cells to SLVT, %d swaps taken back for hold, %d inner sample ends below %d ps, SLVT share %.1f%%" \
+puts [format "ECO: %d cells to a lower Vt, %d swaps taken back for hold, %d inner sample ends below %d ps, SLVT share %.1f%%" \
           $swaps $undone [llength $left] $eco_stage_target [expr {100 * [slvt_share]}]]
+
+# A level may give spare setup slack back for power by threshold-voltage
+# swaps alone, which keep every footprint and route.
+if {[info exists eco_power_recovery]} {
+    repair_timing -recover_power $eco_power_recovery -setup_margin $eco_recovery_margin -match_cell_footprint -skip_cell_moves
+    puts [format "ECO: power recovery to %d ps, hold %.1f ps, SLVT share %.1f%%" $eco_recovery_margin [hold_slack] [expr {100 * [slvt_share]}]]
+}
 report_stage_slack $build_dir/eco/stages_after.rpt
 
 # ============================================================================
