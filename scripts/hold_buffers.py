@@ -11,8 +11,8 @@ import sys
 import netlist as reader
 
 HOLD_BUFFER = re.compile(r"^hold\d+$")
-BUFFER = re.compile(r"^BUF")
-REPEATER = re.compile(r"^(BUF|INV)")
+BUFFER = re.compile(r"^(BUF|HB)")
+REPEATER = re.compile(r"^(BUF|HB|INV)")
 FLOP = re.compile(r"^(DFF|SDF)")
 LATCH = re.compile(r"^DLL")
 CLOCK_GATE = re.compile(r"^ICG")

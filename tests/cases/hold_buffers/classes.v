@@ -39,7 +39,7 @@ module classes (clk, ring_clk, d_in, scan_en, scan_in, q_out);
  // Scan link through an inverter and two buffers
  INVx1_ASAP7_75t_L invert (.A(f1_qn), .Y(f1_q));
  BUFx2_ASAP7_75t_L hold2 (.A(f1_q), .Y(scan_a));
- BUFx4_ASAP7_75t_L hold3 (.A(scan_a), .Y(scan_b));
+ HB1xp67_ASAP7_75t_R hold3 (.A(scan_a), .Y(scan_b));
  SDFHx1_ASAP7_75t_L f2 (.CLK(clk_leaf), .D(f1_qn), .SE(scan_en), .SI(scan_b), .QN(f2_qn));
 
  // Register to register through a gate
