@@ -19,3 +19,13 @@ set_clock_uncertainty -setup [expr {27 + 60}] [get_clocks clk]
 # margin. The patterns are those of the stage slack table.
 set inner_stage_registers [get_cells -hierarchical -regexp {u_lane\d\.(u_window\.s2_.*|g_interp\[\d\]\.u_farrow\.(s[3-9]_.*|y_q.*)|stage_valid_q\[[2-9]\].*)}]
 set_clock_uncertainty -setup [expr {27 + 130}] [get_pins -of_objects $inner_stage_registers -filter "name == CLK"]
+
+# ============================================================================
+# Phase recursion and detector
+# ============================================================================
+
+# The recursion's commit fan-out and the detector's products are deep, and
+# built to a small margin they ended 22 ps short after repair (u_phase,
+# estimate_q). They keep the margin of release 1.1.
+set deep_registers [get_cells -hierarchical -regexp {u_(phase|ted)\..*}]
+set_clock_uncertainty -setup [expr {27 + 150}] [get_pins -of_objects $deep_registers -filter "name == CLK"]

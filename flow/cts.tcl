@@ -162,7 +162,6 @@ report_timing_summary $build_dir/cts/tree.rpt
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-if {[info exists power_recovery]} { repair_timing -recover_power $power_recovery -setup_margin $setup_margin }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

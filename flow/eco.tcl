@@ -105,13 +105,6 @@ for {set round 0} {$round < 8} {incr round} {
 set left [lmap pin $inner { expr {[get_property $pin slack_max] < $eco_stage_target ? [get_full_name $pin] : [continue]} }]
 puts [format "ECO: %d cells to a lower Vt, %d swaps taken back for hold, %d inner sample ends below %d ps, SLVT share %.1f%%" \
           $swaps $undone [llength $left] $eco_stage_target [expr {100 * [slvt_share]}]]
-
-# A level may give spare setup slack back for power by threshold-voltage
-# swaps alone, which keep every footprint and route.
-if {[info exists eco_power_recovery]} {
-    repair_timing -recover_power $eco_power_recovery -setup_margin $eco_recovery_margin -match_cell_footprint -skip_cell_moves
-    puts [format "ECO: power recovery to %d ps, hold %.1f ps, SLVT share %.1f%%" $eco_recovery_margin [hold_slack] [expr {100 * [slvt_share]}]]
-}
 report_stage_slack $build_dir/eco/stages_after.rpt
 
 # ============================================================================

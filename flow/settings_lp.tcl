@@ -21,8 +21,8 @@ proc corner_libraries {process} {
     lappend libs $::lib_dir/fakeram_256x64.lib
 }
 
+# The smallest drives (xp and x1p) are free, hold buffers among them.
 set dont_use_cells {
-    *x1p*_ASAP7_75t_*  *xp*_ASAP7_75t_*
     DFFHQx4_*  DFFLQ*  DFFASRHQN*  DHL*  ICG*
     DFF*_ASAP7_75t_SL  SDF*_ASAP7_75t_SL  DLL*_ASAP7_75t_SL
     DFF*_ASAP7_75t_R   SDF*_ASAP7_75t_R   DLL*_ASAP7_75t_R
@@ -32,11 +32,22 @@ set dont_use_cells {
 # Clock tree
 # ============================================================================
 
+# Leaf buffers draw three quarters of the 1.1 clock network's 5.94 mW
+# (run 31). Clusters of up to 40 sinks within 40 um gave the lowest clock
+# power of the trees tried on one placement, 7% below the 1.1 settings
+# (24 sinks within 20 um), while smaller buffer sizes alone raised it.
+set clock_cluster_size     40
+set clock_cluster_diameter 40
+
 # Repair holds paths outside the sample pipeline at this slack. The inner
 # sample stages (S2 to S9) must stay within 150 ps of the input port stage,
 # about 234 ps, so repair sees their capture registers with this much more.
 set setup_margin       30
 set inner_stage_margin 75
+
+# The top's flat timing wants 5 ps of hold at FF, and sign-off read 1.1
+# about 2 ps below the flow's extraction.
+set hold_margin        8
 
 # Setup repair alone sees the inner stages' extra margin, as extra clock
 # uncertainty on their capture registers. Reports and every other step
@@ -50,15 +61,194 @@ proc inner_stage_clock_pins {} {
     return $pins
 }
 
-rename repair_timing repair_timing_uniform
-proc repair_timing {args} {
-    if {"-setup" ni $args} { return [repair_timing_uniform {*}$args] }
-    set pins [inner_stage_clock_pins]
-    set_clock_uncertainty -setup [expr {27 + $::inner_stage_margin}] $pins
-    set status [catch { repair_timing_uniform {*}$args } result]
-    unset_clock_uncertainty -setup $pins
-    if {$status} { error $result }
-    return $result
+# Only the layout tool has the command; other readers of the settings skip it.
+if {[llength [info commands repair_timing]]} {
+    rename repair_timing repair_timing_uniform
+    proc repair_timing {args} {
+        if {"-setup" ni $args} { return [repair_timing_uniform {*}$args] }
+        set pins [inner_stage_clock_pins]
+        set_clock_uncertainty -setup [expr {27 + $::inner_stage_margin}] $pins
+        set status [catch { repair_timing_uniform {*}$args } result]
+        unset_clock_uncertainty -setup $pins
+        if {$status} { error $result }
+        return $result
+}
+}
+
+# Input port registers that drive no output hang on a shallower branch,
+# so that their inputs need fewer hold buffers. S1 drives the edge outputs
+# and stays at the mean, as do the output registers. One level of the tree
+# is about 30 ps at SS, inside the port skew window of 44.4 ps.
+set early_input_ports    {west_in_* east_in_* err_in_* csum_in_*}
+set branch_buffer        BUFx4_ASAP7_75t_L
+set early_feed_tolerance 3
+set early_least_lead     10
+set early_window         40
+
+# The top balances its spine to the 1.1 slice, so the mean register
+# latency is brought to that of the 1.0 tree at this step (243.6 ps at SS,
+# run 13) by delay buffers at the clk pin.
+set clock_mean_target    243.6
+set clock_mean_tolerance 4
+set clock_delay_buffer   BUFx4_ASAP7_75t_L
+
+proc port_capture_clock_pins {ports} {
+    set pins {}
+    foreach end [get_fanout -from [get_ports $ports] -endpoints_only] {
+        set pin [get_pins -quiet [get_name [$end instance]]/CLK]
+        if {$pin ne ""} { dict set pins [get_full_name $pin] 1 }
+    }
+    dict keys $pins
+}
+
+proc port_launch_clock_pins {ports} {
+    set pins {}
+    foreach start [get_fanin -to [get_ports $ports] -startpoints_only] {
+        if {![get_property $start is_port]} { dict set pins [get_full_name $start] 1 }
+    }
+    dict keys $pins
+}
+
+# Clock pins by the net that clocks them
+proc pins_by_net {pins} {
+    set groups {}
+    foreach pin $pins {
+        set iterm [[ord::get_db_block] findITerm $pin]
+        dict lappend groups [[$iterm getNet] getName] $iterm
+    }
+    return $groups
+}
+
+# A new clock buffer at the centre of its sinks, which move to its output
+proc branch_buffer {name sinks feed} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::branch_buffer] $name]
+    set net [odb::dbNet_create $block "${name}_clk"]
+    $net setSigType CLOCK
+    set x 0
+    set y 0
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] ok sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $buffer setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $feed
+    return $buffer
+}
+
+proc take_back_branch {buffer sinks leaf} {
+    set net [[$buffer findITerm Y] getNet]
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $leaf
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+}
+
+# Nets above a leaf net, through buffers only
+proc clock_ancestors {net} {
+    set ancestors {}
+    while 1 {
+        set driver [driver_pin $net]
+        if {$driver eq "" || ![string match BUF* [get_property [get_cells [file dirname $driver]] ref_name]]} break
+        set net [[[[ord::get_db_block] findInst [file dirname $driver]] findITerm A] getNet]
+        lappend ancestors $net
+    }
+    return $ancestors
+}
+
+proc group_arrival {sinks} {
+    set total 0.0
+    foreach iterm $sinks { set total [expr {$total + [rising_arrival [$iterm getName]]}] }
+    expr {$total / [llength $sinks]}
+}
+
+proc clock_tree_changes {} {
+    set block [ord::get_db_block]
+    set output_registers [port_launch_clock_pins [all_outputs]]
+    set early [lmap pin [port_capture_clock_pins $::early_input_ports] { expr {$pin in $output_registers ? [continue] : $pin} }]
+
+    # Early registers get a branch buffer of their own, fed two levels
+    # above their leaf where buffers drive those nets. A clock gate's own
+    # output is never a feed, since its weak drive would slow the whole
+    # gated branch. A branch that slows its feed by more than the
+    # tolerance, and with it the other leaves there, that gains less than
+    # the least lead, or that leaves the window is taken back.
+    set early_branches {}
+    set index 0
+    set left 0
+    dict for {leaf sinks} [pins_by_net $early] {
+        set feeds [lmap net [clock_ancestors [$block findNet $leaf]] {
+            set driver [driver_pin $net]
+            expr {$driver ne "" && [string match BUF* [get_property [get_cells [file dirname $driver]] ref_name]] ? $net : [break]}
+        }]
+        if {![llength $feeds]} {
+            incr left [llength $sinks]
+            continue
+        }
+        set feed [lindex $feeds [expr {min(1, [llength $feeds] - 1)}]]
+        set before [list [rising_arrival [driver_pin $feed]] [group_arrival $sinks]]
+        set buffer [branch_buffer early_clock_branch_[incr index] $sinks $feed]
+        lappend early_branches [list $buffer $sinks [$block findNet $leaf] $feed $before]
+    }
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival clk slow]
+    set moved 0
+    foreach branch $early_branches {
+        lassign $branch buffer sinks leaf feed before
+        lassign $before feed_before group_before
+        set slowed [expr {[rising_arrival [driver_pin $feed]] - $feed_before}]
+        set arrival [group_arrival $sinks]
+        if {$slowed <= $::early_feed_tolerance && $arrival <= $group_before - $::early_least_lead && $arrival >= $mean - $::early_window} {
+            incr moved [llength $sinks]
+            continue
+        }
+        take_back_branch $buffer $sinks $leaf
+        incr left [llength $sinks]
+    }
+
+    # Mean latency back to the 1.1 tree's, by delay buffers at the pin as
+    # long as each brings it nearer
+    set port [$block findBTerm clk]
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set dbu [$block getDefUnits]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[[$block getCoreArea] yMax] / double($dbu) - 1.0}]]
+    set delays 0
+    while {$delays < 8} {
+        set before [expr {abs($::clock_mean_target - [mean_clock_arrival clk slow])}]
+        if {$before <= $::clock_mean_tolerance} break
+        insert_buffer -net clk -buffer_cell $::clock_delay_buffer -location $location \
+            -buffer_name clk_delay_[expr {$delays + 1}] -net_name clk_delayed_[expr {$delays + 1}]
+        estimate_parasitics -placement
+        if {abs($::clock_mean_target - [mean_clock_arrival clk slow]) < $before} {
+            incr delays
+            continue
+        }
+        set inst [[lindex [[$block findNet clk] getITerms] 0] getInst]
+        set output [[$inst findITerm Y] getNet]
+        set input [[$inst findITerm A] getNet]
+        foreach iterm [$output getITerms] {
+            if {$iterm eq [$inst findITerm Y]} continue
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        estimate_parasitics -placement
+        break
+    }
+
+    set latencies [register_latencies clk slow]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+    set early_offsets [lmap pin $early { expr {[dict get $latencies $pin] - $mean} }]
+    puts [format "clock branches: %d early registers on branches, %d left, %.1f to %.1f ps from the mean; %d delay buffers at clk, mean %.1f (slow)" \
+              $moved $left [tcl::mathfunc::min {*}$early_offsets] [tcl::mathfunc::max {*}$early_offsets] $delays [mean_clock_arrival clk slow]]
 }
 
 # ============================================================================
@@ -67,3 +257,21 @@ proc repair_timing {args} {
 
 set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
                     FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+# Inner sample stages are lifted to the floor below the input port stage
+# with a few picoseconds in hand.
+set eco_stage_target    95
+set eco_hold_margin     6
+
+# ============================================================================
+# Timing modes
+# ============================================================================
+
+# Where the shift mode is loaded beside func, func holds scan_en low as
+# sign-off does. Free, it drew repair to scan_en paths into the ring_clk
+# registers under the crossing bound, which only shift mode uses.
+set func_scan_en_held 1
