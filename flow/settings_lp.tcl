@@ -85,12 +85,12 @@ set early_feed_tolerance 3
 set early_least_lead     10
 set early_window         40
 
-# The top balances its spine to the 1.1 slice, so the mean register
-# latency is brought to that of the 1.0 tree at this step (243.6 ps at SS,
-# run 13) by delay buffers at the clk pin.
-set clock_mean_target    243.6
-set clock_mean_tolerance 4
-set clock_delay_buffer   BUFx4_ASAP7_75t_L
+# The top balances its spine to the mean clk arrival of 1.1's models, 204.2
+# ps at SS and 125.4 ps at FF from an ideal edge at the pin. On the layout
+# of run 34 this tree gave 179.6 and 106.1 ps with nothing at the pin, and
+# 209.1 and 125.7 ps with a BUFx16f there, against 230.7 and 134.7 ps with
+# the BUFx4 that aiming at the driven arrival had chosen.
+set clock_pin_buffer     BUFx16f_ASAP7_75t_L
 
 proc port_capture_clock_pins {ports} {
     set pins {}
@@ -213,42 +213,19 @@ proc clock_tree_changes {} {
         incr left [llength $sinks]
     }
 
-    # Mean latency back to the 1.1 tree's, by delay buffers at the pin as
-    # long as each brings it nearer
+    # Buffer at the clk pin
     set port [$block findBTerm clk]
     set box [[lindex [$port getBPins] 0] getBBox]
     set dbu [$block getDefUnits]
     set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[[$block getCoreArea] yMax] / double($dbu) - 1.0}]]
-    set delays 0
-    while {$delays < 8} {
-        set before [expr {abs($::clock_mean_target - [mean_clock_arrival clk slow])}]
-        if {$before <= $::clock_mean_tolerance} break
-        insert_buffer -net clk -buffer_cell $::clock_delay_buffer -location $location \
-            -buffer_name clk_delay_[expr {$delays + 1}] -net_name clk_delayed_[expr {$delays + 1}]
-        estimate_parasitics -placement
-        if {abs($::clock_mean_target - [mean_clock_arrival clk slow]) < $before} {
-            incr delays
-            continue
-        }
-        set inst [[lindex [[$block findNet clk] getITerms] 0] getInst]
-        set output [[$inst findITerm Y] getNet]
-        set input [[$inst findITerm A] getNet]
-        foreach iterm [$output getITerms] {
-            if {$iterm eq [$inst findITerm Y]} continue
-            $iterm disconnect
-            $iterm connect $input
-        }
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
-        estimate_parasitics -placement
-        break
-    }
+    insert_buffer -net clk -buffer_cell $::clock_pin_buffer -location $location -buffer_name clk_pin_buffer -net_name clk_buffered
+    estimate_parasitics -placement
 
     set latencies [register_latencies clk slow]
     set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
     set early_offsets [lmap pin $early { expr {[dict get $latencies $pin] - $mean} }]
-    puts [format "clock branches: %d early registers on branches, %d left, %.1f to %.1f ps from the mean; %d delay buffers at clk, mean %.1f (slow)" \
-              $moved $left [tcl::mathfunc::min {*}$early_offsets] [tcl::mathfunc::max {*}$early_offsets] $delays [mean_clock_arrival clk slow]]
+    puts [format "clock branches: %d early registers on branches, %d left, %.1f to %.1f ps from the mean; mean %.1f with the driver (slow)" \
+              $moved $left [tcl::mathfunc::min {*}$early_offsets] [tcl::mathfunc::max {*}$early_offsets] [mean_clock_arrival clk slow]]
 }
 
 # ============================================================================
