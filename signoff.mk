@@ -69,12 +69,19 @@ $(HANDOFF_WORK)/views_func.sdc: $(FUNC_SDC)
 $(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%_clocks.csv: $(BUILD)/finish/finish.odb $(HANDOFF_DIR)/$(DESIGN)_%.spef $(HANDOFF_WORK)/views_func.sdc flow/handoff.tcl
 	$(call handoff_session,model,model_$*,HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_WORK)/views_func.sdc)
 
+# The kit's FF view of the RVT XOR2 and XNOR2 cells holds one arc from A to
+# Y more than its SS view, one without a condition. With both corners
+# loaded the timer passes that arc by and keeps the conditional arcs, which
+# both views hold, so this warning alone is allowed.
+KIT_ARC_WARNING = \[WARNING STA-1122\] asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407/XN\?OR2\(x2\|xp5\)_ASAP7_75t_R A to Y: the linked cell has no such group
+view_warnings   = grep -H '^\[\(WARNING\|ERROR\)' $(1) | grep -v '$(KIT_ARC_WARNING)'
+
 # Every view read back in a fresh session, and the copies against their sources
 handoff-check: $(HANDOFF_COPIES) $(HANDOFF_SPEFS) $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(DESIGN).lef
 	$(call handoff_session,check_views,check_views)
 	$(call handoff_session,check_netlist,check_func,HANDOFF_SDC=$(HANDOFF_DIR)/$(DESIGN)_func.sdc)
 	$(call handoff_session,check_netlist,check_shift,HANDOFF_SDC=$(HANDOFF_DIR)/$(DESIGN)_shift.sdc)
-	@! grep -H '^\[\(WARNING\|ERROR\)' $(addprefix $(HANDOFF_WORK)/,check_views.log check_func.log check_shift.log) \
+	@! $(call view_warnings,$(addprefix $(HANDOFF_WORK)/,check_views.log check_func.log check_shift.log)) \
 	    || { echo "FAIL  warnings reading the views back"; exit 1; }
 	@cmp $(BUILD)/final/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).gds
 	@cmp $(SIGNOFF_SPEF)/SS.spef $(HANDOFF_DIR)/$(DESIGN)_ss.spef
@@ -111,8 +118,12 @@ test-handoff-check: $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/
 	HANDOFF_STEP=check_views HANDOFF_DIR=$(HANDOFF_WORK)/renamed_pin THREADS=$(HANDOFF_THREADS) \
 	    $(LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/renamed_pin/check_views.log 2>&1; \
 	status=$$?; grep 'HANDOFF FAIL' $(HANDOFF_WORK)/renamed_pin/check_views.log; \
-	test $$status -ne 0 && grep -q 'LEF pins missing from $(DESIGN)_ff: ring_out' $(HANDOFF_WORK)/renamed_pin/check_views.log \
-	    && echo "test-handoff-check: PASS (the renamed pin is found)"
+	test $$status -ne 0 && grep -q 'LEF pins missing from $(DESIGN)_ff: ring_out' $(HANDOFF_WORK)/renamed_pin/check_views.log
+	printf '%s\n' '[WARNING STA-1122] asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407/XOR2x2_ASAP7_75t_R A to Y: the linked cell has no such group, so it is passed by.' \
+	    '[WARNING STA-1122] asap7sc7p5t_SIMPLE_LVT_FF_nldm_211120/XOR2x2_ASAP7_75t_L A to Y: the linked cell has no such group, so it is passed by.' \
+	    > $(HANDOFF_WORK)/renamed_pin/warnings.log
+	test "$$($(call view_warnings,$(HANDOFF_WORK)/renamed_pin/warnings.log) | grep -c LVT_FF)" = 1
+	@echo "test-handoff-check: PASS (the renamed pin is found, and a warning beside the kit's RVT arc is kept)"
 
 # The budget check must reject the slow view with an arc removed, an arc
 # beyond its budget, an arc on the wrong clock, a deep clock tree, cut short,
