@@ -93,7 +93,7 @@ handoff-lp:
 
 # Fillers cover the final layout's rows, so the picture shows the signal
 # wires of M2 to M7.
-LP_PICTURE = runs/lp-final.png
+LP_PICTURE = runs/35-lp-final.png
 
 lp-picture: $(LP_PICTURE)
 
