@@ -654,3 +654,76 @@ The list gives what the grade's checks leave out.
   not on the testbench of this release.
 * The gaps of section 4 hold for the grade too, the second files of its
   two pairs included.
+
+6 Low-power revision
+====================
+
+6.1 Function
+------------
+
+The revision ``parakou_jc_lp`` has no RTL, testbench or run file of its
+own. Its sign-off configuration names the design file of release 1.1
+(``eco/parakou_jc_eco1.json``), so its ``design``, ``bench``,
+``coverage`` and ``mutants`` checks run on the same patched copy as 1.1's,
+and CI runs them once, for 1.1. Its ``gatesim``, ``equiv`` and ``rtl``
+checks run on the revision's own synthesized and final netlists, and CI
+proves its stitched placement equal to the 1.1 RTL (``ci-lp-equivalence``).
+The project's bench runs play the 1.1 copy again in the revision's folder
+(``make lp-bench-runs``).
+
+6.2 Results
+-----------
+
+The table gives the function checks of the revision's whole sign-off run
+on its final layout (run 35, final DEF checksum 3649ac49). They equal run
+30's figures for release 1.1.
+
+=========================  ====================================================
+Checks                     Result
+=========================  ====================================================
+bench                      PASS, 16 of 16 items; 8 samples a cycle, latencies
+                           9, 7 and 7 cycles
+coverage                   PASS, 100% of lines and branches
+mutants                    PASS, 29 of 30 general mutants (96.7%) and 20 of
+                           20 control mutants; the survivor is the SRAM 2
+                           chip enable stuck at 1, as in release 1.1
+gatesim                    PASS, 24 of 24 items on the synthesized and the
+                           final netlist
+equiv, rtl                 PASS; the final netlist against the synthesized
+                           one, and the synthesized one against the 1.1 RTL
+=========================  ====================================================
+
+6.3 Own checks
+--------------
+
+Every project script of section 3 runs on the revision's layout in ``make
+signoff``. Three changed with it. The hold buffer count takes the kit's
+HB delay cells as buffers, since the revision's hold repair uses them, and
+its test netlist holds one. The read-back of the hand-off views allows one
+warning of the kit's libraries, the FF view's extra arc of the RVT XOR2 and
+XNOR2 cells (integration notes, section 12.2), and its bad-input test
+shows a like warning on another library failing the check. The budget
+check of the models takes reference ``clk`` arrivals, 1.1's 204.2 ps at SS
+and 125.4 ps at FF within 10 ps, and its bad inputs add clocks files moved
+11 ps either way, which fail, and one moved 9.5 ps, which passes. The
+power breakdown (``scripts/power_breakdown.py``) fails when its groups
+miss sign-off's power by 0.01 mW, when an instance of the power table is
+missing from the netlist, and on a cut or malformed table
+(``make test-power-breakdown``).
+
+6.4 Known gaps
+--------------
+
+The list gives what the revision's checks leave out.
+
+* The gaps of section 4 hold for the revision too, since its sources are
+  those of release 1.1.
+* The power figures rest on a simulation without cell delays, so glitch
+  power is left out, and on the SRAM's typical-only view, so the SRAM's
+  20.7 mW are an estimate. The breakdown cannot split a register's clock
+  pin power from the rest of its internal power.
+* Only 119 of the 522 input registers that drive no output are clocked
+  early. The others sit where a branch would slow the rest of a gated
+  branch or leaf (run 32), and their inputs keep their hold buffers.
+* Register pairs that need hold buffers between them were not moved onto
+  one leaf. With HB delay cells the whole class draws about 0.1 mW.
