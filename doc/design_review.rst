@@ -180,24 +180,24 @@ ID    Failing case                              Severity  Fix or reason for none
 ====  ========================================  ========  ==========================================  ==========================================
 P1    ``out`` keeps +245.6 ps (run 15), which   high      every stage from S2 to S9 keeps at least    the stage slack table of the revision's
       sizing does not move, so S8 repaired to             the larger port stage's slack less 150 ps;  sign-off layout (``make stage-slack``,
-      +20 ps gives a spread of 225.6 ps                   repair sees S2 to S9 with 75 ps more        run 34: ``in`` 238.7, ``out`` 219.8,
-      against 150                                         margin and the ECO lifts them to 95 ps,     S9 101.5 ps tightest, spread 137.2 ps);
-                                                          the rest to +30 ps; ``out`` came out below  the power breakdown of runs 31 and 34
+      +20 ps gives a spread of 225.6 ps                   repair sees S2 to S9 with 75 ps more        run 35: ``in`` 231.8, ``out`` 227.6,
+      against 150                                         margin and the ECO lifts them to 95 ps,     S6 103.5 ps tightest, spread 128.3 ps);
+                                                          the rest to +30 ps; ``out`` came out below  the power breakdown of runs 31 and 35
                                                           ``in`` with the output registers at the
                                                           mean, so they were not clocked later
 P2    58.7 mW needs 3.07 mW from 61.77, more    high      the goal is built from each lever's yield   the ``goals`` check of ``parakou_jc_lp``
-      than the named levers give                          and locked at 60.0 mW; the 1.1 layout's     (run 34: 57.87 mW); run 31 (the 1.1
-                                                          breakdown was measured first                breakdown) and run 34 (the revision's)
+      than the named levers give                          and locked at 60.0 mW; the 1.1 layout's     (run 35: 57.88 mW); run 31 (the 1.1
+                                                          breakdown was measured first                breakdown) and run 35 (the revision's)
 P3    S1 captures ``smp_in_data`` and drives    medium    S1 stays at the mean arrival and keeps its  ``output_hold`` items of sign-off at FF
-      the edge outputs; clocked early, the                input hold buffers; only input registers    in ``func`` (run 34: +39.9 ps); the hold
-      edge outputs' hold goes to about -11 ps             that drive no output are clocked early      buffer table by class (run 34: 218 on
+      the edge outputs; clocked early, the                input hold buffers; only input registers    in ``func`` (run 35: +42.1 ps); the hold
+      edge outputs' hold goes to about -11 ps             that drive no output are clocked early      buffer table by class (run 35: 219 on
                                                                                                       ``smp_in_data``)
 P4    a lead sized for FF hold is 38 to 44 ps   medium    the lead is set at SS, one tree level of    the ``clocks`` check's port skew items
-      at SS, which leaves the 44.4 ps window              about 30 ps, and a branch that leaves       at SS, TT and FF (run 34: 32.8, 22.0,
-      no room for the spread                              40 ps or slows its feed is taken back       16.8 ps); the hold buffer table
+      at SS, which leaves the 44.4 ps window              about 30 ps, and a branch that leaves       at SS, TT and FF (run 35: 33.0, 22.1,
+      no room for the spread                              40 ps or slows its feed is taken back       16.6 ps); the hold buffer table
 P5    the die-area goal alone admits a 180.00   medium    a ``[frozen]`` table keeps ports, pins,     the ``frozen`` check; the floorplan
       x 117.61 um die, SRAM places are free,              pin order and outline of the 1.1 final      check against the 1.1 final DEF and its
       and nothing holds the ``clk`` mean                  DEF; the floorplan check holds the SRAM     bad-input test; the model step of ``make
       arrival that the top balances to                    places; the models' ``clk`` mean arrival    handoff-lp`` with the 1.1 arrivals (run
-                                                          stays within 10 ps of 204.2 and 125.4 ps    34)
+                                                          stays within 10 ps of 204.2 and 125.4 ps    35: +5.3 and +0.6 ps)
 ====  ========================================  ========  ==========================================  ==========================================

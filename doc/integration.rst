@@ -611,3 +611,84 @@ the sign-off bench. Neither changes the slice, so the views of releases
 needs no change between them. SRAM timing, power
 and drop rest on the SRAM's typical-only view and are estimates
 (verification summary, section 5).
+
+12 Low-power revision
+=====================
+
+12.1 Use
+--------
+
+The revision ``parakou_jc_lp`` is the function of release 1.1 laid out
+afresh at 889 ps for less power and area, as a drop-in part for the
+28-slice path. Its RTL, configuration words, latencies and modes are those
+of 1.1, and its netlists are proved equal to the 1.1 RTL. The outline,
+the pins, their layers and order, the M9 straps and the SRAM places and
+orientation are those of 1.1: the sign-off's frozen check compares ports,
+pins, pin order and outline with the 1.1 final layout, and the floorplan
+check compares the SRAMs and their keep-outs (run 35). The top places it
+in the slice row of sections 2 and 8 with no change but its views.
+
+12.2 Timing
+-----------
+
+``make handoff-lp`` writes the revision's views into ``build/lp/handoff``,
+in the same sessions and with the same checks as those of 1.0, and the
+budget check also holds the ``clk`` mean arrival within 10 ps of 1.1's at
+SS and FF. The table compares the figures that the top balances and
+budgets against (run 35; arrivals and setup from the SS model, hold from
+the FF model).
+
+==============================================  ==========  ==========
+Figure                                          1.1         revision
+==============================================  ==========  ==========
+``clk`` mean arrival at the registers, SS, ps   204.2       209.5
+``clk`` mean arrival at the registers, FF, ps   125.4       126.0
+``clk`` latest arrival with derate, SS, ps      222.7       227.5
+``clk`` pin capacitance, fF                     12.2        2.4
+``ring_clk`` mean arrival, SS, ps               243.8       219.4
+``ring_clk`` mean arrival, FF, ps               141.7       127.1
+model's minimum ``clk`` period (SS), ps         799.0       850.8
+smallest port setup margin (SS), ps             147.4       118.3
+smallest port hold margin (FF), ps              10.1        10.2
+neighbor paths, setup (SS) and hold (FF), ps    -           344.0, 77.6
+==============================================  ==========  ==========
+
+The ``clk`` pin now drives one BUFx16f, which sets the pin's load to 2.4
+fF and its tree to 1.1's mean arrival from an ideal edge. The top's spine
+therefore reaches the revision's pin sooner than a 1.1 pin for the same
+drive, and a mixed row must balance to each part's pin load. The
+``ring_clk`` tree follows the ``clk`` mean with the constraints' driver,
+so its mean from an ideal edge is 24.4 ps earlier at SS than in 1.1. A
+row of revision slices balances ``ring_clk`` as before (section 3.2). In a
+row that mixes 1.1 and revision slices the difference counts against the
+neighbor margins of section 9.3.
+
+The register arrivals about the mean changed. The 119 input registers of
+the edge samples, errors and combiner sums that drive no output are
+clocked up to 39 ps ahead of the mean at SS, and every port register lies
+within 33.0 ps of the mean at SS, 22.1 ps at TT and 16.6 ps at FF (the
+clocks check's window is 44.4 ps). The models carry these arrivals in
+their arcs, so the port margins of the table already count them. The
+smallest setup margin is that of ``csum_in_data`` at its 485 ps budget.
+Both models pass the budget check (824 ports at SS and FF).
+
+The FF view of the kit's RVT XOR2 and XNOR2 cells holds one arc from A to
+Y without a condition that the SS view lacks. A tool that reads both
+corners in one session warns of it and passes it by (STA-1122), keeping
+the conditional arcs that both views hold.
+
+12.3 Power
+----------
+
+The revision draws 57.9 mW on the workload at TT, 3.9 mW below 1.1's
+61.8 mW, of which the four SRAMs take 20.7 mW by their typical-only view,
+an estimate (run 35). Its own static drop is 0.42% on ``VDD`` and 0.38%
+on ``VSS`` (2.92 and 2.66 mV), so the top's grid must keep its own drop at
+the revision's straps within 1.58% and 1.62%.
+
+12.4 Status
+-----------
+
+The revision is signed off in release 1.3 (runs 35 and 36), with every
+project script passing. SRAM timing, power and drop rest on the SRAM's
+typical-only view and are estimates.

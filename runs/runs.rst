@@ -43,6 +43,11 @@ Run  Commit   Stage         WNS ps     TNS ps   Hold ps  Overflow  DRC    Area u
 27   74688fb  sign-off      +5.2       0        +6.6     3         0      8,655
 29   0f7c4d3  sign-off      +5.2       0        +6.6     3         0      8,655
 30   58f0826  sign-off      +5.2       0        +6.6     3         0      8,655
+31   1ad0f2a  power         -          -        -        -         -      8,865
+32   be74314  clock tree    -21.6      -1,071   +7.0     -         -      8,621
+33   1deb126  sign-off      +39.1      0        +7.1     -         0      8,301
+34   1deb126  sign-off      +39.1      0        +7.0     -         0      8,301
+35   e99ed2b  sign-off      +38.5      0        +7.7     11        0      8,311
 ===  =======  ============  =========  =======  =======  ========  =====  ========
 
 Run 01 is the 9-bit row of the phase-width sweep (8 and 10 bits in its
@@ -86,3 +91,16 @@ layouts. Run 30 is the release run of release 1.2.2, the same command
 after the testbench's watchdog was made exact; its row gives the grade's
 figures. The overflow of the grade's
 runs is the global router's last count, which detailed routing cleared.
+
+Runs 31 to 35 belong to the low-power revision, ``parakou_jc_lp``, at 889
+ps. Run 31 split the power of the 1.1 layout by group and has its area.
+Run 32 holds the first three layouts of the revision and the clock trees
+tried on them; its row is the first layout at the clock tree, on the
+flow's estimate. Run 33 ran with the settings of commit 1deb126 plus a
+power recovery step that was then dropped, and failed sign-off on 61 open
+nets. Run 34 signed off the layout of commit 1deb126, but the hand-off
+models' ``clk`` arrival missed 1.1's by 26.5 ps. Run 35 signed off the
+layout of commit e99ed2b with every project script passing and recorded
+its figures in ``signoff.csv``. The revision's power on the workload was
+57.87, 57.88 and 57.88 mW in runs 33 to 35, against 61.77 mW for 1.1 in
+run 31.
