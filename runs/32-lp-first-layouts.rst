@@ -2,9 +2,9 @@
 .. 32-lp-first-layouts.rst  First layouts of the low-power revision
 .. ----------------------------------------------------------------------------
 
-=============================================
+===============================================
 Run 32: first layouts of the low-power revision
-=============================================
+===============================================
 
 Run 32 covers the first three layouts of ``parakou_jc_lp`` and the trials
 of the clock tree made on their placements, all at 8 threads in

@@ -2,9 +2,9 @@
 .. 33-lp-first-signoff.rst  First sign-off run of the low-power revision
 .. ----------------------------------------------------------------------------
 
-==============================================
+================================================
 Run 33: first sign-off of the low-power revision
-==============================================
+================================================
 
 Run 33 laid out ``parakou_jc_lp`` with tree G of run 32, the early input
 register branches and the clk delay buffers, at 8 threads (the settings

@@ -2,9 +2,9 @@
 .. 34-lp-signoff.rst  Sign-off of the revision, hand-off arrival missed
 .. ----------------------------------------------------------------------------
 
-=====================================================
+====================================================
 Run 34: sign-off of the revision, clk arrival missed
-=====================================================
+====================================================
 
 Run 34 laid out ``parakou_jc_lp`` on commit 1deb126 at 8 threads, the
 settings of run 33 without its power recovery steps, and ran the whole

@@ -2,9 +2,9 @@
 .. 35-lp-signoff.rst  Sign-off of the low-power revision
 .. ----------------------------------------------------------------------------
 
-=========================================
+==========================================
 Run 35: sign-off of the low-power revision
-=========================================
+==========================================
 
 Run 35 laid out ``parakou_jc_lp`` on commit e99ed2b at 8 threads, with one
 BUFx16f at the ``clk`` pin in place of run 34's BUFx4, and ran the whole
@@ -58,9 +58,10 @@ setup at SS, ps                            +88.2           +38.5
 hold at FF, ps                             +6.1            +7.7
 clock insertion at SS, latest, ps          254.5, 275.7    243.6, 265.0
 ``clk`` mean arrival with driver, SS, ps   235.8           219.1
-clock skew at SS, ps                       see run 36      57.5
-port skew, SS, TT, FF, ps                  see run 36      33.0, 22.1, 16.6
-clock slew at TT, ps                       see run 36      35.9
+clock skew at SS, ps                       39.3            57.5
+port skew, SS, TT, FF, ps                  18.7, 15.9,     33.0, 22.1, 16.6
+                                           14.0
+clock slew at TT, ps                       32.4            35.9
 static drop, VDD and VSS, %                0.32, 0.41      0.42, 0.38
 wire length, um                            224,530         222,387
 =========================================  ==============  ==============
