@@ -48,6 +48,7 @@ Run  Commit   Stage         WNS ps     TNS ps   Hold ps  Overflow  DRC    Area u
 33   1deb126  sign-off      +39.1      0        +7.1     -         0      8,301
 34   1deb126  sign-off      +39.1      0        +7.0     -         0      8,301
 35   e99ed2b  sign-off      +38.5      0        +7.7     11        0      8,311
+36   ffd8efd  sign-off      +38.5      0        +7.7     11        0      8,311
 ===  =======  ============  =========  =======  =======  ========  =====  ========
 
 Run 01 is the 9-bit row of the phase-width sweep (8 and 10 bits in its
@@ -101,6 +102,9 @@ power recovery step that was then dropped, and failed sign-off on 61 open
 nets. Run 34 signed off the layout of commit 1deb126, but the hand-off
 models' ``clk`` arrival missed 1.1's by 26.5 ps. Run 35 signed off the
 layout of commit e99ed2b with every project script passing and recorded
-its figures in ``signoff.csv``. The revision's power on the workload was
-57.87, 57.88 and 57.88 mW in runs 33 to 35, against 61.77 mW for 1.1 in
+its figures in ``signoff.csv``. Run 36 is the release run of release 1.3,
+``make signoff`` of all four levels from a clean checkout, which rebuilt
+the final DEFs of runs 13, 15, 30 and 35 exactly; its row gives the
+revision's figures. The revision's power on the workload was
+57.87, 57.88 and 57.88 mW in runs 33 to 36, against 61.77 mW for 1.1 in
 run 31.
