@@ -153,3 +153,4 @@ include signoff.mk
 include eco/eco.mk
 include grade/grade.mk
 include lp/lp.mk
+include eco2/eco2.mk
