@@ -25,9 +25,11 @@ RAMP_LATENCY = 7
 FILL_GUARD = 4
 HISTORY_DEPTH = 1024
 
-RELEASES = ('1.0', '1.1')
+RELEASES = ('1.0', '1.1', '1.4')
+STATUS_RELEASES = ('1.1', '1.4')
 LIMIT_BIT = 49
 HOLD_BIT = 50
+RAMP_BIT = 51
 
 INPUT_KEYS = {
     'rst_n': 1,
@@ -468,6 +470,7 @@ class Slice:
         self.schedule_origin = None
         self.limit_seen = False
         self.hold_seen = False
+        self.ramp_seen = False
         self.status_event = 0
         self.capture_taken = False
 
@@ -497,7 +500,22 @@ class Slice:
 
     def status_view(self):
         """Status bits that a snapshot takes in the current cycle, with its events."""
-        return (int(self.limit_seen) | int(self.hold_seen) << 1) | self.status_event
+        return self.status_held() | self.status_event
+
+    def status_held(self):
+        """Status bits held from earlier cycles, without the events of this one."""
+        return int(self.limit_seen) | int(self.hold_seen) << 1 | int(self.ramp_seen) << 2
+
+    def ramp_cut(self, cycle):
+        """A ramp starting in cycle would cut the running one short.
+
+        The running ramp has steps to go from its first cycle to the one
+        before its last, which is when the phase logic sees it running and
+        not finishing.
+        """
+        if self.ramp is None:
+            return False
+        return 0 <= cycle - self.ramp.start <= self.ramp.length - 2
 
     def take_capture(self):
         """The core answers a capture in the current cycle.
@@ -526,8 +544,8 @@ class Slice:
         their values in cycle n + 1. The keys error_counted, block_index and
         block_offset describe the error input of cycle n. status_set holds
         the status events raised in cycle n + 1 (bit 0 estimate limit, bit 1
-        integrator hold), and status the bits that a capture taken in that
-        cycle reports.
+        integrator hold, bit 2 ramp cut short), and status the bits that a
+        capture taken in that cycle reports.
         """
         for key in inp:
             if key not in INPUT_KEYS:
@@ -600,14 +618,18 @@ class Slice:
         if self.capture_taken:
             self.limit_seen = False
             self.hold_seen = False
+            self.ramp_seen = False
             self.capture_taken = False
         else:
             self.limit_seen |= bool(self.status_event & 1)
             self.hold_seen |= bool(self.status_event & 2)
+            self.ramp_seen |= bool(self.status_event & 4)
         limit, hold = events.get('status', (False, False))
         self.status_event = int(limit) | int(hold) << 1
         if 'ramp' in events:
             self.ramp = events['ramp']
+        if 'start' in events and self.ramp_cut(n + 1):
+            self.status_event |= 4
         if self.ramp is not None:
             self.phases = self.ramp.phases(n + 1)
 
@@ -643,9 +665,13 @@ class Slice:
         self.estimate_next = end
         self.integrator_next = integrator
         self._schedule(n + STATE_LATENCY, 'state', (end, integrator))
-        if self.release == '1.1':
+        if self.release in STATUS_RELEASES:
             limit = end in (PHASE_MAX, PHASE_MIN)
             self._schedule(n + STATUS_LATENCY, 'status', (limit, hold))
+
+        # The ramp start is seen one cycle before ramp cycle 0
+        if self.release == '1.4':
+            self._schedule(n + RAMP_LATENCY - 1, 'start', True)
 
         ramp = Ramp(n + RAMP_LATENCY, begin, end, self.block_length,
                     config.slice_clamped, self.slices)
