@@ -16,14 +16,20 @@ if ROOT not in sys.path:
     sys.path.insert(0, ROOT)
 
 from model.jc_model import (ACKNOWLEDGE_EDGES, DELAY_MIN, HOLD_BIT, LIMIT_BIT,  # noqa: E402
-                            PHASE_MAX, PHASE_MIN, SLICES, WITHDRAW_CYCLES, RingSide, Slice,
-                            edge_words, lagrange_terms, pack_errors, pack_samples,
+                            PHASE_MAX, PHASE_MIN, RAMP_BIT, SLICES, WITHDRAW_CYCLES, RingSide, Slice,
+                            PSUM_LATENCY, edge_words, lagrange_terms, pack_errors, pack_samples,
                             partial_sum, phase_fields, round_half_away, to_signed,
                             to_unsigned, unpack_samples, update_word)
 
 CASE_DIR = os.path.join(ROOT, 'tests', 'cases')
-RELEASE_CASE_DIR = {'1.0': CASE_DIR, '1.1': os.path.join(ROOT, 'eco', 'cases')}
-RELEASE_DESIGN = {'1.0': 'design.json', '1.1': 'eco/parakou_jc_eco1.json'}
+RELEASE_CASE_DIR = {'1.0': CASE_DIR, '1.1': os.path.join(ROOT, 'eco', 'cases'),
+                    '1.4': os.path.join(ROOT, 'eco2', 'cases')}
+RELEASE_DESIGN = {'1.0': 'design.json', '1.1': 'eco/parakou_jc_eco1.json',
+                  '1.4': 'eco2/parakou_jc_eco2.json'}
+
+# Each release's bench reads its own folder first and then those of the
+# releases before it, so it gets a run file only where the content differs.
+RELEASE_BEFORE = {'1.1': '1.0', '1.4': '1.1'}
 
 # A speed grade carries the function of one release on a receive path of
 # its own slice count, with its own core period.
@@ -72,6 +78,7 @@ MAX_ROWS = 65536
 
 FLAG_WORKLOAD = 1
 FLAG_LATENCY = 2
+FLAG_RAMP_TAKES = 4
 
 OP_RESET = 1 << 0
 OP_CAPTURE = 1 << 1
@@ -93,7 +100,12 @@ SCRIPT_MAX_STEPS = 61
 OP_KIND_STATUS = 2
 STATUS_CLASS_BITS = 72
 STATUS_MAX_CLASSES = 5
-STATUS_MASK = 1 << LIMIT_BIT | 1 << HOLD_BIT
+STATUS_MASK = 1 << LIMIT_BIT | 1 << HOLD_BIT | 1 << RAMP_BIT
+
+# Bit 51 of each class takes four bits of the op's unused expected word:
+# reported, left, first event in the take cycle, and event in the next cycle.
+RAMP_CLASS_LOW = 400
+RAMP_CLASS_BITS = 4
 
 # ----------------------------------------------------------------------------
 # Timing assumptions of the testbench
@@ -277,6 +289,7 @@ class Case:
         for watch in status:
             watch['words'].append(self.model.capture_word())
             watch['raised'].append(self.outputs[-1]['status_set'])
+            watch['held'].append(self.model.status_held())
             if cycle == watch['last']:
                 self.model.take_capture()
 
@@ -570,7 +583,7 @@ class Case:
         self.ops.append(op)
         self.ring_free = deadline + 1
         self.status_watches.append({'op': op, 'first': first, 'last': last,
-                                    'words': [], 'raised': [], 'set': []})
+                                    'words': [], 'raised': [], 'set': [], 'held': []})
         self.ring_word = shift
         self.ring_exact = True
         return first, last
@@ -611,25 +624,30 @@ class Case:
             carry = 0
             for value in watch['set'][index:-1]:
                 carry |= value
+            report = word >> RAMP_BIT & 1
+            ramp = report | (carry >> 2 & 1) << 1 \
+                | (watch['raised'][index] >> 2 & ~watch['held'][index] >> 2 & 1) << 2 \
+                | int(not report and watch['set'][index] >> 2 & 1) << 3
             cycles.append({'estimate': word & MASK32, 'report': word >> LIMIT_BIT & 3,
-                           'carry': carry, 'exact': watch['raised'][index]})
+                           'carry': carry & 3, 'exact': watch['raised'][index] & 3,
+                           'ramp': ramp})
+        fields = ('report', 'carry', 'exact', 'ramp')
         classes = []
         for cycle in cycles:
-            key = (cycle['report'], cycle['carry'], cycle['exact'])
-            if classes and (classes[-1]['report'], classes[-1]['carry'], classes[-1]['exact']) == key:
+            key = tuple(cycle[field] for field in fields)
+            if classes and tuple(classes[-1][field] for field in fields) == key:
                 group = classes[-1]
                 group['low'] = min(group['low'], cycle['estimate'])
                 group['high'] = max(group['high'], cycle['estimate'])
             else:
-                classes.append({'low': cycle['estimate'], 'high': cycle['estimate'],
-                                'report': cycle['report'], 'carry': cycle['carry'],
-                                'exact': cycle['exact']})
+                classes.append(dict(cycle, low=cycle['estimate'], high=cycle['estimate']))
         if len(classes) > STATUS_MAX_CLASSES:
             raise RuntimeError(f'{self.name}: status op at {op["start"]} has {len(classes)} classes')
         for cycle in cycles:
             match = next(group for group in classes
                          if group['low'] <= cycle['estimate'] <= group['high'])
-            if (match['report'], match['carry']) != (cycle['report'], cycle['carry']):
+            if (match['report'], match['carry'], match['ramp'] & 3) != \
+                    (cycle['report'], cycle['carry'], cycle['ramp'] & 3):
                 raise RuntimeError(f'{self.name}: status op at {op["start"]}: estimate '
                                    f'{cycle["estimate"]:08x} belongs to two classes')
         op['expect'] = common.pop() << 32
@@ -690,7 +708,7 @@ class Case:
         open_chain = False
         for op in self.ops:
             if op.get('kind') == OP_KIND_STATUS:
-                open_chain = any(group['carry'] for group in op['classes'])
+                open_chain = any(group['carry'] or group['ramp'] & 2 for group in op['classes'])
             elif open_chain and (op['capture'] == 'fresh' or op.get('takes')):
                 raise RuntimeError(f'{self.name}: capture at {op["start"]} after a status op '
                                    f'that leaves bits')
@@ -764,6 +782,7 @@ class Case:
                     entry = group['low'] | group['high'] << 32 | group['report'] << 64 \
                         | group['carry'] << 66 | group['exact'] << 68
                     value |= entry << (STATUS_CLASS_BITS * index)
+                    value |= group['ramp'] << (RAMP_CLASS_LOW + RAMP_CLASS_BITS * index)
             if op.get('kind') == OP_KIND_SCRIPT:
                 value |= OP_KIND_SCRIPT << 376 | len(op['script']) << 368
                 for index, (command, out) in enumerate(zip(op['script'], op['outs'])):
@@ -1608,9 +1627,13 @@ def run_status():
         plain = target - model.estimate_next - model.integrator_next
         case.combined_sum(plain - (plain >> 24))
 
+    # From release 1.4 each sum of a window but the first cuts a ramp short.
+    # The sums start four cycles earlier there, so that bit 51 is set before
+    # the window and adds no class.
+    lead = 10 if case.release == '1.4' else 6
     for index, offset in enumerate([9] * 15 + [None]):
         start = base + index * spacing
-        case.advance_to(start - 6)
+        case.advance_to(start - lead)
         first, last = case.status_capture(start, case.rng.getrandbits(64))
         while case.cycle <= last:
             position = case.cycle - start + 8
@@ -1705,7 +1728,7 @@ def run_capture_update():
 
     def capture(bits, **fields):
         """Capture given with an update of fields, then the whole answer shifted out."""
-        if model.status_view() != bits:
+        if model.status_view() & 3 != bits:
             raise RuntimeError(f'capture_update: bits {model.status_view()} before the capture, '
                                f'planned {bits}')
         case.ring(shift=configure(**fields), update=True, capture='fresh', capture_at_update=True)
@@ -1760,6 +1783,228 @@ def run_capture_update():
     return case
 
 
+def run_ramp_cut():
+    case = Case('ramp_cut', 115, FLAG_RAMP_TAKES, 'status bit 51, ramp cut short')
+    case.reset(12)
+    model = case.model
+    planned = []
+    unit = 1 << 30
+    direct = dict(proportional_gain=1)
+
+    def configure(**fields):
+        return update_word(delay=11, slice=16, **fields)
+
+    def commit(combined_sum, **fields):
+        case.ring(shift=configure(**fields), update=True)
+        case.advance_to(case.commit_ready)
+        case.combined_sum(combined_sum, commit=1)
+
+    def capture(bit, **fields):
+        """Fresh capture, shifted out by random bits or given with an update."""
+        if fields:
+            case.ring(shift=configure(**fields), update=True, capture='fresh',
+                      capture_at_update=True)
+        else:
+            case.ring(capture='fresh')
+        planned.append((case.watches[-1], bit))
+        case.ring(shift=case.rng.getrandbits(64))
+        case.advance_to(case.ring_free)
+
+    def early(gap=5, value=unit // 16):
+        """A sum, then one gap cycles later while its ramp runs."""
+        case.combined_sum(value)
+        case.advance(gap - 1)
+        case.combined_sum(-value // 2)
+        case.advance(20)
+
+    def top(after_block):
+        """The top closes the loop with each sum that many cycles after its block.
+
+        It pauses for two blocks first, because a shorter delay would
+        otherwise bring one sum early.
+        """
+        case.sums = no_sums(case.rng)
+        case.advance(40)
+        case.sums = LoopTop(case, delay=after_block - PSUM_LATENCY)
+
+    # One sum per block at a fixed length, with a short and a long combiner
+    # delay: ramps join end to end and never set the bit
+    gains = dict(proportional_gain=150, proportional_shift=3, integral_gain=60, integral_shift=8)
+    case.ring(shift=configure(length_code=0, **gains), update=True)
+    case.want_commit()
+    top(12)
+    case.advance_to(case.commit_ready)
+    settle_commit(case)
+    case.advance(300)
+    capture(0)
+    top(20)
+    case.advance(300)
+    capture(0)
+
+    # Lengthening from 16 to 32 cycles with the sum 12 cycles after its
+    # block: the last sum of a 16-cycle block lands in the first 32-cycle
+    # one and joins the ramp before it
+    top(12)
+    case.ring(shift=configure(length_code=1, **gains), update=True)
+    case.want_commit()
+    case.advance_to(case.commit_ready)
+    settle_commit(case)
+    case.advance(200)
+    capture(0)
+
+    # Back to 16, then to 32 with the sum 20 cycles after its block: two
+    # sums of 16-cycle blocks land in one 32-cycle block, so the first
+    # 32-cycle ramp is cut
+    case.ring(shift=configure(length_code=0, **gains), update=True)
+    top(20)
+    case.want_commit()
+    case.advance_to(case.commit_ready)
+    settle_commit(case)
+    case.advance(200)
+    capture(0)
+    case.ring(shift=configure(length_code=1, **gains), update=True)
+    case.want_commit()
+    case.advance_to(case.commit_ready)
+    settle_commit(case)
+    cuts = []
+    for _ in range(200):
+        cuts += [case.cycle] if case.step()['status_set'] & 4 else []
+    if len(cuts) != 1:
+        raise RuntimeError(f'ramp_cut: lengthening raised {len(cuts)} events')
+    case.stats['lengthening_event'] = cuts[0]
+    capture(1)
+    capture(0)
+    case.sums = no_sums(case.rng)
+
+    # Early sums, reported once
+    commit(0, **direct)
+    case.advance(40)
+    capture(0)
+    early()
+    capture(1)
+    capture(0)
+    early(gap=1)
+    early(gap=15)
+    capture(1)
+
+    # A frozen sum while a ramp runs, and frozen sums back to back
+    case.ring(shift=configure(freeze=1, **direct), update=True)
+    case.advance_to(case.commit_ready)
+    case.combined_sum(unit // 8)
+    held = model.estimate_next
+    case.advance(4)
+    case.combined_sum(unit // 8, commit=1)
+    for _ in range(6):
+        case.combined_sum(unit // 8)
+    case.advance(30)
+    if model.estimate != held:
+        raise RuntimeError('ramp_cut: a frozen sum moved the estimate')
+    capture(0)
+
+    # The sum that releases the freeze starts a ramp, and an early one cuts it
+    commit(unit // 8, **direct)
+    case.advance(30)
+    capture(0)
+    early(gap=3)
+
+    # Status with an update
+    capture(1, **direct)
+    capture(0)
+
+    # Core reset while a ramp runs, with the bit set
+    early(gap=8)
+    case.combined_sum(unit // 4)
+    case.advance(5)
+    t0 = case.reset(4)
+    case.advance_to(t0)
+    case.combined_sum(unit // 8, commit=1, early_commit=True)
+    case.advance(100)
+    capture(0)
+
+    # Early sum accepted just before rst_n falls, its event due after the
+    # core is in reset
+    commit(0, **direct)
+    case.advance(40)
+    case.combined_sum(unit // 8)
+    case.advance(1)
+    case.combined_sum(unit // 8)
+    t0 = case.reset(3)
+    case.advance_to(t0 + 100)
+    commit(0, **direct)
+    case.advance(40)
+    capture(0)
+
+    # A capture withdrawn in a core reset, a capture refused at once with an
+    # early sum in the cycle rst_n falls, then early sums after each reset
+    early()
+    case.advance_to(case.ring_free)
+    case.ring(start=case.cycle + 6, capture='stale')
+    case.reset(60)
+    case.advance_to(case.ring_free)
+    commit(0, **direct)
+    case.advance(40)
+    early()
+    capture(1)
+    case.ring(start=case.cycle + 60, capture='stale', at_once=True,
+              shift=case.rng.getrandbits(64))
+    case.combined_sum(unit // 8)
+    case.combined_sum(unit // 8, rst_n=0)
+    case.reset(99)
+    case.advance_to(case.ring_free)
+    commit(0, **direct)
+    case.advance(40)
+    early(gap=2)
+    capture(1)
+
+    # A ring reset loses the answer and the bit that it carried
+    early()
+    case.script([{'capture': True}, {'reset': True}] + [{}] * 8)
+    case.advance_to(case.ring_free)
+    capture(0)
+
+    # Captures in t + 5 and t + 6 of an early sum t. Each status op has a sum
+    # in cycle start + 8 and one in every cycle from start + 9 (t) to three
+    # cycles before its last, so that every take cycle from t + 2 on reads
+    # its own estimate. Each meets the ring edge up to one cycle earlier
+    # than the one before, so fifteen of them take their captures across a
+    # whole ring period, t + 5 and t + 6 among them. A status op without
+    # sums follows each, reports the events left after the window and
+    # clears the bit for the next, and a sum before it brings the estimate
+    # below the next op's range (classes compare the estimate unsigned).
+    single = math.ceil((STATUS_RING_STEPS + 1) * case.ring_cycles) + COMMIT_WAIT + 4
+    spacing = case.sweep_spacing(15, shortest=2 * single + 6)
+
+    def steer(target):
+        case.combined_sum(target - model.estimate_next - model.integrator_next)
+
+    steer(unit // 8)
+    case.advance(30)
+    base = max(case.cycle + 10, case.ring_free + 10)
+
+    for index in range(15):
+        start = base + index * spacing
+        case.advance_to(start - 6)
+        first, last = case.status_capture(start, case.rng.getrandbits(64))
+        while case.cycle <= last:
+            if start + 8 <= case.cycle <= last - 3:
+                steer(unit // 4 + ((case.cycle - start + 8) << 16))
+            else:
+                case.step()
+        case.advance(30)
+        steer(unit // 8)
+        case.advance_to(case.ring_free)
+        case.status_capture(case.cycle + 6, case.rng.getrandbits(64))
+    case.advance_to(case.ring_free + 10)
+
+    for watch, bit in planned:
+        found = {value >> RAMP_BIT & 1 for value in watch['values']}
+        if found != {bit}:
+            raise RuntimeError(f'ramp_cut: capture at {watch["first"]} holds {found}, planned {bit}')
+    case.stats['captures'] = len(planned)
+    case.stats['status_ops'] = len(case.status_watches)
+    return case
+
+
 RUNS = {
     'workload': run_workload,
     'latency': run_latency,
@@ -1775,11 +2020,13 @@ RUNS = {
     'reset_capture': run_reset_capture,
     'status': run_status,
     'capture_update': run_capture_update,
+    'ramp_cut': run_ramp_cut,
 }
 
 
-# Runs of one release only
-RELEASE_RUNS = {'1.0': [], '1.1': ['status', 'capture_update']}
+# Runs of one release and those after it
+RELEASE_RUNS = {'1.0': [], '1.1': ['status', 'capture_update'],
+                '1.4': ['status', 'capture_update', 'ramp_cut']}
 
 
 def build(name, release, grade=None):
@@ -1808,7 +2055,8 @@ def main():
                         help='speed grade: every run that its design file names, with its '
                              'release, slice count and core period')
     parser.add_argument('--out', help='output folder (default: tests/cases for 1.0, '
-                                      'eco/cases for 1.1, the grade\'s own folder)')
+                                      'eco/cases for 1.1, eco2/cases for 1.4, the grade\'s '
+                                      'own folder)')
     args = parser.parse_args()
 
     release = GRADES[args.grade]['release'] if args.grade else args.release
@@ -1833,8 +2081,10 @@ def main():
         out = args.out or RELEASE_CASE_DIR[release]
     os.makedirs(out, exist_ok=True)
 
-    # A later release writes a run only where its content differs from 1.0.
-    # A grade writes every run, because its bench reads its own folder alone.
+    # A later release writes a run only where its content differs from that
+    # of the release before it. A grade writes every run, because its bench
+    # reads its own folder alone.
+    before = RELEASE_BEFORE.get(release)
     failed = []
     for name in names:
         path = os.path.join(out, f'{name}.hex')
@@ -1847,11 +2097,12 @@ def main():
             failed.append(name)
             continue
         lines = case.content()
-        if not args.grade and release != '1.0' and name in shared \
-                and build(name, '1.0').content() == lines:
+        earlier = shared + RELEASE_RUNS.get(before, [])
+        if not args.grade and before and name in earlier \
+                and build(name, before).content() == lines:
             if os.path.exists(path):
                 os.remove(path)
-            print(f'{name}: same as release 1.0, no file')
+            print(f'{name}: same as release {before}, no file')
             continue
         path = case.write(out, lines)
         summary = ', '.join(f'{key} {value}' for key, value in case.stats.items())
