@@ -154,3 +154,4 @@ include eco/eco.mk
 include grade/grade.mk
 include lp/lp.mk
 include eco2/eco2.mk
+include eco2/function.mk
