@@ -20,6 +20,9 @@ picoseconds, words and ordering of release 1.1. Seen from the ports it
 differs only in the range of the slice index (section 4) and in the lane
 phases that follow from it (specification, section 7.2).
 
+Release 1.4 adds bit 51 of the capture word, ramp cut short, and changes
+nothing else at the ports. It is the level ``parakou_jc_eco2``.
+
 2 Ports
 =======
 
@@ -175,15 +178,18 @@ Bits       Field
            (release 1.1; zero in 1.0)
 50         integrator hold since the previous answered capture
            (release 1.1; zero in 1.0)
-61:51      zero
+51         ramp cut short since the previous answered capture
+           (release 1.4; zero in 1.0 and 1.1)
+61:52      zero
 62         pending copy written since the core reset
 63         fresh: the core answered this capture
 =========  ===========================================================
 
 A capture that is refused while the core is in reset, or withdrawn
-unanswered, loads a word that is all zero, bit 63 included. Bits 49 and 50
-are sticky. The specification's section 7.4 says which update sets them and
-when the answered capture that reports them clears them.
+unanswered, loads a word that is all zero, bit 63 included. Bits 49 to 51
+are sticky. The specification's section 7.4 says which event sets each and
+when the answered capture that reports them clears them. Bit 51 can reach
+the capture word up to three cycles after the estimate that goes with it.
 
 4.3 Ring commands
 -----------------
@@ -255,16 +261,30 @@ commit in the cycle a block starts           that block keeps the old
 commit and a combined sum                    the sum uses the new gains,
                                              freeze and slice index
 combined sum while a ramp runs               new ramp from the old ramp's
-                                             end point
+                                             end point; bit 51 set in cycle
+                                             *t* + 6 (release 1.4)
+combined sum whose ramp starts in the last   ramps join end to end; bit 51
+cycle of the running ramp                    not set
 combined sums in consecutive cycles          applied in order, each to the
                                              result of the one before
 status event in the cycle in which the       reported by this capture
 core takes a capture (release 1.1)           with the estimate it belongs
-                                             to; both bits clear
-core reset during a capture (release 1.1)    both status bits cleared; an
+                                             to; every status bit clears
+capture in cycle *t* + 3 to *t* + 5 of a     carries *E*' without bit 51,
+sum that cuts a ramp (release 1.4)           which the next answered
+                                             capture reports
+frozen sum while a ramp runs                 the ramp runs on; no status
+                                             bit set
+commit that lengthens the block, one sum     bit 51 set when a sum arrives
+per block (release 1.4)                      more than the old block length
+                                             after its block's last cycle
+core reset during a capture (release 1.1)    every status bit cleared; an
                                              answer that the master
                                              discards loses the events it
                                              carried
+core reset while a ramp runs                 ramp stopped and bit 51
+                                             cleared; the first sum after
+                                             T0 cuts nothing
 ring reset during a capture (release 1.1)    answer lost with the status
                                              bits that it carried
 commit that changes *D*                      errors ignored until

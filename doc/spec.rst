@@ -541,6 +541,63 @@ loses a capture answer (section 9.3) loses the bits that the answer carried,
 since the core cleared them when it answered; the ring master, which gives
 the ring reset, treats the status since its previous capture as unknown.
 
+Release 1.4 adds a third sticky bit, ramp cut short (bit 51). It is set
+when a combined sum starts its ramp while the ramp of the sum before still
+has steps to go, so that the lanes jump by what remained (section 7.2). In
+releases 1.0 and 1.1 the bit is zero.
+
+A sum accepted with freeze clear in cycle *t* starts its ramp in cycle
+*t* + 6, one cycle before ramp cycle 0. The start cuts the running ramp
+short when that ramp is in one of its cycles 0 to *L*\ :sub:`r` - 2, with
+*L*\ :sub:`r` the running ramp's own length, and the event is raised in
+cycle *t* + 6. A start in the last cycle of the running ramp or later cuts
+nothing. Counted in sums, a sum accepted *k* cycles after the last sum that
+started a ramp raises the event when 1 ≤ *k* ≤ *L*\ :sub:`r` - 1.
+
+The bit follows the rules of bits 49 and 50 otherwise. It holds the event
+from edge *t* + 7, a snapshot takes it together with the event of the
+cycle in which the core takes the capture, and it clears at the edge at
+which the snapshot loads and on a core reset. A capture that is refused or
+withdrawn leaves it as it is. The event is therefore reported by the first
+answered capture that the core takes in cycle *t* + 6 or later. Because
+*E*' is visible from cycle *t* + 3, a capture taken in cycle *t* + 3 to
+*t* + 5 carries *E*' without its bit 51, which the next answered capture
+reports. Bit 51 can trail the estimate by up to three cycles, and the rule
+that estimate and status describe the same updates does not hold for it.
+
+The table gives the bit for the ways in which the top can deliver sums.
+
+=======================================  ====================================
+Sums                                     Bit 51
+=======================================  ====================================
+one per block, block length unchanged    never set, since each ramp starts in
+                                         the last cycle of the ramp before
+fewer than one per block, or late        never set
+*k* cycles after the last sum that       set in cycle *t* + 6
+started a ramp, 1 ≤ *k* ≤ *L*\ :sub:`r`
+\- 1
+frozen                                   never set, the frozen sum starts no
+                                         ramp and the running ramp goes on
+one per block, across a commit that      set once when a sum arrives more
+lengthens the block                      than the old block length after the
+                                         last cycle of its block
+one per block, across a commit that      never set
+shortens the block
+accepted before a core reset that        never set, and the reset clears the
+drops it                                 bit and stops the ramp
+=======================================  ====================================
+
+A commit that lengthens the block can set the bit although the top sends
+exactly one sum per block. With an old length *L* and sums that arrive *d*
+cycles after the last cycle of their block, *d* > *L* brings the sums of
+the last two old blocks into the first block of the new length. Both ramps
+then take the new length, and the second starts *L* cycles after the first.
+The lanes do jump, so the bit reports it, and the ring master must read the
+first answered capture after a commit that lengthens the block with this in
+mind. Otherwise the bit shows sums that come early, from a block length
+that differs between the slices and the combiner or from a fault of the
+combiner. Sums that come late or not at all never set it.
+
 7.5 Loop gains on a path of 25 slices
 -------------------------------------
 
