@@ -8,6 +8,9 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDefUnits]
 
+# A level may add spare cells here, so that their flops join the chains.
+if {[info exists spare_script]} { source $spare_script }
+
 # ============================================================================
 # Scan flops and their clocks
 # ============================================================================

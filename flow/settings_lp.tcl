@@ -29,6 +29,51 @@ set dont_use_cells {
 }
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# Spare groups join the placement after global placement, ahead of the scan
+# chains (flow/scan_stitch.tcl), so that a later fix can be made in metal.
+set spare_script flow/spares.tcl
+
+# An 8 by 5 grid puts every register of run 35 within 22.4 um (Manhattan)
+# of a group, grid points on an SRAM moved beside it, against the 25 um
+# that the groups must reach.
+set spare_grid_columns 8
+set spare_grid_rows    5
+set spare_reach        25
+
+# kind  master  count; each group also has its own tie cell
+set spare_cells {
+    flop   SDFHx1_ASAP7_75t_L   2
+    nand2  NAND2x1_ASAP7_75t_L  2
+    nor2   NOR2x1_ASAP7_75t_L   2
+    inv    INVx1_ASAP7_75t_L    2
+    aoi21  AOI21x1_ASAP7_75t_L  1
+    oai21  OAI21x1_ASAP7_75t_L  1
+    xor2   XOR2x2_ASAP7_75t_L   1
+    buf    BUFx2_ASAP7_75t_L    1
+    hb     HB1xp67_ASAP7_75t_L  1
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+
+# One more group beside each cluster of control and recursion registers,
+# where a late fix is most likely. The group beside the ring has its flops
+# on ring_clk, so that a fix there leaves the trees and chains as they are.
+# name  clock  registers
+set spare_clusters {
+    u_config      clk       ^u_config[.]
+    u_ring        ring_clk  ^u_ring[.]
+    u_phase       clk       ^u_phase[.](integ|estimate|ramp_[a-z]+|commit|u[0-9]_valid)_q
+    u_ted         clk       ^u_ted[.](block_[a-z]+|end_code|stage_[a-z]+|err_valid|psum_valid|clear_copy|add_copy|shift_sel)_q
+    u_lane0       clk       ^u_lane0[.]stage_valid_q
+    u_lane1       clk       ^u_lane1[.]stage_valid_q
+    u_lane2       clk       ^u_lane2[.]stage_valid_q
+    u_lane3       clk       ^u_lane3[.]stage_valid_q
+    u_delay_line  clk       ^u_delay_line[.](cycle|sram_addr|read_offset|delay_seen|fill_wait|restart|rd_ok|sram_ce|sram_we)_q
+}
+
+# ============================================================================
 # Clock tree
 # ============================================================================
 

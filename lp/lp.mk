@@ -12,9 +12,15 @@ LP_LIMITS  = signoff/$(DESIGN)_$(LP_NAME).limits.toml
 # are made at 8 threads, and a layout repeats exactly only at a fixed
 # count, so the count is pinned.
 LP_THREADS = 8
+
+# The revision's settings read the spare cell script, so it joins the
+# files whose content stamps each layout stage.
+LP_STAGE_FILES = flow/settings.tcl constraints/func.sdc flow/settings_$(LP_NAME).tcl flow/spares.tcl
+
 LP_LEVEL   = BUILD=$(LP_DIR) LP_DIR=$(LP_DIR) ECO_DIR=$(ECO_DIR) DESIGN_JSON=$(ECO_DESIGN) THREADS=$(LP_THREADS) \
              LEVEL_SETTINGS=flow/settings_$(LP_NAME).tcl SYNTH_SDC=constraints/synthesis_$(LP_NAME).sdc \
-             SYNTH_VTS='LVT SLVT RVT' SIGNOFF_CONFIG=$(LP_CONFIG) SIGNOFF_DIR=build/signoff/$(DESIGN)_$(LP_NAME)
+             SETTINGS='$(LP_STAGE_FILES)' SYNTH_VTS='LVT SLVT RVT' SIGNOFF_CONFIG=$(LP_CONFIG) \
+             SIGNOFF_DIR=build/signoff/$(DESIGN)_$(LP_NAME)
 
 .PHONY: lp-synth lp-place lp-global-route lp-gds lp-ci-flow lp-bench-runs lp-check-floorplan test-lp-check-floorplan
 .PHONY: signoff-lp handoff-lp lp-picture
