@@ -123,7 +123,7 @@ def read_def(path, masters=None):
     special = text[text.find("\nSPECIALNETS"):text.find("\nEND SPECIALNETS")]
     special_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d)", special))
     blockages = sorted(" ".join(item.split()) for item in parts["BLOCKAGES"])
-    return {"die": die, "rows": rows, "components": components, "pins": pins, "nets": nets,
+    return {"units": units, "die": die, "rows": rows, "components": components, "pins": pins, "nets": nets,
             "special_layers": special_layers, "blockages": blockages}
 
 
@@ -344,6 +344,164 @@ def check_ring_chains(report, chains, allowed):
                  + ("" if not outside else ": also " + ", ".join(outside)))
 
 
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+SPARE = re.compile(r"^(spare_g\d\d)_(\w+)$")
+
+
+def spare_plan(settings):
+    """Expected cells of a group by part name, and the clusters as
+    (name, clock) pairs."""
+    cells = settings["spare_cells"]
+    parts = {}
+    for kind, master, count in zip(cells[0::3], cells[1::3], cells[2::3]):
+        for index in range(int(count)):
+            parts["%s_%d" % (kind, index)] = master
+    parts["tie"] = settings["spare_tie"]
+    clusters = settings["spare_clusters"]
+    return parts, list(zip(clusters[0::3], clusters[1::3]))
+
+
+def clock_source(net, layout, pin_net, driver_of):
+    """Port at the root of a clock net and whether only buffers and
+    inverters lie between."""
+    plain = True
+    for _ in range(64):
+        ports = [pin for inst, pin in layout["nets"].get(net, []) if inst == "PIN"]
+        if ports:
+            return ports[0], plain
+        driver = driver_of.get(net)
+        if driver is None:
+            return None, plain
+        master = layout["components"][driver[0]]["master"]
+        if not re.match(r"(BUF|INV)", master):
+            plain = False
+        net = pin_net.get((driver[0], "A")) or pin_net.get((driver[0], "CLK"))
+    return None, plain
+
+
+def legal_position(x, y, keepouts, core):
+    """Where legalization puts a register that global placement left over a
+    keep-out: the nearest edge of it inside the core."""
+    for x0, y0, x1, y1 in keepouts:
+        if x0 < x < x1 and y0 < y < y1:
+            edges = [(x0, y), (x1, y), (x, y0), (x, y1)]
+            edges = [(ex, ey) for ex, ey in edges if core[0] < ex < core[2] and core[1] < ey < core[3]]
+            return min(edges, key=lambda edge: abs(edge[0] - x) + abs(edge[1] - y))
+    return x, y
+
+
+def check_spares(report, layout, chains, settings, sizes):
+    parts, clusters = spare_plan(settings)
+    expected = int(settings["spare_grid_columns"]) * int(settings["spare_grid_rows"]) + len(clusters)
+    groups = {}
+    for name, component in layout["components"].items():
+        match = SPARE.match(name)
+        if match and not name.endswith("_tie_lo"):
+            groups.setdefault(match.group(1), {})[match.group(2)] = name
+    report.check(len(groups) == expected, "%d spare groups against %s x %s on the grid and %d beside clusters"
+                 % (len(groups), settings["spare_grid_columns"], settings["spare_grid_rows"], len(clusters)))
+
+    wrong = []
+    by_type = {}
+    for group, members in sorted(groups.items()):
+        if set(members) != set(parts):
+            wrong.append("%s holds %s" % (group, " ".join(sorted(members))))
+            continue
+        for part, name in members.items():
+            master = layout["components"][name]["master"]
+            by_type[master] = by_type.get(master, 0) + 1
+            if master != parts[part]:
+                wrong.append("%s is a %s" % (name, master))
+    report.check(groups and not wrong, "every group holds its own cells: " + (", ".join(
+        "%d %s" % (count, master.replace("_ASAP7_75t_L", "")) for master, count in sorted(by_type.items())) or "none")
+        + ("" if not wrong else ": " + ", ".join(wrong[:4])))
+
+    # Inputs on the group's tie net and outputs open; flops take SE and CLK.
+    pin_net = {}
+    pins_of = {}
+    driver_of = {}
+    for net, terminals in layout["nets"].items():
+        for inst, pin in terminals:
+            pin_net[(inst, pin)] = net
+            pins_of.setdefault(inst, {})[pin] = net
+            if pin in ("Y", "GCLK"):
+                driver_of[net] = (inst, pin)
+    loose = []
+    for group, members in sorted(groups.items()):
+        tie = group + "_tie_lo"
+        if pin_net.get((members.get("tie"), "L")) != tie:
+            loose.append("%s has no tie net" % group)
+        for part, name in members.items():
+            pins = pins_of.get(name, {})
+            if part.startswith("flop"):
+                if pins.get("D") != tie or "SE" not in pins or "CLK" not in pins:
+                    loose.append("%s pins %s" % (name, sorted(pins.items())))
+            elif part != "tie":
+                outputs = [pin for pin in pins if pin == "Y"]
+                inputs = [pin for pin, net in pins.items() if pin != "Y" and net != tie]
+                if outputs or inputs:
+                    loose.append(name)
+    report.check(not loose, "spare inputs tied to their group's tie net, outputs open"
+                 + ("" if not loose else ": " + ", ".join(loose[:4])))
+
+    # Flops beside a ring_clk cluster on ring_clk, all others on clk, and
+    # none of them behind a clock gate
+    ring_groups = ["spare_g%02d" % (expected - len(clusters) + index + 1)
+                   for index, (name, clock) in enumerate(clusters) if clock == "ring_clk"]
+    misclocked = []
+    ring_flops = []
+    for group, members in sorted(groups.items()):
+        wanted = "ring_clk" if group in ring_groups else "clk"
+        for part, name in members.items():
+            if not part.startswith("flop"):
+                continue
+            port, plain = clock_source(pin_net.get((name, "CLK")), layout, pin_net, driver_of)
+            if port != wanted or not plain:
+                misclocked.append("%s on %s%s" % (name, port, "" if plain else " through a gate"))
+            if wanted == "ring_clk":
+                ring_flops.append(name)
+    report.check(groups and not misclocked, "spare flops on ungated clocks, %d on ring_clk (%s)"
+                 % (len(ring_flops), ", ".join(ring_groups)) + ("" if not misclocked else ": " + ", ".join(misclocked[:4])))
+
+    # Ring spares in the ring_clk part of their chain, ahead of its lockup latch
+    behind = []
+    for flop in ring_flops:
+        for chain in chains:
+            if flop in chain["flops"] and (chain["ring"] is None or chain["flops"].index(flop) >= chain["ring"]):
+                behind.append("%s in chain %d" % (flop, chain["number"]))
+    placed = [flop for flop in ring_flops if any(flop in chain["flops"] for chain in chains)]
+    report.check(ring_flops and len(placed) == len(ring_flops) and not behind,
+                 "ring_clk spare flops at the head of their chains, ahead of the lockup latch"
+                 + ("" if not behind else ": " + ", ".join(behind)))
+
+    # Largest distance from a register to the centre of the nearest group
+    def centre(name):
+        component = layout["components"][name]
+        width, height = sizes[component["master"]]
+        return component["x"] + width / 2, component["y"] + height / 2
+
+    centres = []
+    for group, members in groups.items():
+        points = [centre(name) for name in members.values()]
+        centres.append((sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)))
+    keepouts = [tuple(float(v) / layout["units"] for v in re.findall(r"-?\d+", blockage)[:4]) for blockage in layout["blockages"]]
+    core = core_box(layout)
+    farthest, farthest_name = 0.0, None
+    for name, component in layout["components"].items():
+        if SPARE.match(name) or not re.match(r"(DFF|SDF)", component["master"]):
+            continue
+        x, y = legal_position(*centre(name), keepouts, core)
+        nearest = min(abs(x - cx) + abs(y - cy) for cx, cy in centres) if centres else float("inf")
+        if nearest > farthest:
+            farthest, farthest_name = nearest, name
+    reach = float(settings["spare_reach"])
+    report.check(farthest <= reach, "largest register to spare group distance %.1f um (%s) against %g um"
+                 % (farthest, farthest_name, reach))
+
+
 def check_layers(report, layout, settings):
     signal = settings["signal_layers"]
     top = int(signal[1].lstrip("M"))
@@ -390,6 +548,8 @@ def main():
         check_chains(report, layout, chains, settings)
         if args.ring_chains:
             check_ring_chains(report, chains, args.ring_chains)
+        if "spare_grid_columns" in settings:
+            check_spares(report, layout, chains, settings, sizes)
         check_layers(report, layout, settings)
     except (OSError, KeyError, IndexError, ValueError, AttributeError, TypeError) as error:
         report.check(False, "check could not run: %r" % error)

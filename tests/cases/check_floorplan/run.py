@@ -77,6 +77,15 @@ def moved_sram(text):
     return moved
 
 
+# Every spare cell taken out of the components
+def without_spares(text):
+    start, end = text.index("\nCOMPONENTS "), text.index("\nEND COMPONENTS")
+    components, count = re.subn(r"^\s*- spare_g\d\d_\S+ .*?;\n", "", text[start:end], flags=re.M | re.S)
+    if count == 0:
+        raise ValueError("no spare cells")
+    return text[:start] + components + text[end:]
+
+
 # The ring count of the last allowed chain that holds ring_clk flops is
 # swapped with that of the next chain outside the allowed ones.
 def ring_elsewhere(text, allowed):
@@ -120,6 +129,8 @@ def main():
         level = open(args[end - 1]).read()
         cases.append(("wider SRAM keep-out", "--settings", lambda text: text + "\nset sram_halo 3.0\n", level,
                       "FAIL  floorplan settings of", "sram_halo 3.0"))
+        if re.search(r"^set\s+spare_grid_columns\s", level, re.M):
+            cases.append(("layout without spares", "--def", without_spares, layout, "FAIL  0 spare groups", "against"))
     if "--ring-chains" in args:
         allowed = [int(value) for value in args[slice(*values(args, "--ring-chains"))]]
         chain_list = open(args[values(args, "--chains")[0]]).read()
