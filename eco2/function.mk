@@ -4,7 +4,7 @@
 
 ECO2_FUNCTION = lock,design,bench,coverage,mutants
 
-.PHONY: eco2-function eco2-bench-runs eco2-cases test-eco2-src test-eco2-bench-runs
+.PHONY: eco2-function eco2-bench-runs eco2-cases test-eco2-tb-patch test-eco2-bench-runs
 
 # ============================================================================
 # Sign-off function checks
@@ -44,17 +44,17 @@ eco2-cases:
 
 # The copy must fail on a testbench patch whose first context line no
 # longer matches.
-test-eco2-src:
-	@rm -rf $(ECO2_DIR)/bad_patch
-	@mkdir -p $(ECO2_DIR)/bad_patch
-	sed '0,/^ /s/^ \(.*\)$$/ \1 changed/' eco2/tb.patch > $(ECO2_DIR)/bad_patch/tb.patch
-	@! cmp -s eco2/tb.patch $(ECO2_DIR)/bad_patch/tb.patch
-	$(MAKE) --no-print-directory eco2-src ECO2_DIR=$(ECO2_DIR)/bad_patch \
-	    ECO2_PATCHES='$(sort $(wildcard eco/*.patch)) eco2/rtl.patch $(ECO2_DIR)/bad_patch/tb.patch' \
-	    > $(ECO2_DIR)/bad_patch/make.log 2>&1; \
-	status=$$?; grep 'FAIL' $(ECO2_DIR)/bad_patch/make.log; \
-	test $$status -ne 0 && grep -q 'FAIL  $(ECO2_DIR)/bad_patch/tb.patch does not apply' $(ECO2_DIR)/bad_patch/make.log \
-	    && echo "test-eco2-src: PASS (the stale patch is refused)"
+test-eco2-tb-patch:
+	@rm -rf $(ECO2_DIR)/bad_tb_patch
+	@mkdir -p $(ECO2_DIR)/bad_tb_patch
+	sed '0,/^ /s/^ \(.*\)$$/ \1 changed/' eco2/tb.patch > $(ECO2_DIR)/bad_tb_patch/tb.patch
+	@! cmp -s eco2/tb.patch $(ECO2_DIR)/bad_tb_patch/tb.patch
+	$(MAKE) --no-print-directory eco2-src ECO2_DIR=$(ECO2_DIR)/bad_tb_patch \
+	    ECO2_PATCHES='$(sort $(wildcard eco/*.patch)) eco2/rtl.patch $(ECO2_DIR)/bad_tb_patch/tb.patch' \
+	    > $(ECO2_DIR)/bad_tb_patch/make.log 2>&1; \
+	status=$$?; grep 'FAIL' $(ECO2_DIR)/bad_tb_patch/make.log; \
+	test $$status -ne 0 && grep -q 'FAIL  $(ECO2_DIR)/bad_tb_patch/tb.patch does not apply' $(ECO2_DIR)/bad_tb_patch/make.log \
+	    && echo "test-eco2-tb-patch: PASS (the stale testbench patch is refused)"
 
 # The paired run with ramp_cut must fail on its second file, for a bad run
 # file and for a bad bit 51 in the RTL.
