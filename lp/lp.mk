@@ -23,7 +23,7 @@ LP_LEVEL   = BUILD=$(LP_DIR) LP_DIR=$(LP_DIR) ECO_DIR=$(ECO_DIR) DESIGN_JSON=$(E
              SIGNOFF_DIR=build/signoff/$(DESIGN)_$(LP_NAME)
 
 .PHONY: lp-synth lp-place lp-global-route lp-gds lp-ci-flow lp-bench-runs lp-check-floorplan test-lp-check-floorplan
-.PHONY: signoff-lp handoff-lp lp-picture
+.PHONY: signoff-lp handoff-lp lp-picture lp-spares-picture
 
 # ============================================================================
 # Synthesis and layout
@@ -107,3 +107,15 @@ $(LP_PICTURE): $(LP_DIR)/final/$(DESIGN).def flow/picture.tcl tools/tools.mk
 	PICTURE_DEF=$(LP_DIR)/final/$(DESIGN).def PICTURE_OUT=$(LP_DIR)/final/layout.png PICTURE_HIDE='M1 V1 V7 M8 V8 M9' \
 	    $(PICTURE) flow/picture.tcl > $(LP_DIR)/final/picture.log 2>&1 || { tail -20 $(LP_DIR)/final/picture.log; exit 1; }
 	$(SHRINK) $(LP_DIR)/final/layout.png $@
+
+# The spare base with each group framed, red on clk and blue on ring_clk.
+# Fillers are left out, so that the cells show.
+LP_SPARES_PICTURE = runs/37-lp-spares.png
+
+lp-spares-picture: $(LP_SPARES_PICTURE)
+
+$(LP_SPARES_PICTURE): $(LP_DIR)/final/$(DESIGN).def flow/spares_picture.tcl tools/tools.mk
+	@mkdir -p $(LP_DIR)/spares
+	PICTURE_DEF=$(LP_DIR)/final/$(DESIGN).def PICTURE_OUT=$(LP_DIR)/spares/layout.png \
+	    $(PICTURE) flow/spares_picture.tcl > $(LP_DIR)/spares/picture.log 2>&1 || { tail -20 $(LP_DIR)/spares/picture.log; exit 1; }
+	$(SHRINK) $(LP_DIR)/spares/layout.png $@

@@ -413,7 +413,12 @@ def check_spares(report, layout, chains, settings, sizes):
         for part, name in members.items():
             master = layout["components"][name]["master"]
             by_type[master] = by_type.get(master, 0) + 1
-            if master != parts[part]:
+            # Spare flops stay free for the tree builder, so repair may size
+            # one up to x2 where its scan link runs far.
+            allowed = {parts[part]}
+            if part.startswith("flop"):
+                allowed.add(parts[part].replace("x1_", "x2_"))
+            if master not in allowed:
                 wrong.append("%s is a %s" % (name, master))
     report.check(groups and not wrong, "every group holds its own cells: " + (", ".join(
         "%d %s" % (count, master.replace("_ASAP7_75t_L", "")) for master, count in sorted(by_type.items())) or "none")
