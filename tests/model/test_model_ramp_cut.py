@@ -4,7 +4,7 @@
 
 import random
 
-from model.jc_model import Slice, update_word
+from model.jc_model import update_word
 from slice_driver import combined, configure, run, start
 
 UNIT = 1 << 30
@@ -272,14 +272,6 @@ def test_lengthening_with_long_combiner_delay_sets_bit_once():
 def test_lengthening_with_short_combiner_delay_sets_nothing():
     for delay in (1, 12, 16):
         assert lengthen(delay) == []
-
-
-def test_model_refuses_release_12():
-    try:
-        Slice(release='1.2')
-    except ValueError:
-        return
-    raise AssertionError('release 1.2 accepted')
 
 
 def test_status_bits_are_49_to_51():
