@@ -209,9 +209,9 @@ without the event of its own cycle, stuck at 0 or taking the hold bit. The
 snapshot without the event of its cycle is caught only by the status
 capture taken in *t* + 6.
 
-On the same commit ``make eco2-bench-runs`` passed all 23 runs in 17 s,
-and the 92 model tests passed, those of releases 1.0, 1.1 and the grade
-among them. The run files of 1.0, 1.1 and the grade were written again
+On the same commit ``make eco2-bench-runs`` passed all 23 runs in 17 s.
+The 91 model tests passed on commit 498a70d, those of releases 1.0, 1.1
+and the grade among them. The run files of 1.0, 1.1 and the grade were written again
 into a scratch folder and equal the committed ones byte for byte, and
 ``make eco2-cases`` wrote ``eco2/cases`` again byte for byte. On commit
 dbaae94 ``make test-eco2-bench-runs`` passed in 9 s. The control pair
@@ -220,7 +220,8 @@ mismatches and with no take offered in *t* + 5 and *t* + 6, and the two
 bad RTL changes with a ring mismatch and with one status mismatch in
 *t* + 6, each after ``FILE 1/2 blocks passed``. ``make
 test-eco2-tb-patch`` refused the stale patch, and ``signoff lock``
-passed.
+passed. ``make eco2-function`` repeated the sign-off figures above with
+the lock check in 314 s at 4 threads.
 
 The sign-off build of the testbench was also run by hand on ``ramp_cut``
 and ``status`` from 17 ring phases over one ring period (0 to 9.375 ns).
