@@ -151,14 +151,17 @@ check:
 	@rm -f $(CI_SUMMARY) $(CI_DIR)/*.verdict
 	@date +%s > $(CI_DIR)/start.txt
 	$(call ci_step,ci-model)
-	$(call ci_together,ci-function ci-eco1-function ci-1g26-function)
+	$(call ci_together,ci-function ci-eco1-function ci-1g26-function eco2-function)
 	$(call ci_step,ci-flow)
 	$(call ci_together,1g26-ci-flow lp-ci-flow)
 	$(call ci_step,bench-runs)
 	$(call ci_step,eco1-bench-runs)
 	$(call ci_step,1g26-bench-runs)
+	$(call ci_step,eco2-bench-runs)
+	$(call ci_step,test-eco2-bench-runs)
 	$(call ci_step,test-eco1-src)
 	$(call ci_step,test-1g26-src)
+	$(call ci_step,test-eco2-tb-patch)
 	$(call ci_step,test-script-checks)
 	$(call ci_step,test-sims)
 	$(call ci_step,test-ci-floorplan,ci-flow)
