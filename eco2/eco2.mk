@@ -35,3 +35,103 @@ $(ECO2_SRC)/applied.sha256: $(ECO2_SRC)/inputs.sha256
 	done
 	sed 's#"$(ECO2_SRC)/#"#' $(ECO2_DESIGN) > $(ECO2_SRC)/design.json
 	cd $(ECO2_SRC) && sha256sum rtl/*.sv tb/*.sv > applied.sha256
+
+# ============================================================================
+# Synthesis of the patched RTL
+# ============================================================================
+
+# The revision's script and settings, so that the cones come out of the
+# same synthesis as the base.
+ECO2_SYNTH = BUILD=$(ECO2_DIR) ECO2_DIR=$(ECO2_DIR) DESIGN_JSON=$(ECO2_DESIGN) THREADS=$(LP_THREADS) \
+             LEVEL_SETTINGS=flow/settings_$(LP_NAME).tcl SYNTH_SDC=constraints/synthesis_$(LP_NAME).sdc \
+             SYNTH_VTS='LVT SLVT RVT'
+
+.PHONY: eco2-synth eco2-map eco2-layout eco2-gds test-eco2-src test-eco2-map test-spare-map
+
+eco2-synth: $(ECO2_SRC)/applied.sha256
+	$(MAKE) --no-print-directory $(ECO2_SYNTH) synth
+
+# ============================================================================
+# Cones on the spare cells of the base
+# ============================================================================
+
+# The spare base is the revision's final layout.
+ECO2_START ?= $(LP_DIR)
+ECO2_BASE   = $(ECO2_START)/final/$(DESIGN)
+# A register named here gets a spare delay cell in front of its data pin.
+ECO2_PADS  ?=
+ECO2_MAP    = python3 scripts/spare_map.py --new $(ECO2_DIR)/synth/$(DESIGN).v --start $(ECO2_BASE).v --def $(ECO2_BASE).def \
+              --settings flow/settings.tcl --liberty $(ECO_LIBERTY)
+
+eco2-map: $(ECO2_DIR)/map/patch.tcl
+
+$(ECO2_DIR)/map/inputs.sha256: eco2-synth FORCE
+	$(call stamp,$(ECO2_DIR)/synth/$(DESIGN).v $(ECO2_BASE).v $(ECO2_BASE).def eco2/registers.txt scripts/spare_map.py scripts/eco_cones.py,PADS=$(ECO2_PADS))
+
+$(ECO2_DIR)/map/patch.tcl: $(ECO2_DIR)/map/inputs.sha256
+	$(ECO2_MAP) --registers eco2/registers.txt $(addprefix --pad ,$(ECO2_PADS)) --tcl $@ --report $(ECO2_DIR)/map/map.rpt
+
+# ============================================================================
+# Bad inputs
+# ============================================================================
+
+# The copy must fail on a patch whose first context line no longer matches.
+test-eco2-src:
+	@rm -rf $(ECO2_DIR)/bad_patch
+	@mkdir -p $(ECO2_DIR)/bad_patch
+	sed '0,/^ /s/^ \(.*\)$$/ \1 changed/' eco2/rtl.patch > $(ECO2_DIR)/bad_patch/rtl.patch
+	@! cmp -s eco2/rtl.patch $(ECO2_DIR)/bad_patch/rtl.patch
+	$(MAKE) --no-print-directory eco2-src ECO2_DIR=$(ECO2_DIR)/bad_patch \
+	    ECO2_PATCHES='$(sort $(wildcard eco/*.patch)) $(ECO2_DIR)/bad_patch/rtl.patch' \
+	    > $(ECO2_DIR)/bad_patch/make.log 2>&1; \
+	status=$$?; grep 'FAIL' $(ECO2_DIR)/bad_patch/make.log; \
+	test $$status -ne 0 && grep -q 'FAIL  $(ECO2_DIR)/bad_patch/rtl.patch does not apply' $(ECO2_DIR)/bad_patch/make.log \
+	    && echo "test-eco2-src: PASS (the stale patch is refused)"
+
+# The mapping must refuse a register list that does not match the two
+# netlists, a gate budget the cones exceed and a patch with swapped pins.
+test-eco2-map: $(ECO2_DIR)/map/patch.tcl
+	python3 tests/cases/spare_map/run.py --patch $(ECO2_DIR)/map/patch.tcl -- $(ECO2_MAP)
+
+# The same refusals, and one mapping, on the small netlists of the test
+test-spare-map:
+	python3 tests/cases/spare_map/run.py --small
+
+# ============================================================================
+# Layout ECO on the routed spare base
+# ============================================================================
+
+# The router's result depends on the thread count, so it is pinned.
+ECO2_THREADS = 4
+ECO2_TOOL    = ECO2_DIR=$(ECO2_DIR) ECO2_START=$(ECO2_START) BUILD_DIR=$(ECO2_DIR) THREADS=$(ECO2_THREADS) \
+               LEVEL_SETTINGS=flow/settings_$(LP_NAME).tcl
+
+eco2-layout: $(ECO2_DIR)/finish/finish.odb
+
+$(ECO2_DIR)/eco/inputs.sha256: $(ECO2_DIR)/map/patch.tcl FORCE
+	$(call stamp,$(ECO2_DIR)/map/patch.tcl $(ECO2_START)/finish/finish.odb eco2/eco2.tcl scripts/def_splice.py flow/settings.tcl flow/settings_$(LP_NAME).tcl tools/tools.mk,THREADS=$(ECO2_THREADS))
+
+# The spares take their nets in the base's database, the touched nets are
+# routed in a scratch session with every other net held, and their wiring
+# goes into the base's DEF.
+$(ECO2_DIR)/eco/eco.odb: $(ECO2_DIR)/eco/inputs.sha256
+	ECO2_STEP=connect $(ECO2_TOOL) $(LAYOUT) eco2/eco2.tcl > $(ECO2_DIR)/eco/connect.log 2>&1 || { tail -20 $(ECO2_DIR)/eco/connect.log; exit 1; }
+	ECO2_STEP=route $(ECO2_TOOL) $(LAYOUT) eco2/eco2.tcl > $(ECO2_DIR)/eco/route.log 2>&1 || { tail -20 $(ECO2_DIR)/eco/route.log; exit 1; }
+	python3 scripts/def_splice.py --def $(ECO2_DIR)/eco/connected.def --routed $(ECO2_DIR)/eco/routed.def \
+	    --nets $(ECO2_DIR)/eco/nets.txt --out $(ECO2_DIR)/eco/spliced.def
+	ECO2_STEP=database $(ECO2_TOOL) $(LAYOUT) eco2/eco2.tcl > $(ECO2_DIR)/eco/database.log 2>&1 || { tail -20 $(ECO2_DIR)/eco/database.log; exit 1; }
+
+# Fill, supplies and the final DEF and netlist by the revision's finish stage
+$(ECO2_DIR)/finish/inputs.sha256: $(ECO2_DIR)/eco/eco.odb FORCE
+	$(call stamp,$(ECO2_DIR)/eco/eco.odb flow/finish.tcl flow/settings.tcl flow/settings_$(LP_NAME).tcl tools/tools.mk,THREADS=$(ECO2_THREADS))
+
+$(ECO2_DIR)/finish/finish.odb: $(ECO2_DIR)/finish/inputs.sha256
+	$(ECO2_TOOL) $(LAYOUT) flow/finish.tcl > $(ECO2_DIR)/finish/finish.log 2>&1 || { tail -20 $(ECO2_DIR)/finish/finish.log; exit 1; }
+
+eco2-gds: $(ECO2_DIR)/final/$(DESIGN).gds
+
+$(ECO2_DIR)/final/$(DESIGN).gds: $(ECO2_DIR)/finish/finish.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(ECO2_DIR)/final/$(DESIGN).def --top $(DESIGN) \
+	    --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	    --gds $(CELL_GDS) --abstract fakeram_256x64 --out $@ > $(ECO2_DIR)/final/gds.log 2>&1 || { tail -20 $(ECO2_DIR)/final/gds.log; exit 1; }
