@@ -46,7 +46,7 @@ ECO2_SYNTH = BUILD=$(ECO2_DIR) ECO2_DIR=$(ECO2_DIR) DESIGN_JSON=$(ECO2_DESIGN) T
              LEVEL_SETTINGS=flow/settings_$(LP_NAME).tcl SYNTH_SDC=constraints/synthesis_$(LP_NAME).sdc \
              SYNTH_VTS='LVT SLVT RVT'
 
-.PHONY: eco2-synth eco2-map eco2-layout eco2-gds test-eco2-src test-eco2-map test-spare-map
+.PHONY: eco2-synth eco2-map eco2-layout eco2-gds test-eco2-rtl-patch test-eco2-map test-spare-map
 
 eco2-synth: $(ECO2_SRC)/applied.sha256
 	$(MAKE) --no-print-directory $(ECO2_SYNTH) synth
@@ -75,8 +75,9 @@ $(ECO2_DIR)/map/patch.tcl: $(ECO2_DIR)/map/inputs.sha256
 # Bad inputs
 # ============================================================================
 
-# The copy must fail on a patch whose first context line no longer matches.
-test-eco2-src:
+# The copy must fail on an RTL patch whose first context line no longer
+# matches.
+test-eco2-rtl-patch:
 	@rm -rf $(ECO2_DIR)/bad_patch
 	@mkdir -p $(ECO2_DIR)/bad_patch
 	sed '0,/^ /s/^ \(.*\)$$/ \1 changed/' eco2/rtl.patch > $(ECO2_DIR)/bad_patch/rtl.patch
@@ -86,7 +87,7 @@ test-eco2-src:
 	    > $(ECO2_DIR)/bad_patch/make.log 2>&1; \
 	status=$$?; grep 'FAIL' $(ECO2_DIR)/bad_patch/make.log; \
 	test $$status -ne 0 && grep -q 'FAIL  $(ECO2_DIR)/bad_patch/rtl.patch does not apply' $(ECO2_DIR)/bad_patch/make.log \
-	    && echo "test-eco2-src: PASS (the stale patch is refused)"
+	    && echo "test-eco2-rtl-patch: PASS (the stale patch is refused)"
 
 # The mapping must refuse a register list that does not match the two
 # netlists, a gate budget the cones exceed and a patch with swapped pins.
@@ -95,7 +96,7 @@ test-eco2-map: $(ECO2_DIR)/map/patch.tcl
 
 # The same refusals, and one mapping, on the small netlists of the test
 test-spare-map:
-	python3 tests/cases/spare_map/run.py --small
+	python3 tests/cases/spare_map/run.py --small -- python3 scripts/spare_map.py --settings flow/settings.tcl --liberty $(ECO_LIBERTY)
 
 # ============================================================================
 # Layout ECO on the routed spare base

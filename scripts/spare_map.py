@@ -250,6 +250,8 @@ def gate_library(spares, functions, cells):
     library = {}
     for spare in spares:
         master = spare.master
+        if master in library:
+            library[master]["free"] += 1
         if master in library or master.startswith(("SDF", "DFF")):
             continue
         cell = cells[master]
@@ -259,7 +261,7 @@ def gate_library(spares, functions, cells):
         inputs = sorted(pin for pin, direction in cell.pins.items() if direction == "INPUT")
         names, function = compile_function(functions[master][outputs[0]], cell.pins)
         library[master] = {"inputs": inputs, "output": outputs[0], "names": names, "function": function,
-                           "text": functions[master][outputs[0]], "kind": spare.kind, "area": cell.area}
+                           "text": functions[master][outputs[0]], "kind": spare.kind, "area": cell.area, "free": 1}
     return library
 
 
@@ -373,6 +375,11 @@ def solve(pool, targets, library, gates, width, work):
                     rules.append("(bvult s%d_%d s%d_%d)" % (gate, first, gate, second))
             if rules:
                 lines.append("(assert (=> (= t%d %s) (and %s)))" % (gate, constant(number, kind_bits), " ".join(rules)))
+
+    # No master is used more often than it has free spares.
+    for number, master in enumerate(masters):
+        uses = " ".join("(ite (= t%d %s) 1 0)" % (gate, constant(number, kind_bits)) for gate in range(gates))
+        lines.append("(assert (<= (+ 0 %s) %d))" % (uses, library[master]["free"]))
 
     # Every gate feeds a later gate or gives a target.
     for gate in range(gates):
