@@ -110,7 +110,7 @@ ECO2_TOOL    = ECO2_DIR=$(ECO2_DIR) ECO2_START=$(ECO2_START) BUILD_DIR=$(ECO2_DI
 eco2-layout: $(ECO2_DIR)/finish/finish.odb
 
 $(ECO2_DIR)/eco/inputs.sha256: $(ECO2_DIR)/map/patch.tcl FORCE
-	$(call stamp,$(ECO2_DIR)/map/patch.tcl $(ECO2_START)/finish/finish.odb eco2/eco2.tcl scripts/def_splice.py flow/settings.tcl flow/settings_$(LP_NAME).tcl tools/tools.mk,THREADS=$(ECO2_THREADS))
+	$(call stamp,$(ECO2_DIR)/map/patch.tcl $(ECO2_START)/finish/finish.odb eco2/eco2.tcl scripts/def_splice.py $(LP_STAGE_FILES) tools/tools.mk,THREADS=$(ECO2_THREADS))
 
 # The spares take their nets in the base's database, the touched nets are
 # routed in a scratch session with every other net held, and their wiring
@@ -124,7 +124,7 @@ $(ECO2_DIR)/eco/eco.odb: $(ECO2_DIR)/eco/inputs.sha256
 
 # Fill, supplies and the final DEF and netlist by the revision's finish stage
 $(ECO2_DIR)/finish/inputs.sha256: $(ECO2_DIR)/eco/eco.odb FORCE
-	$(call stamp,$(ECO2_DIR)/eco/eco.odb flow/finish.tcl flow/settings.tcl flow/settings_$(LP_NAME).tcl tools/tools.mk,THREADS=$(ECO2_THREADS))
+	$(call stamp,$(ECO2_DIR)/eco/eco.odb flow/finish.tcl $(LP_STAGE_FILES) tools/tools.mk,THREADS=$(ECO2_THREADS))
 
 $(ECO2_DIR)/finish/finish.odb: $(ECO2_DIR)/finish/inputs.sha256
 	$(ECO2_TOOL) $(LAYOUT) flow/finish.tcl > $(ECO2_DIR)/finish/finish.log 2>&1 || { tail -20 $(ECO2_DIR)/finish/finish.log; exit 1; }
@@ -136,3 +136,65 @@ $(ECO2_DIR)/final/$(DESIGN).gds: $(ECO2_DIR)/finish/finish.odb flow/gds.py
 	    --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 	    --gds $(CELL_GDS) --abstract fakeram_256x64 --out $@ > $(ECO2_DIR)/final/gds.log 2>&1 || { tail -20 $(ECO2_DIR)/final/gds.log; exit 1; }
+
+# ============================================================================
+# Sign-off of ECO 2
+# ============================================================================
+
+# The level's own steps read the ECO layout, the base's chains and the
+# patched sources; the others are the revision's steps run on build/eco2,
+# whose layout files are never remade there (-o).
+ECO2_CHAINS       = $(ECO2_START)/cts/chains.txt
+ECO2_SIGNOFF_LOGS = $(ECO2_DIR)/handoff/signoff
+ECO2_KEEP         = $(addprefix -o $(ECO2_DIR)/,finish/finish.odb final/$(DESIGN).gds final/$(DESIGN).v final/$(DESIGN).def)
+ECO2_SIGNOFF      = $(ECO2_SYNTH) ECO2_START=$(ECO2_START) ECO_DIR=$(ECO_DIR) LP_DIR=$(LP_DIR) SETTINGS='$(LP_STAGE_FILES)' \
+                    SIGNOFF_CONFIG=$(ECO2_CONFIG) SIGNOFF_DIR=build/signoff/$(DESIGN)_$(ECO2_NAME) SIGNOFF_LIMITS=$(LP_LIMITS) \
+                    SIGNOFF_FLOW='eco2-gds test-eco2-map BUILD=$(BUILD)' FLOW_FLAGS= SUBMAKE_FLAGS='$(ECO2_KEEP)' \
+                    SIGNOFF_FLOORPLAN=eco2-check-floorplan SIGNOFF_SCAN=eco2-scan-shift \
+                    SIGNOFF_RESET=eco2-reset-xcheck SIGNOFF_BENCH=eco2-bench-runs MODEL_OPTIONS='$(LP_ARRIVALS)'
+
+.PHONY: signoff-eco2 handoff-eco2 eco2-check-floorplan eco2-scan-shift eco2-reset-xcheck eco2-picture
+
+# ECO 2 alone, on a spare base already built
+signoff-eco2:
+	$(MAKE) --no-print-directory signoff-level $(ECO2_SIGNOFF)
+
+# Hand-off views of the ECO layout, from its own sign-off run's parasitics,
+# with the clk arrival held to release 1.1's as for the revision
+handoff-eco2:
+	$(MAKE) --no-print-directory handoff test-handoff $(ECO2_SIGNOFF)
+
+# The final layout against the spare base's start of placement, SRAMs and
+# chains
+eco2-check-floorplan:
+	python3 scripts/check_floorplan.py --def $(ECO2_DIR)/finish/finish.def --start-def $(ECO2_START)/place/place.def \
+	    --chains $(ECO2_CHAINS) $(LP_SETTINGS) --macros-from $(ECO2_BASE).def
+
+# The ECO moves no scan pin, so the base's chains hold on the final netlist.
+eco2-scan-shift:
+	$(need_simulator)
+	python3 scripts/scan_shift/scan_shift.py --netlist $(ECO2_DIR)/finish/finish.v --chains $(ECO2_CHAINS) \
+	    --out $(ECO2_DIR)/sims/scan_shift/finish -- $(call four_state,scan_shift_tb,$(ECO2_DIR)/sims/scan_shift/finish/files.f)
+
+eco2-reset-xcheck: $(ECO2_SRC)/applied.sha256
+	$(need_simulator)
+	python3 scripts/reset_xcheck/reset_xcheck.py --design $(ECO2_DESIGN) \
+	    --out $(ECO2_DIR)/sims/reset_xcheck/rtl -- $(call four_state,reset_xcheck_tb,$(ECO2_DIR)/sims/reset_xcheck/rtl/files.f)
+	python3 scripts/reset_xcheck/reset_xcheck.py --netlist $(ECO2_DIR)/finish/finish.v \
+	    --out $(ECO2_DIR)/sims/reset_xcheck/finish -- $(call four_state,reset_xcheck_tb,$(ECO2_DIR)/sims/reset_xcheck/finish/files.f)
+
+# ============================================================================
+# Picture of the routed changes
+# ============================================================================
+
+# The rerouted nets on the cells around them, with every cell that the ECO
+# connects framed. ECO2_PICTURE names the run's picture.
+ECO2_PICTURE ?= $(ECO2_DIR)/final/routes.png
+
+eco2-picture: $(ECO2_PICTURE)
+
+$(ECO2_PICTURE): $(ECO2_DIR)/final/$(DESIGN).def eco2/picture.tcl tools/tools.mk
+	PICTURE_DEF=$(ECO2_DIR)/final/$(DESIGN).def PICTURE_NETS=$(ECO2_DIR)/eco/nets.txt PICTURE_PATCH=$(ECO2_DIR)/map/patch.tcl \
+	    PICTURE_OUT=$(ECO2_DIR)/final/routes_full.png LEVEL_SETTINGS=flow/settings_$(LP_NAME).tcl \
+	    $(PICTURE) eco2/picture.tcl > $(ECO2_DIR)/final/picture.log 2>&1 || { tail -20 $(ECO2_DIR)/final/picture.log; exit 1; }
+	$(SHRINK) $(ECO2_DIR)/final/routes_full.png $@
