@@ -198,3 +198,19 @@ $(ECO2_PICTURE): $(ECO2_DIR)/final/$(DESIGN).def eco2/picture.tcl tools/tools.mk
 	    PICTURE_OUT=$(ECO2_DIR)/final/routes_full.png LEVEL_SETTINGS=flow/settings_$(LP_NAME).tcl \
 	    $(PICTURE) eco2/picture.tcl > $(ECO2_DIR)/final/picture.log 2>&1 || { tail -20 $(ECO2_DIR)/final/picture.log; exit 1; }
 	$(SHRINK) $(ECO2_DIR)/final/routes_full.png $@
+
+# ============================================================================
+# New paths on the sign-off parasitics
+# ============================================================================
+
+# Setup at SS and hold at FF of every path through a connected spare,
+# timed with the parasitics of ECO 2's own sign-off run.
+ECO2_SPEF_DIR ?= build/signoff/$(DESIGN)_$(ECO2_NAME)/parasitics
+
+.PHONY: eco2-new-paths
+
+eco2-new-paths:
+	@test -f $(ECO2_SPEF_DIR)/SS.spef || { echo "FAIL  $(ECO2_SPEF_DIR) holds no sign-off parasitics"; exit 1; }
+	ECO2_STEP=paths ECO2_SPEF_DIR=$(ECO2_SPEF_DIR) $(ECO2_TOOL) $(LAYOUT) eco2/eco2.tcl > $(ECO2_DIR)/eco/paths.log 2>&1 \
+	    || { tail -20 $(ECO2_DIR)/eco/paths.log; exit 1; }
+	@sed -n '1,/^Startpoint/p' $(ECO2_DIR)/eco/new_paths_signoff.rpt | grep -v '^Startpoint'

@@ -19,6 +19,30 @@ proc read_lefs {} {
     foreach lef [concat [list $::tech_lef] $::cell_lefs [list $::sram_lef]] { read_lef $lef }
 }
 
+# Setup at the slow corner and hold at the fast one of every path through
+# an output of a connected spare, worst first, by endpoint
+proc report_new_paths {file} {
+    source $::eco_dir/map/patch.tcl
+    set outputs {}
+    foreach connection $eco_pins {
+        lassign $connection name pin
+        set direction [get_property [get_pins [layout_name $name]/$pin] direction]
+        if {$direction eq "output"} { lappend outputs [get_pins [layout_name $name]/$pin] }
+    }
+    set handle [open $file w]
+    puts $handle [format "%-8s %-6s %9s  %s" check corner "slack ps" endpoint]
+    foreach {check corner} {max slow min fast} {
+        foreach path [find_timing_paths -path_delay $check -corner $corner -through $outputs -group_path_count 20 -endpoint_path_count 1] {
+            puts $handle [format "%-8s %-6s %9.1f  %s" [expr {$check eq "max" ? "setup" : "hold"}] $corner \
+                [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+        }
+    }
+    close $handle
+    foreach {check corner} {max slow min fast} {
+        report_checks -path_delay $check -corner $corner -through $outputs -format full_clock_expanded -digits 1 >> $file
+    }
+}
+
 proc read_touched {} {
     set touched [dict create]
     set handle [open $::work/nets.txt]
@@ -177,13 +201,22 @@ if {$step eq "database"} {
     global_connect
     save_stage eco
 
-    source $eco_dir/map/patch.tcl
-    set spares [lsort -unique [lmap connection $eco_pins { lindex $connection 0 }]]
-    set pins [get_pins -of_objects [get_cells [lmap name $spares { layout_name $name }]]]
     extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-    report_checks -path_delay max -corner slow -through $pins -format full_clock_expanded -digits 1 > $work/setup_new.rpt
-    report_checks -path_delay min -corner fast -through $pins -format full_clock_expanded -digits 1 > $work/hold_new.rpt
+    report_new_paths $work/new_paths.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $work/limits.rpt
+    exit
+}
+
+# ============================================================================
+# New paths on the sign-off parasitics
+# ============================================================================
+
+if {$step eq "paths"} {
+    read_libraries $timing_corners
+    read_db $eco_dir/finish/finish.odb
+    dict for {corner process} $timing_corners { read_spef -corner $corner $::env(ECO2_SPEF_DIR)/$process.spef }
+    read_constraints 1
+    report_new_paths $work/new_paths_signoff.rpt
     exit
 }
 
