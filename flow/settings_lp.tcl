@@ -94,13 +94,19 @@ set inner_stage_margin 75
 # about 2 ps below the flow's extraction.
 set hold_margin        8
 
-# Setup repair alone sees the inner stages' extra margin, as extra clock
-# uncertainty on their capture registers. Reports and every other step
-# time them as sign-off does.
-proc inner_stage_clock_pins {} {
+# Hold repair sees the S1 registers with this much more. They stay at the
+# mean arrival and take smp_in_data with no minimum delay, and on the first
+# layout with spare cells routing moved their leaves later, so that they
+# read 6.5 ps below their repaired hold at sign-off (+1.5 ps at FF).
+set input_stage_hold_margin 6
+
+# Setup repair sees the inner stages' extra margin and hold repair the S1
+# margin, as extra clock uncertainty on their capture registers. Reports
+# and every other step time them as sign-off does.
+proc stage_clock_pins {inner} {
     set pins {}
     dict for {stage ends} [sample_stage_endpoints] {
-        if {$stage in {in out}} continue
+        if {$stage eq "out" || ($stage eq "in") == $inner} continue
         foreach pin $ends { lappend pins [get_pins [get_full_name [get_property $pin instance]]/CLK] }
     }
     return $pins
@@ -110,14 +116,22 @@ proc inner_stage_clock_pins {} {
 if {[llength [info commands repair_timing]]} {
     rename repair_timing repair_timing_uniform
     proc repair_timing {args} {
-        if {"-setup" ni $args} { return [repair_timing_uniform {*}$args] }
-        set pins [inner_stage_clock_pins]
-        set_clock_uncertainty -setup [expr {27 + $::inner_stage_margin}] $pins
+        if {"-setup" in $args} {
+            set check -setup
+            set pins [stage_clock_pins 1]
+            set_clock_uncertainty -setup [expr {27 + $::inner_stage_margin}] $pins
+        } elseif {"-hold" in $args} {
+            set check -hold
+            set pins [stage_clock_pins 0]
+            set_clock_uncertainty -hold [expr {10 + $::input_stage_hold_margin}] $pins
+        } else {
+            return [repair_timing_uniform {*}$args]
+        }
         set status [catch { repair_timing_uniform {*}$args } result]
-        unset_clock_uncertainty -setup $pins
+        unset_clock_uncertainty $check $pins
         if {$status} { error $result }
         return $result
-}
+    }
 }
 
 # Input port registers that drive no output hang on a shallower branch,
