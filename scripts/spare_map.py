@@ -960,7 +960,8 @@ def main():
         report.append("  %-32s %s" % (net, wired if net in net_layers else "new" if net in created else ""))
     report.append("")
     report.append("layout nets of the cone sources, by function")
-    for number, table in enumerate(sorted(full_by_table, key=lambda table: sorted(full_by_table[table])[:1])):
+    listed = sorted((table for table in full_by_table if full_by_table[table]), key=lambda table: sorted(full_by_table[table]))
+    for number, table in enumerate(listed):
         for net in sorted(full_by_table[table]):
             wired = " ".join(sorted(net_layers.get(net, set()), key=lambda layer: int(layer[1:])))
             report.append("  f%-3d %-32s %3d pins  %s" % (number + 1, net, len(pins_of(net)), wired))

@@ -7,6 +7,7 @@ design  = "eco2/parakou_jc_eco2.json"
 
 [vars]
 layout = "build/eco2/final/parakou_jc.def"
+base   = "build/lp/final/parakou_jc.def"
 
 [files]
 synth = "build/eco2/synth/parakou_jc.v"
@@ -76,3 +77,44 @@ reason = "the snapshot holds still while the capture acknowledge is high, and th
 
 [power]
 workload = "test=workload"
+
+# ============================================================================
+# Frozen spare base
+# ============================================================================
+
+# ECO 2 changes only metal and vias: every cell of the spare base, fill
+# included, keeps its master and place, and the layers named here keep
+# every shape. A new pin connection needs a VIA12, which the check counts
+# on M1, and the nets that the ECO reroutes lose their old wires up to M4,
+# so the layers from V4 up are held.
+[frozen]
+start  = "$base"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "ECO 2 is made in metal and vias only on the spare base, whose base masks are committed first"
+
+# ECO 2's own bounds, from the mapped patch (4 spare gates and one spare
+# flop) before the sign-off run. 13 nets are rerouted: 4 new, 6 that gain
+# a spare input and 3 that lose one (two tie nets and the old tie of
+# snapshot bit 51). Every other net is held while the router runs, so none
+# moves. Two more are left for a delay cell on a hold miss (its new net
+# and its group's tie net).
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 15
