@@ -150,10 +150,11 @@ ECO2_KEEP         = $(addprefix -o $(ECO2_DIR)/,finish/finish.odb final/$(DESIGN
 ECO2_SIGNOFF      = $(ECO2_SYNTH) ECO2_START=$(ECO2_START) ECO_DIR=$(ECO_DIR) LP_DIR=$(LP_DIR) SETTINGS='$(LP_STAGE_FILES)' \
                     SIGNOFF_CONFIG=$(ECO2_CONFIG) SIGNOFF_DIR=build/signoff/$(DESIGN)_$(ECO2_NAME) SIGNOFF_LIMITS=$(LP_LIMITS) \
                     SIGNOFF_FLOW='eco2-gds test-eco2-map BUILD=$(BUILD)' FLOW_FLAGS= SUBMAKE_FLAGS='$(ECO2_KEEP)' \
-                    SIGNOFF_FLOORPLAN=eco2-check-floorplan SIGNOFF_SCAN=eco2-scan-shift \
+                    SIGNOFF_FLOORPLAN='eco2-m1-mask test-eco2-m1-mask eco2-check-floorplan' SIGNOFF_SCAN=eco2-scan-shift \
                     SIGNOFF_RESET=eco2-reset-xcheck SIGNOFF_BENCH=eco2-bench-runs MODEL_OPTIONS='$(LP_ARRIVALS)'
 
-.PHONY: signoff-eco2 handoff-eco2 eco2-check-floorplan eco2-scan-shift eco2-reset-xcheck eco2-picture
+.PHONY: signoff-eco2 handoff-eco2 eco2-check-floorplan eco2-m1-mask test-eco2-m1-mask eco2-scan-shift eco2-reset-xcheck
+.PHONY: eco2-picture
 
 # ECO 2 alone, on a spare base already built
 signoff-eco2:
@@ -169,6 +170,19 @@ handoff-eco2:
 eco2-check-floorplan:
 	python3 scripts/check_floorplan.py --def $(ECO2_DIR)/finish/finish.def --start-def $(ECO2_START)/place/place.def \
 	    --chains $(ECO2_CHAINS) $(LP_SETTINGS) --macros-from $(ECO2_BASE).def
+
+# The frozen check counts a new pin via on M1, so the M1 mask is held by
+# shape instead: every M1 shape that the ECO adds or removes must lie inside
+# a cell's M1 pin.
+ECO2_M1_MASK = --base $(ECO2_BASE).def --eco $(ECO2_DIR)/final/$(DESIGN).def \
+               --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+eco2-m1-mask:
+	python3 scripts/m1_mask.py $(ECO2_M1_MASK)
+
+# The check must reject a via off its pin, an M1 wire and a moved cell.
+test-eco2-m1-mask:
+	python3 tests/cases/m1_mask/run.py $(patsubst --%,,$(ECO2_M1_MASK))
 
 # The ECO moves no scan pin, so the base's chains hold on the final netlist.
 eco2-scan-shift:
