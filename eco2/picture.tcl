@@ -30,31 +30,67 @@ foreach name $nets {
     }
 }
 
-# Every other net loses its wires in this session only, so that the
-# rerouted ones stand out on the cells. Fill and supplies are hidden.
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getName] in $nets} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
+# The cells are drawn without wires, darkened, and the rerouted nets are
+# drawn over them in lines three pixels wide: M2 red, M3 green, M4 blue,
+# vias white. Fill and the cells' own M1 are hidden.
 set scale 20
 set options {}
-foreach layer {M8 M9 V7 V8} { lappend options -display_option [list "Layers/$layer" false] }
+foreach layer {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 M8 M9 V7 V8} {
+    lappend options -display_option [list "Layers/$layer" false]
+}
 lappend options -display_option [list "Instances/Physical/Fill cell" false]
-lappend options -display_option [list "Nets/Power" false]
-lappend options -display_option [list "Nets/Ground" false]
-set wires_image [file rootname $::env(PICTURE_OUT)]_wires.png
-save_image -area [list $x0 $y0 $x1 $y1] -width [expr {round(($x1 - $x0) * $scale)}] {*}$options $wires_image
+set cells_image [file rootname $::env(PICTURE_OUT)]_cells.png
+save_image -area [list $x0 $y0 $x1 $y1] -width [expr {round(($x1 - $x0) * $scale)}] {*}$options $cells_image
 
-# Each used spare gets a white frame half a micron outside it.
+proc pixel_x {value} { expr {round(($value / double($::dbu) - $::x0) * $::scale)} }
+proc pixel_y {value} { expr {round(($::y1 - $value / double($::dbu)) * $::scale)} }
+
+# Wiring of the rerouted nets, read from the DEF's routing statements
+set wanted [dict create]
+foreach name $nets { dict set wanted [string map {[ \\[ ] \\]} $name] 1 }
+set routes {}
+set handle [open $::env(PICTURE_DEF)]
+set inside 0
+set current ""
+while {[gets $handle line] >= 0} {
+    if {[regexp {^NETS } $line]} { set inside 1; continue }
+    if {[regexp {^END NETS} $line]} break
+    if {!$inside} continue
+    if {[regexp {^\s*- (\S+)} $line -> name]} { set current $name }
+    if {[dict exists $wanted $current]} { append routes " " $line }
+}
+close $handle
+
+set colours {M2 "#ff3030" M3 "#30ff30" M4 "#4080ff"}
 set draw {}
+foreach piece [regexp -all -inline {(?:ROUTED|NEW) M\d+ (?:\( [-0-9* ]+\) ?)+(?:VIA\w+)?} $routes] {
+    regexp {(?:ROUTED|NEW) (M\d+)} $piece -> layer
+    set points {}
+    set x ""
+    set y ""
+    foreach {-> px py} [regexp -all -inline {\( ([-0-9*]+) ([-0-9*]+)(?: [-0-9]+)? \)} $piece] {
+        if {$px ne "*"} { set x $px }
+        if {$py ne "*"} { set y $py }
+        lappend points $x $y
+    }
+    if {[regexp {VIA\w+$} $piece]} {
+        lassign [lrange $points end-1 end] x y
+        lappend draw -stroke white -fill white -draw [format "circle %d,%d %d,%d" \
+            [pixel_x $x] [pixel_y $y] [expr {[pixel_x $x] + 2}] [pixel_y $y]]
+    }
+    if {[llength $points] >= 4} {
+        set colour [expr {[dict exists $colours $layer] ? [dict get $colours $layer] : "yellow"}]
+        lappend draw -stroke $colour -fill none -draw [format "line %d,%d %d,%d" \
+            [pixel_x [lindex $points 0]] [pixel_y [lindex $points 1]] [pixel_x [lindex $points 2]] [pixel_y [lindex $points 3]]]
+    }
+}
+
+# Each connected cell gets a white frame half a micron outside it.
 foreach name $spares {
     set box [[$block findInst [string map {[ \\[ ] \\]} $name]] getBBox]
-    set left   [expr {round(([$box xMin] / double($dbu) - $x0 - 0.5) * $scale)}]
-    set right  [expr {round(([$box xMax] / double($dbu) - $x0 + 0.5) * $scale)}]
-    set top    [expr {round(($y1 - [$box yMax] / double($dbu) - 0.5) * $scale)}]
-    set bottom [expr {round(($y1 - [$box yMin] / double($dbu) + 0.5) * $scale)}]
-    lappend draw -draw [format "rectangle %d,%d %d,%d" $left $top $right $bottom]
+    lappend draw -stroke white -fill none -draw [format "rectangle %d,%d %d,%d" \
+        [expr {[pixel_x [$box xMin]] - $scale / 2}] [expr {[pixel_y [$box yMax]] - $scale / 2}] \
+        [expr {[pixel_x [$box xMax]] + $scale / 2}] [expr {[pixel_y [$box yMin]] + $scale / 2}]]
 }
-exec convert $wires_image -fill none -stroke white -strokewidth 3 {*}$draw $::env(PICTURE_OUT)
+exec convert $cells_image -modulate 45 -strokewidth 3 {*}$draw $::env(PICTURE_OUT)
 puts "ECO picture: [llength $nets] nets, [llength $spares] cells framed"
