@@ -168,16 +168,18 @@ SIGNOFF_SCAN      ?= scan-shift SIM_STAGES=finish
 SIGNOFF_RESET     ?= reset-xcheck SIM_STAGES=finish
 SIGNOFF_BENCH     ?= bench-runs
 
-# Release 1.0, ECO 1 on its database, the 1.26 GHz grade, then the
-# low-power revision, each with its sign-off run and the project's own
-# checks. It goes on past a failure of any level.
+# Release 1.0, ECO 1 on its database, the 1.26 GHz grade, the low-power
+# revision on its spare base, then ECO 2 on that base, each with its
+# sign-off run and the project's own checks. It goes on past a failure of
+# any level.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-level || status=1; \
 	$(MAKE) --no-print-directory signoff-level $(ECO_LEVEL) || status=1; \
 	$(MAKE) --no-print-directory signoff-level $(GRADE_SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory signoff-level $(LP_SIGNOFF) || status=1; \
-	echo; for level in $(SIGNOFF_LOGS) $(ECO_SIGNOFF_LOGS) $(GRADE_SIGNOFF_LOGS) $(LP_SIGNOFF_LOGS); do echo "$$level"; cat $$level/summary.txt; done; \
+	$(MAKE) --no-print-directory signoff-level $(ECO2_SIGNOFF) || status=1; \
+	echo; for level in $(SIGNOFF_LOGS) $(ECO_SIGNOFF_LOGS) $(GRADE_SIGNOFF_LOGS) $(LP_SIGNOFF_LOGS) $(ECO2_SIGNOFF_LOGS); do echo "$$level"; cat $$level/summary.txt; done; \
 	test $$status -eq 0
 
 # One level: its flow to GDS, the sign-off run, the project's own checks on
