@@ -113,6 +113,7 @@ proc stage_clock_pins {inner} {
 }
 
 # Only the layout tool has the command; other readers of the settings skip it.
+source tools/hold_repair.tcl
 if {[llength [info commands repair_timing]]} {
     rename repair_timing repair_timing_uniform
     proc repair_timing {args} {
@@ -124,6 +125,10 @@ if {[llength [info commands repair_timing]]} {
             set check -hold
             set pins [stage_clock_pins 0]
             set_clock_uncertainty -hold [expr {10 + $::input_stage_hold_margin}] $pins
+            # On the sign-off parasitics of the routed layout, repair pads only
+            # the ends that miss, so that a near miss adds a few buffers and
+            # not hundreds (tools/hold_repair.tcl).
+            if {[info exists ::scene_spef]} { lappend args {*}[missed_hold_only_options] }
         } else {
             return [repair_timing_uniform {*}$args]
         }

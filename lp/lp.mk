@@ -13,9 +13,9 @@ LP_LIMITS  = signoff/$(DESIGN)_$(LP_NAME).limits.toml
 # count, so the count is pinned.
 LP_THREADS = 8
 
-# The revision's settings read the spare cell script, so it joins the
-# files whose content stamps each layout stage.
-LP_STAGE_FILES = flow/settings.tcl constraints/func.sdc flow/settings_$(LP_NAME).tcl flow/spares.tcl
+# The revision's settings read the spare cell script and a hook of the
+# layout tool, so they join the files whose content stamps each layout stage.
+LP_STAGE_FILES = flow/settings.tcl constraints/func.sdc flow/settings_$(LP_NAME).tcl flow/spares.tcl tools/hold_repair.tcl
 
 LP_LEVEL   = BUILD=$(LP_DIR) LP_DIR=$(LP_DIR) ECO_DIR=$(ECO_DIR) DESIGN_JSON=$(ECO_DESIGN) THREADS=$(LP_THREADS) \
              LEVEL_SETTINGS=flow/settings_$(LP_NAME).tcl SYNTH_SDC=constraints/synthesis_$(LP_NAME).sdc \
