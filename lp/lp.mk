@@ -61,7 +61,7 @@ lp-bench-runs: $(ECO_SRC)/applied.sha256
 LP_FROZEN_DEF ?= $(ECO_DIR)/final/$(DESIGN).def
 LP_SETTINGS    = --settings flow/settings.tcl flow/settings_$(LP_NAME).tcl --edge-pins flow/edge_pins.csv
 LP_FLOORPLAN   = --def $(LP_DIR)/cts/cts.def --start-def $(LP_DIR)/place/place.def \
-                 --chains $(LP_DIR)/cts/chains.txt $(LP_SETTINGS) --macros-from $(LP_FROZEN_DEF)
+                 --chains $(LP_DIR)/cts/chains.txt $(LP_SETTINGS) --macros-from $(LP_FROZEN_DEF) --spares-free
 
 lp-check-floorplan:
 	python3 scripts/check_floorplan.py $(LP_FLOORPLAN)

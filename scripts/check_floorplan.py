@@ -58,6 +58,23 @@ def lef_sizes(paths):
     return sizes
 
 
+def lef_inputs(paths):
+    """Signal input pins of each macro."""
+    inputs = {}
+    for path in paths:
+        macro = pin = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+                inputs[macro] = []
+            elif len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif macro and pin and words[:2] == ["DIRECTION", "INPUT"]:
+                inputs[macro].append(pin)
+    return inputs
+
+
 def sections(text, names):
     found = {}
     for name in names:
@@ -393,7 +410,7 @@ def legal_position(x, y, keepouts, core):
     return x, y
 
 
-def check_spares(report, layout, chains, settings, sizes):
+def check_spares(report, layout, chains, settings, sizes, inputs_of, spares_free):
     parts, clusters = spare_plan(settings)
     expected = int(settings["spare_grid_columns"]) * int(settings["spare_grid_rows"]) + len(clusters)
     groups = {}
@@ -434,23 +451,38 @@ def check_spares(report, layout, chains, settings, sizes):
             pins_of.setdefault(inst, {})[pin] = net
             if pin in ("Y", "GCLK"):
                 driver_of[net] = (inst, pin)
+    # A spare is free, with every input on its group's tie net and its output
+    # open, or used whole by an ECO, with no input left on the tie and its
+    # output connected. Flops always keep their clock and scan enable.
     loose = []
+    used = []
     for group, members in sorted(groups.items()):
         tie = group + "_tie_lo"
         if pin_net.get((members.get("tie"), "L")) != tie:
             loose.append("%s has no tie net" % group)
         for part, name in members.items():
+            if part == "tie":
+                continue
             pins = pins_of.get(name, {})
+            master = layout["components"][name]["master"]
             if part.startswith("flop"):
-                if pins.get("D") != tie or "SE" not in pins or "CLK" not in pins:
-                    loose.append("%s pins %s" % (name, sorted(pins.items())))
-            elif part != "tie":
-                outputs = [pin for pin in pins if pin == "Y"]
-                inputs = [pin for pin, net in pins.items() if pin != "Y" and net != tie]
-                if outputs or inputs:
+                inputs, output = ["D"], "QN"
+                if "SE" not in pins or "CLK" not in pins:
                     loose.append(name)
-    report.check(not loose, "spare inputs tied to their group's tie net, outputs open"
-                 + ("" if not loose else ": " + ", ".join(loose[:4])))
+                    continue
+            else:
+                inputs, output = inputs_of.get(master, []), "Y"
+            tied = [pin for pin in inputs if pins.get(pin) == tie]
+            free = inputs and len(tied) == len(inputs) and (part.startswith("flop") or output not in pins)
+            whole = not tied and all(pin in pins for pin in inputs) and output in pins
+            if whole:
+                used.append(name)
+            elif not free:
+                loose.append(name)
+    report.check(not loose, "spares free (inputs on their group's tie net, outputs open) or used whole, %d used"
+                 % len(used) + ("" if not loose else ": " + ", ".join(loose[:4])))
+    if spares_free:
+        report.check(not used, "no spare used in the base" + ("" if not used else ": " + ", ".join(used[:4])))
 
     # Flops beside a ring_clk cluster on ring_clk, all others on clk, and
     # none of them behind a clock gate
@@ -530,6 +562,7 @@ def main():
     parser.add_argument("--edge-pins", required=True)
     parser.add_argument("--macros-from", help="layout whose SRAM places, orientations and keep-outs must be repeated")
     parser.add_argument("--ring-chains", type=int, nargs="+", help="the only chains that may hold ring_clk flops")
+    parser.add_argument("--spares-free", action="store_true", help="no spare cell may be in use, as in a base layout")
     args = parser.parse_args()
 
     report = Report()
@@ -554,7 +587,7 @@ def main():
         if args.ring_chains:
             check_ring_chains(report, chains, args.ring_chains)
         if "spare_grid_columns" in settings:
-            check_spares(report, layout, chains, settings, sizes)
+            check_spares(report, layout, chains, settings, sizes, lef_inputs(lefs), args.spares_free)
         check_layers(report, layout, settings)
     except (OSError, KeyError, IndexError, ValueError, AttributeError, TypeError) as error:
         report.check(False, "check could not run: %r" % error)

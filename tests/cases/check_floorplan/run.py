@@ -86,6 +86,18 @@ def without_spares(text):
     return text[:start] + components + text[end:]
 
 
+# One spare inverter taken off its tie net and joined to its own output,
+# as an ECO would use it
+def used_spare(text):
+    pin = "( spare_g01_inv_0 A ) "
+    if pin not in text:
+        raise ValueError("no tied input of spare_g01_inv_0")
+    text = text.replace(pin, "", 1)
+    end = text.index("\nEND NETS")
+    net = "\n    - spare_g01_inv_0_used ( spare_g01_inv_0 A ) ( spare_g01_inv_0 Y ) + USE SIGNAL ;"
+    return text[:end] + net + text[end:]
+
+
 # The ring count of the last allowed chain that holds ring_clk flops is
 # swapped with that of the next chain outside the allowed ones.
 def ring_elsewhere(text, allowed):
@@ -131,6 +143,8 @@ def main():
                       "FAIL  floorplan settings of", "sram_halo 3.0"))
         if re.search(r"^set\s+spare_grid_columns\s", level, re.M):
             cases.append(("layout without spares", "--def", without_spares, layout, "FAIL  0 spare groups", "against"))
+            if "--spares-free" in args:
+                cases.append(("spare in use", "--def", used_spare, layout, "FAIL  no spare used in the base", "spare_g01_inv_0"))
     if "--ring-chains" in args:
         allowed = [int(value) for value in args[slice(*values(args, "--ring-chains"))]]
         chain_list = open(args[values(args, "--chains")[0]]).read()
