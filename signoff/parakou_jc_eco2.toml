@@ -84,13 +84,15 @@ workload = "test=workload"
 
 # ECO 2 changes only metal and vias: every cell of the spare base, fill
 # included, keeps its master and place, and the layers named here keep
-# every shape. A new pin connection needs a VIA12, which the check counts
-# on M1, and the nets that the ECO reroutes lose their old wires up to M4,
-# so the layers from V4 up are held.
+# every shape. The nets that the ECO reroutes lose their old wires up to
+# M4, so M1 and the layers from V4 up are held. The check counts the M1
+# pad of each pin via that changes net or is new as an M1 change, although
+# every such pad lies inside the cell's M1 pin; the pending list carries
+# that item, and scripts/m1_mask.py shows the M1 mask unchanged.
 [frozen]
 start  = "$base"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["M1", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "ECO 2 is made in metal and vias only on the spare base, whose base masks are committed first"
 
 # ECO 2's own bounds, from the mapped patch (4 spare gates and one spare
