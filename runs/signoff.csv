@@ -58,16 +58,16 @@ parakou_jc_lp,bench_error_latency_cycles,7
 parakou_jc_lp,bench_sample_latency_cycles,9
 parakou_jc_lp,bench_samples_per_cycle,8
 parakou_jc_lp,bench_sum_latency_cycles,7
-parakou_jc_lp,cell_area_um2,8311.07
+parakou_jc_lp,cell_area_um2,8426.35
 parakou_jc_lp,core_area_um2,20407.3
 parakou_jc_lp,die_area_um2,21170.2
 parakou_jc_lp,excepted_endpoints,232
 parakou_jc_lp,exceptions,6
-parakou_jc_lp,hold_slack_ns,0.007684
+parakou_jc_lp,hold_slack_ns,0.006622
 parakou_jc_lp,max_delays_ns,0.889
 parakou_jc_lp,period_ns,0.889
-parakou_jc_lp,power_mw,57.8849
-parakou_jc_lp,setup_slack_ns,0.038462
+parakou_jc_lp,power_mw,58.6159
+parakou_jc_lp,setup_slack_ns,0.048942
 parakou_jc_lp,synth_cells,52286
-parakou_jc_lp,timed_endpoints,37392
-parakou_jc_lp,wire_length_um,222387
+parakou_jc_lp,timed_endpoints,37588
+parakou_jc_lp,wire_length_um,224469
