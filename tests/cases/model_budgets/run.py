@@ -63,9 +63,11 @@ def slow_output(text):
     return text
 
 
+# The output is made 600 ps faster, more than its whole clock-to-output, so
+# that the neighbor's hold fails whatever hold the neighbor's input needs.
 def fast_edge_output(text):
     for span in reversed(timing_spans(text, "east_out_data[4]", "rising_edge")):
-        text = shift_values(text, span, -350.0, "cell_rise|cell_fall")
+        text = shift_values(text, span, -600.0, "cell_rise|cell_fall")
     return text
 
 
