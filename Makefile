@@ -42,10 +42,12 @@ all: gds check-floorplan picture
 
 # A stage reruns when the hash of its inputs changes, not when a file is
 # merely touched. $(call stamp,FILES,WORDS) writes the hash only on a change.
+# The levels of make signoff run side by side, so each call writes its own
+# temporary file.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new && echo '$(2)' >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(1) > $$new && echo '$(2)' >> $$new && \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # ============================================================================

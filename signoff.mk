@@ -168,17 +168,23 @@ SIGNOFF_SCAN      ?= scan-shift SIM_STAGES=finish
 SIGNOFF_RESET     ?= reset-xcheck SIM_STAGES=finish
 SIGNOFF_BENCH     ?= bench-runs
 
-# Release 1.0, ECO 1 on its database, the 1.26 GHz grade, the low-power
-# revision on its spare base, then ECO 2 on that base, each with its
-# sign-off run and the project's own checks. It goes on past a failure of
-# any level.
+# Five levels in three lanes side by side: release 1.0 and then ECO 1 on
+# its database, the 1.26 GHz grade, and the low-power revision on its spare
+# base and then ECO 2 on that base. Each level has its sign-off run and the
+# project's own checks, and a lane goes on past a failed level. The patched
+# sources are made first, since two lanes read the 1.1 copy.
+SIGNOFF_LANES = $(BUILD)/signoff/lanes
+
 signoff:
+	@mkdir -p $(SIGNOFF_LANES)
+	$(MAKE) --no-print-directory eco1-src eco2-src 1g26-src
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-level || status=1; \
-	$(MAKE) --no-print-directory signoff-level $(ECO_LEVEL) || status=1; \
-	$(MAKE) --no-print-directory signoff-level $(GRADE_SIGNOFF) || status=1; \
-	$(MAKE) --no-print-directory signoff-level $(LP_SIGNOFF) || status=1; \
-	$(MAKE) --no-print-directory signoff-level $(ECO2_SIGNOFF) || status=1; \
+	( s=0; $(MAKE) --no-print-directory signoff-level || s=1; \
+	  $(MAKE) --no-print-directory signoff-level $(ECO_LEVEL) || s=1; exit $$s ) > $(SIGNOFF_LANES)/release.log 2>&1 & release=$$!; \
+	( $(MAKE) --no-print-directory signoff-level $(GRADE_SIGNOFF) ) > $(SIGNOFF_LANES)/grade.log 2>&1 & grade=$$!; \
+	( s=0; $(MAKE) --no-print-directory signoff-level $(LP_SIGNOFF) || s=1; \
+	  $(MAKE) --no-print-directory signoff-level $(ECO2_SIGNOFF) || s=1; exit $$s ) > $(SIGNOFF_LANES)/revision.log 2>&1 & revision=$$!; \
+	wait $$release || status=1; wait $$grade || status=1; wait $$revision || status=1; \
 	echo; for level in $(SIGNOFF_LOGS) $(ECO_SIGNOFF_LOGS) $(GRADE_SIGNOFF_LOGS) $(LP_SIGNOFF_LOGS) $(ECO2_SIGNOFF_LOGS); do echo "$$level"; cat $$level/summary.txt; done; \
 	test $$status -eq 0
 
