@@ -53,6 +53,24 @@ parakou_jc_eco1,setup_slack_ns,0.087586
 parakou_jc_eco1,synth_cells,52913
 parakou_jc_eco1,timed_endpoints,37392
 parakou_jc_eco1,wire_length_um,224530
+parakou_jc_eco2,bench_cycles,2600
+parakou_jc_eco2,bench_error_latency_cycles,7
+parakou_jc_eco2,bench_sample_latency_cycles,9
+parakou_jc_eco2,bench_samples_per_cycle,8
+parakou_jc_eco2,bench_sum_latency_cycles,7
+parakou_jc_eco2,cell_area_um2,8426.35
+parakou_jc_eco2,core_area_um2,20407.3
+parakou_jc_eco2,die_area_um2,21170.2
+parakou_jc_eco2,excepted_endpoints,232
+parakou_jc_eco2,exceptions,6
+parakou_jc_eco2,hold_slack_ns,0.006622
+parakou_jc_eco2,max_delays_ns,0.889
+parakou_jc_eco2,period_ns,0.889
+parakou_jc_eco2,power_mw,58.6164
+parakou_jc_eco2,setup_slack_ns,0.048942
+parakou_jc_eco2,synth_cells,52955
+parakou_jc_eco2,timed_endpoints,37592
+parakou_jc_eco2,wire_length_um,224621
 parakou_jc_lp,bench_cycles,2600
 parakou_jc_lp,bench_error_latency_cycles,7
 parakou_jc_lp,bench_sample_latency_cycles,9
