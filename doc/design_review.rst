@@ -14,8 +14,9 @@ each working concrete cases through it. Every finding below was shown with
 a failing case. The plan was then fixed, and the specification carries the
 fix. A second reading of the plan later added the cases of section 3, the
 review of the ECO 1 plan (status bits of release 1.1) those of section 4,
-the review of the 1.26 GHz grade those of section 5, and the review of the
-low-power revision those of section 6.
+the review of the 1.26 GHz grade those of section 5, the review of the
+low-power revision those of section 6, and the review of the spare base
+and ECO 2 of release 1.4 those of section 7.
 
 2 First review
 ==============
@@ -200,4 +201,42 @@ P5    the die-area goal alone admits a 180.00   medium    a ``[frozen]`` table k
       and nothing holds the ``clk`` mean                  DEF; the floorplan check holds the SRAM     bad-input test; the model step of ``make
       arrival that the top balances to                    places; the models' ``clk`` mean arrival    handoff-lp`` with the 1.1 arrivals (run
                                                           stays within 10 ps of 204.2 and 125.4 ps    35: +5.3 and +0.6 ps)
+====  ========================================  ========  ==========================================  ==========================================
+
+7 Review of the spare base and ECO 2
+====================================
+
+The plan of release 1.4 (spare cells in the low-power revision's base and
+ECO 2, bit 51 of the capture word, made in metal on it) was read once
+before any work on it, with only the requirements, the plan and the
+released project's records, for faults in operation, at resets and mode
+changes, and against the budgets. It showed four faults, and the plan was
+changed for each. The same reading put a spare group at about 1.75 um2,
+so that 48 groups take about 84 um2. The table gives the faults with the
+test or run that covers each fix.
+
+====  ========================================  ========  ==========================================  ==========================================
+ID    Failing case                              Severity  Fix or reason for none                      Covered by
+====  ========================================  ========  ==========================================  ==========================================
+M1    a commit lengthens the block from 16 to   medium    the lanes do jump, so the bit stands as     the model tests of bit 51; bench run
+      32 cycles with the combined sum 20                  defined; the specification (section 7.4)    ``ramp_cut``: one sum per block at 16
+      cycles after its block: two old blocks'             states that a lengthening commit can set    cycles (never set), a lengthening with
+      sums land in one new block, the first               it, that the ring master reads the first    the sum 12 cycles late (not set) and 20
+      ramp is cut, and bit 51 is set with one             answer after a length commit so, and that   cycles late (set exactly once)
+      sum per block                                       the bit shows early sums only
+M2    ``ramp_start_q`` is high in *t* + 6, not  medium    the event is cycle *t* + 6; the first       bench run ``ramp_cut``: 15 status
+      in ramp cycle 0 (*t* + 7), and a capture            answered capture taken in *t* + 6 or later  captures over a ring period with takes
+      in *t* + 3 to *t* + 5 carries the new               reports it, and the specification states    in *t* + 5 (clear) and *t* + 6 (set);
+      estimate without its bit 51                         that bit 51 can trail the estimate by up    the bad RTL whose snapshot misses its
+                                                          to three cycles                             own cycle's event fails only there
+                                                                                                      (``make test-eco2-bench-runs``)
+M3    spare flops on ``clk`` cannot serve a     medium    the group beside ``u_ring`` has its flops   the floorplan check of the spare base
+      fix in the ring domain: moving a clock              on the ``ring_clk`` tree, stitched with     (ring spares on ``ring_clk`` and ahead of
+      pin to ``ring_clk`` changes the tree's              the ``ring_clk`` flops at the head of       the lockup latch in the chain list); the
+      sinks, and the spare sits behind the                their chain, ahead of its lockup latch      scan shift through all 16 chains (runs
+      lockup latch in its chain                                                                       38 and 40)
+M4    ``parakou_jc_eco2.toml`` with only its    medium    the file repeats the modes, macro, scan,    ``signoff validate``; the whole sign-off
+      ``[frozen]`` table and goals on the                 latch, crossing and power entries of        runs of ``parakou_jc_eco2`` (runs 39 and
+      locked limits fails the structure,                  ``parakou_jc_lp.toml`` with ECO 2's own     40)
+      crossing and equivalence checks                     design file and files
 ====  ========================================  ========  ==========================================  ==========================================

@@ -727,3 +727,73 @@ The list gives what the revision's checks leave out.
   branch or leaf (run 32), and their inputs keep their hold buffers.
 * Register pairs that need hold buffers between them were not moved onto
   one leaf. With HB delay cells the whole class draws about 0.1 mW.
+
+7 Release 1.4
+=============
+
+7.1 Function
+------------
+
+ECO 2 adds bit 51 of the capture word, ramp cut short. The model gives it
+as release 1.4, and the run files, the testbench patch, the bench list and
+the checks of the change are described in the ECO 2 description, sections
+3 and 4. The testbench patch compares bits 49 to 51 in every answer,
+status captures included, and the run ``ramp_cut`` holds every case of the
+change, among them the captures in *t* + 5 and *t* + 6 of an early sum and
+the lengthening of the block from 16 to 32 cycles. The spare base of the
+revision keeps the 1.1 function, so its function checks are those of
+section 6.
+
+7.2 Results
+-----------
+
+The table gives the function checks of ECO 2 with the run that made each
+figure.
+
+=========================  ====================================================
+Checks                     Result
+=========================  ====================================================
+bench                      PASS, 12 runs (16 files) in 5.30 s of simulation
+                           (``make eco2-function`` on commit e5f6d75)
+coverage                   PASS, 389 of 389 lines and 129 of 129 branches
+mutants                    PASS, 29 of 30 general mutants and 20 of 20 control
+                           mutants; the survivor is the SRAM 2 chip enable
+                           stuck at 1, as in release 1.1; the draw held no
+                           mutant of bit 51, and eleven written by hand were
+                           all caught by ``ramp_cut``
+bench runs                 PASS, 23 of 23 with the SRAM pin watch and the clone
+                           check (``make eco2-bench-runs``)
+pair bad inputs            PASS, the pair ``blocks+ramp_cut`` fails on its
+                           second file for three bad run files and two bad
+                           RTL changes (``make test-eco2-bench-runs``)
+=========================  ====================================================
+
+7.3 Own checks
+--------------
+
+The floorplan check also holds the spares of the base: the group count,
+the cells of each group by type, the tie net of each group, the largest
+distance from a register to a group, and the ``ring_clk`` group's flops on
+``ring_clk`` ahead of the lockup latch of their chain. On ECO 2's layout it
+takes a spare that the ECO connects as used, and its bad inputs are a
+layout without spares and one spare inverter put to use in the base. The
+M1 mask check (``scripts/m1_mask.py``) finds every M1 shape that ECO 2's
+routing adds or removes and fails unless each lies inside a cell's M1 pin.
+Its bad inputs are a pin via moved off its pin, an M1 wire and a moved
+cell. The spare mapping refuses a register list that does not match the
+two netlists, a gate budget that the cones exceed, and a patch with two
+inputs of a spare swapped (``make test-eco2-map``).
+
+7.4 Known gaps
+--------------
+
+The list gives what the checks of release 1.4 leave out.
+
+* The gaps of sections 4 and 6.4 hold for both levels.
+* ``ramp_cut`` and ``status`` run from the default ring phase in the
+  sign-off bench. They were run by hand from 17 ring phases over one ring
+  period, and all 34 runs passed.
+* The spare cells are proved only as the equivalence checks see them, as
+  cells with tied inputs and open outputs. A spare gate's function is
+  exercised only where ECO 2 uses it.
+
