@@ -138,7 +138,10 @@ test-handoff-budgets: $(HANDOFF_LIBS) $(HANDOFF_CLOCKS)
 SIGNOFF_LOGS    = $(HANDOFF_DIR)/signoff
 SIGNOFF_SUMMARY = $(SIGNOFF_LOGS)/summary.txt
 SIGNOFF_SS_SPEF = $(SIGNOFF_SPEF)/SS.spef
-SIGNOFF_RUN    ?= signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+# Each job of a sign-off run can hold 2 GB, so the lanes of make signoff
+# give each run fewer jobs than the layout's threads.
+SIGNOFF_THREADS ?= $(THREADS)
+SIGNOFF_RUN    ?= signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
 
 # $(call signoff_step,NAME,NEEDED_STEP,COMMAND) runs one step into its log and
 # adds its verdict and time to the summary. A step whose needed step failed
@@ -168,23 +171,26 @@ SIGNOFF_SCAN      ?= scan-shift SIM_STAGES=finish
 SIGNOFF_RESET     ?= reset-xcheck SIM_STAGES=finish
 SIGNOFF_BENCH     ?= bench-runs
 
-# Five levels in three lanes side by side: release 1.0 and then ECO 1 on
-# its database, the 1.26 GHz grade, and the low-power revision on its spare
-# base and then ECO 2 on that base. Each level has its sign-off run and the
-# project's own checks, and a lane goes on past a failed level. The patched
-# sources are made first, since two lanes read the 1.1 copy.
-SIGNOFF_LANES = $(BUILD)/signoff/lanes
+# Five levels in two lanes side by side: release 1.0, ECO 1 on its
+# database and the 1.26 GHz grade, and beside them the low-power revision
+# on its spare base and then ECO 2 on that base. Three whole sign-off runs
+# at once ran out of memory at 47 GB, so two run at a time with six jobs
+# each. Each level has its sign-off run and the project's own checks, and
+# a lane goes on past a failed level. The patched sources are made first,
+# since both lanes read the 1.1 copy.
+SIGNOFF_LANES      = $(BUILD)/signoff/lanes
+SIGNOFF_LANE_JOBS ?= 6
+LANE               = $(MAKE) --no-print-directory SIGNOFF_THREADS=$(SIGNOFF_LANE_JOBS) signoff-level
 
 signoff:
 	@mkdir -p $(SIGNOFF_LANES)
 	$(MAKE) --no-print-directory eco1-src eco2-src 1g26-src
 	@status=0; \
-	( s=0; $(MAKE) --no-print-directory signoff-level || s=1; \
-	  $(MAKE) --no-print-directory signoff-level $(ECO_LEVEL) || s=1; exit $$s ) > $(SIGNOFF_LANES)/release.log 2>&1 & release=$$!; \
-	( $(MAKE) --no-print-directory signoff-level $(GRADE_SIGNOFF) ) > $(SIGNOFF_LANES)/grade.log 2>&1 & grade=$$!; \
-	( s=0; $(MAKE) --no-print-directory signoff-level $(LP_SIGNOFF) || s=1; \
-	  $(MAKE) --no-print-directory signoff-level $(ECO2_SIGNOFF) || s=1; exit $$s ) > $(SIGNOFF_LANES)/revision.log 2>&1 & revision=$$!; \
-	wait $$release || status=1; wait $$grade || status=1; wait $$revision || status=1; \
+	( s=0; $(LANE) || s=1; $(LANE) $(ECO_LEVEL) || s=1; $(LANE) $(GRADE_SIGNOFF) || s=1; exit $$s ) \
+	    > $(SIGNOFF_LANES)/releases.log 2>&1 & releases=$$!; \
+	( s=0; $(LANE) $(LP_SIGNOFF) || s=1; $(LANE) $(ECO2_SIGNOFF) || s=1; exit $$s ) \
+	    > $(SIGNOFF_LANES)/revision.log 2>&1 & revision=$$!; \
+	wait $$releases || status=1; wait $$revision || status=1; \
 	echo; for level in $(SIGNOFF_LOGS) $(ECO_SIGNOFF_LOGS) $(GRADE_SIGNOFF_LOGS) $(LP_SIGNOFF_LOGS) $(ECO2_SIGNOFF_LOGS); do echo "$$level"; cat $$level/summary.txt; done; \
 	test $$status -eq 0
 
