@@ -692,3 +692,93 @@ the revision's straps within 1.58% and 1.62%.
 The revision is signed off in release 1.3 (runs 35 and 36), with every
 project script passing. SRAM timing, power and drop rest on the SRAM's
 typical-only view and are estimates.
+
+13 Release 1.4: spare base and ECO 2
+====================================
+
+13.1 Spare base
+---------------
+
+From release 1.4 the revision ``parakou_jc_lp`` is laid out with 49 groups
+of spare cells, and its final layout (DEF f0ac6184, run 38) is the base
+whose masks the top commits first. Each group holds two scan flops, two
+each of NAND2, NOR2 and inverters, an AOI21, an OAI21, an XOR2, a buffer
+and an HB delay cell, all LVT, with their inputs on the group's own tie
+cell and their outputs open. Forty groups stand on an 8 by 5 grid, so that
+every register lies within 22.2 um of a group, and nine stand beside the
+control and recursion registers. The group beside ``u_ring`` has its
+flops on ``ring_clk``. The spare flops hang on ungated clock leaves and
+sit in the scan chains, so a later fix that uses them changes neither the
+clock tree nor the chains. The outline, pins, pin order, straps and SRAM
+places are those of 1.1, as for release 1.3, and the top takes the new
+views with no other change.
+
+13.2 ECO 2
+----------
+
+ECO 2 sets bit 51 of the capture word, ramp cut short (specification,
+section 7.4). It is made on the spare base in metal and vias alone: four
+spare gates (a NOR2, a NAND2 and two AOI21) and one spare flop take the
+new logic, 13 nets are rerouted (four of them new), and no cell is added,
+removed, moved or resized (run 39). The table gives the layers by whether
+the ECO changes them.
+
+=====================================  ==========================================
+Layers                                 ECO 2
+=====================================  ==========================================
+cell layers, M1                        unchanged; the M1 pads of the new pin vias
+                                       lie inside the cells' M1 pins
+V1, M2, V2, M3                         new and rerouted wiring
+V3, M4                                 wiring of four rerouted nets removed
+V4 to M9                               unchanged
+=====================================  ==========================================
+
+The sign-off command's frozen check counts each new or re-netted pin via
+on M1, so its M1 item stays open, and the project's M1 mask check stands
+in (README, section Release 1.4). A top that takes ECO 2 therefore remakes
+the masks of V1 to M4 of the slice and keeps the rest.
+
+13.3 Timing
+-----------
+
+``make handoff-lp`` and ``make handoff-eco2`` write the views of the spare
+base and of ECO 2. The table compares the figures that the top balances
+and budgets against with those of release 1.3 (arrivals and setup from the
+SS model, hold from the FF model).
+
+==============================================  ============  ============  ============
+Figure                                          1.3           spare base    ECO 2
+==============================================  ============  ============  ============
+``clk`` mean arrival at the registers, SS, ps   209.5         207.8         207.9
+``clk`` mean arrival at the registers, FF, ps   126.0         125.9         125.9
+``clk`` pin capacitance, fF                     2.4           2.4           2.4
+``ring_clk`` mean arrival, SS, ps               219.4         223.3         223.4
+model's minimum ``clk`` period (SS), ps         850.8         840.1         840.3
+smallest port setup margin (SS), ps             118.3         139.0         -
+neighbor paths, setup (SS) and hold (FF), ps    344.0, 77.6   302.0, 72.9   -
+==============================================  ============  ============  ============
+
+The new paths of ECO 2 end at the spare flop that holds the sticky bit and
+at snapshot bit 51. With sign-off's parasitics they keep +425.2 and
++606.2 ps of setup at SS and +38.1 and +35.1 ps of hold at FF. None of
+the rerouted nets belongs to a port path.
+
+13.4 Power
+----------
+
+The spare base draws 58.62 mW on the workload at TT, 0.73 mW above release
+1.3, of which the spare flops' clock pins take 0.14 mW and the rest comes
+from the different repair on the shifted placement (run 38). ECO 2 draws
+the same 58.62 mW, since the workload leaves the new logic almost still.
+The static drop of the spare base is 0.29% on ``VDD`` and 0.39% on ``VSS``,
+so the top's grid must keep its own drop at the straps within 1.71% and
+1.61%.
+
+13.5 Status
+-----------
+
+The spare base is signed off, and ECO 2 is signed off but for the frozen
+check's M1 item, which is pending as a fault of the check (release run
+40). SRAM timing, power and drop rest on the SRAM's typical-only view and
+are estimates.
+

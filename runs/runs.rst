@@ -49,6 +49,9 @@ Run  Commit   Stage         WNS ps     TNS ps   Hold ps  Overflow  DRC    Area u
 34   1deb126  sign-off      +39.1      0        +7.0     -         0      8,301
 35   e99ed2b  sign-off      +38.5      0        +7.7     11        0      8,311
 36   ffd8efd  sign-off      +38.5      0        +7.7     11        0      8,311
+37   bd3f03a  partial       +55.0      0        +9.7     -         -      8,482
+38   790c19a  sign-off      +48.9      0        +6.6     -         0      8,426
+39   9307469  ECO sign-off  +48.9      0        +6.6     -         0      8,426
 ===  =======  ============  =========  =======  =======  ========  =====  ========
 
 Run 01 is the 9-bit row of the phase-width sweep (8 and 10 bits in its
@@ -108,3 +111,10 @@ the final DEFs of runs 13, 15, 30 and 35 exactly; its row gives the
 revision's figures. The revision's power on the workload was
 57.87, 57.88 and 57.88 mW in runs 33 to 36, against 61.77 mW for 1.1 in
 run 31.
+
+Runs 37 to 40 belong to release 1.4. Run 37 holds the three first layouts
+of the spare base, and its row is the first base, judged by a partial
+sign-off run. Run 38 signed off the third base (final DEF f0ac6184) and
+recorded its figures, and run 39 made ECO 2 on it in metal and recorded
+its figures, open only on the frozen check's M1 item.
+
