@@ -156,13 +156,20 @@ ECO2_SIGNOFF      = $(ECO2_SYNTH) ECO2_START=$(ECO2_START) ECO_DIR=$(ECO_DIR) LP
 .PHONY: signoff-eco2 handoff-eco2 eco2-check-floorplan eco2-m1-mask test-eco2-m1-mask eco2-scan-shift eco2-reset-xcheck
 .PHONY: eco2-picture
 
+# The layout files are kept from being remade (-o), which also keeps make
+# from copying them again into the hand-off, so the copies of an earlier
+# layout go first.
+ECO2_STALE_VIEWS = rm -rf $(ECO2_DIR)/handoff/work $(ECO2_DIR)/handoff/$(DESIGN).* $(ECO2_DIR)/handoff/$(DESIGN)_*
+
 # ECO 2 alone, on a spare base already built
 signoff-eco2:
+	$(ECO2_STALE_VIEWS)
 	$(MAKE) --no-print-directory signoff-level $(ECO2_SIGNOFF)
 
 # Hand-off views of the ECO layout, from its own sign-off run's parasitics,
 # with the clk arrival held to release 1.1's as for the revision
 handoff-eco2:
+	$(ECO2_STALE_VIEWS)
 	$(MAKE) --no-print-directory handoff test-handoff $(ECO2_SIGNOFF)
 
 # The final layout against the spare base's start of placement, SRAMs and
@@ -202,8 +209,8 @@ eco2-reset-xcheck: $(ECO2_SRC)/applied.sha256
 # ============================================================================
 
 # The rerouted nets on the cells around them, with every cell that the ECO
-# connects framed. ECO2_PICTURE names the run's picture.
-ECO2_PICTURE ?= $(ECO2_DIR)/final/routes.png
+# connects framed, drawn from the final DEF of run 39.
+ECO2_PICTURE ?= runs/39-eco2-routes.png
 
 eco2-picture: $(ECO2_PICTURE)
 
