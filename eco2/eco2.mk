@@ -167,10 +167,13 @@ signoff-eco2:
 	$(MAKE) --no-print-directory signoff-level $(ECO2_SIGNOFF)
 
 # Hand-off views of the ECO layout, from its own sign-off run's parasitics,
-# with the clk arrival held to release 1.1's as for the revision
+# with the clk arrival held to release 1.1's as for the revision. Under
+# BUILD=build/eco2 the stage rules of the Makefile add their inputs to the
+# ECO's targets of the same names, so the layout files are kept (-o) here
+# too, or make would lay the level out afresh.
 handoff-eco2:
 	$(ECO2_STALE_VIEWS)
-	$(MAKE) --no-print-directory handoff test-handoff $(ECO2_SIGNOFF)
+	$(MAKE) --no-print-directory $(ECO2_KEEP) handoff test-handoff $(ECO2_SIGNOFF)
 
 # The final layout against the spare base's start of placement, SRAMs and
 # chains
