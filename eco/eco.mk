@@ -128,9 +128,11 @@ ECO_LEVEL = BUILD=$(ECO_DIR) ECO_DIR=$(ECO_DIR) ECO_START=$(BUILD) \
 signoff-eco1:
 	$(MAKE) --no-print-directory signoff-level $(ECO_LEVEL)
 
-# Hand-off views of the ECO layout, from its own sign-off run's parasitics
+# Hand-off views of the ECO layout, from its own sign-off run's parasitics.
+# Under BUILD=build/eco1 the Makefile's stage rules add their inputs to the
+# ECO's targets of the same names, so the layout files are kept (-o).
 handoff-eco1:
-	$(MAKE) --no-print-directory handoff $(ECO_LEVEL)
+	$(MAKE) --no-print-directory $(ECO_KEEP) handoff $(ECO_LEVEL)
 
 # The final layout against the 1.0 start of placement, with the ECO's chains
 eco1-check-floorplan:
