@@ -162,6 +162,8 @@ check:
 	$(call ci_step,test-eco1-src)
 	$(call ci_step,test-1g26-src)
 	$(call ci_step,test-eco2-tb-patch)
+	$(call ci_step,test-eco2-rtl-patch)
+	$(call ci_step,test-spare-map)
 	$(call ci_step,test-script-checks)
 	$(call ci_step,test-sims)
 	$(call ci_step,test-ci-floorplan,ci-flow)
