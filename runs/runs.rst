@@ -52,6 +52,7 @@ Run  Commit   Stage         WNS ps     TNS ps   Hold ps  Overflow  DRC    Area u
 37   bd3f03a  partial       +55.0      0        +9.7     -         -      8,482
 38   790c19a  sign-off      +48.9      0        +6.6     -         0      8,426
 39   9307469  ECO sign-off  +48.9      0        +6.6     -         0      8,426
+40   663712e  sign-off      +48.9      0        +6.6     -         0      8,426
 ===  =======  ============  =========  =======  =======  ========  =====  ========
 
 Run 01 is the 9-bit row of the phase-width sweep (8 and 10 bits in its
@@ -116,5 +117,8 @@ Runs 37 to 40 belong to release 1.4. Run 37 holds the three first layouts
 of the spare base, and its row is the first base, judged by a partial
 sign-off run. Run 38 signed off the third base (final DEF f0ac6184) and
 recorded its figures, and run 39 made ECO 2 on it in metal and recorded
-its figures, open only on the frozen check's M1 item.
+its figures, open only on the frozen check's M1 item. Run 40 is the
+release run of release 1.4, ``make signoff`` of all five levels from a
+clean checkout, which rebuilt the final DEFs of runs 13, 15, 30, 38 and
+39 exactly; its row gives the spare base's figures, which ECO 2's equal.
 
