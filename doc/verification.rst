@@ -766,6 +766,10 @@ bench runs                 PASS, 23 of 23 with the SRAM pin watch and the clone
 pair bad inputs            PASS, the pair ``blocks+ramp_cut`` fails on its
                            second file for three bad run files and two bad
                            RTL changes (``make test-eco2-bench-runs``)
+gatesim, equiv, rtl        PASS, 24 of 24 gate-level items on the synthesized
+                           and the final netlist; the final netlist proved
+                           equal to the patched synthesis and to the patched
+                           RTL (runs 39 and 40)
 =========================  ====================================================
 
 7.3 Own checks
@@ -790,6 +794,8 @@ inputs of a spare swapped (``make test-eco2-map``).
 The list gives what the checks of release 1.4 leave out.
 
 * The gaps of sections 4 and 6.4 hold for both levels.
+* The gate-level runs of ``ramp_cut`` start from the state that ``blocks``
+  leaves, as for every pair.
 * ``ramp_cut`` and ``status`` run from the default ring phase in the
   sign-off bench. They were run by hand from 17 ring phases over one ring
   period, and all 34 runs passed.
