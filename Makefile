@@ -157,3 +157,4 @@ include grade/grade.mk
 include lp/lp.mk
 include eco2/eco2.mk
 include eco2/function.mk
+include compact/compact.mk

@@ -25,6 +25,7 @@ endef
 # Hand-off views
 # ============================================================================
 
+EDGE_PINS     ?= flow/edge_pins.csv
 HANDOFF_COPIES = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .v _func.sdc _shift.sdc _edge_pins.csv)
 HANDOFF_SPEFS  = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef)
 HANDOFF_LIBS   = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
@@ -36,7 +37,7 @@ $(HANDOFF_DIR)/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).gds
 $(HANDOFF_DIR)/$(DESIGN).v: $(BUILD)/final/$(DESIGN).v
 $(HANDOFF_DIR)/$(DESIGN)_func.sdc: $(FUNC_SDC)
 $(HANDOFF_DIR)/$(DESIGN)_shift.sdc: constraints/shift.sdc
-$(HANDOFF_DIR)/$(DESIGN)_edge_pins.csv: flow/edge_pins.csv
+$(HANDOFF_DIR)/$(DESIGN)_edge_pins.csv: $(EDGE_PINS)
 $(HANDOFF_COPIES):
 	@mkdir -p $(@D)
 	cp $< $@

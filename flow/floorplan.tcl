@@ -93,8 +93,6 @@ tapcell -tapcell_master $tap_master -endcap_master $tap_master \
 
 set ns_pitch [expr {$pin_tracks * 0.048}]
 set ew_pitch [expr {$pin_tracks * 0.048}]
-set die_x1   $die_width
-set die_y1   $die_height
 
 proc bus {name width} {
     set bits {}
@@ -102,19 +100,16 @@ proc bus {name width} {
     return $bits
 }
 
-proc place_row {names layer edge centre pitch} {
-    set count [llength $names]
-    set start [expr {$centre - ($count - 1) * $pitch / 2.0}]
+# Places along the edge, on the track grid
+proc row_places {names centre pitch} {
+    set start [expr {$centre - ([llength $names] - 1) * $pitch / 2.0}]
+    set places {}
     set index 0
     foreach name $names {
-        set along [expr {round(($start + $index * $pitch) / 0.048) * 0.048 + 0.012}]
-        switch $edge {
-            north { set location [list $along $::die_y1] }
-            south { set location [list $along 0] }
-        }
-        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+        lappend places $name [expr {round(($start + $index * $pitch) / 0.048) * 0.048 + 0.012}]
         incr index
     }
+    return $places
 }
 
 # Lane s carries sample s of both polarizations: bits 16s+15:16s and 16s+79:16s+64.
@@ -123,48 +118,112 @@ proc lane_bits {name lane} {
            [lrange [bus $name 128] [expr {16 * $lane + 64}] [expr {16 * $lane + 79}]]
 }
 
-# North: resampled samples over their lanes, errors and combiner in the centre
-for {set lane 0} {$lane < $lane_count} {incr lane} {
-    if {$lane < $lane_count / 2} {
-        set centre [expr {$core_x0 + ($lane + 1) * $column_width - ($column_width - $sram_width) / 2.0}]
-    } else {
-        set centre [expr {$core_x0 + $lane * $column_width + ($column_width - $sram_width) / 2.0}]
+# North and south pin places of an outline, by row. North: resampled
+# samples over their lanes, errors and combiner beside clk in the centre.
+# South: samples in under their lanes, ring and scan in the centre.
+proc edge_rows {die_width core_x0 core_y0 core_width} {
+    set column_width [expr {$core_width / $::lane_count}]
+    set rows {}
+    for {set lane 0} {$lane < $::lane_count} {incr lane} {
+        if {$lane < $::lane_count / 2} {
+            set centre [expr {$core_x0 + ($lane + 1) * $column_width - ($column_width - $::sram_width) / 2.0}]
+        } else {
+            set centre [expr {$core_x0 + $lane * $column_width + ($column_width - $::sram_width) / 2.0}]
+        }
+        dict set rows north_lane$lane [row_places [lane_bits smp_out_data $lane] $centre $::ns_pitch]
     }
-    place_row [lane_bits smp_out_data $lane] $pin_layer_ns north $centre $ns_pitch
-}
-set middle [expr {$die_width / 2.0}]
-place_pin -pin_name clk -layer $pin_layer_ns -location [list $middle $die_y1] -force_to_die_boundary
-set west_group [concat [bus err_in_data 80] err_in_valid]
-set east_group [concat rst_n csum_in_valid csum_in_commit [bus csum_in_data 32] psum_out_valid [bus psum_out_data 24] smp_out_valid]
-place_row $west_group $pin_layer_ns north [expr {$middle - (2 + [llength $west_group] / 2.0) * $ns_pitch}] $ns_pitch
-place_row $east_group $pin_layer_ns north [expr {$middle + (2 + [llength $east_group] / 2.0) * $ns_pitch}] $ns_pitch
+    set middle [expr {$die_width / 2.0}]
+    dict set rows north_clk [list clk $middle]
+    set west_group [concat [bus err_in_data 80] err_in_valid]
+    set east_group [concat rst_n csum_in_valid csum_in_commit [bus csum_in_data 32] psum_out_valid [bus psum_out_data 24] smp_out_valid]
+    dict set rows north_west [row_places $west_group [expr {$middle - (2 + [llength $west_group] / 2.0) * $::ns_pitch}] $::ns_pitch]
+    dict set rows north_east [row_places $east_group [expr {$middle + (2 + [llength $east_group] / 2.0) * $::ns_pitch}] $::ns_pitch]
 
-# South: samples in under their lanes, ring and scan in the centre
-for {set lane 0} {$lane < $lane_count} {incr lane} {
-    set centre [expr {$core_x0 + ($lane + 0.5) * $column_width}]
-    place_row [lane_bits smp_in_data $lane] $pin_layer_ns south $centre $ns_pitch
-}
-set south_group [list smp_in_valid ring_clk ring_rst_n ring_in ring_shift ring_update ring_capture ring_out scan_en]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    lappend south_group "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
-place_row $south_group $pin_layer_ns south $middle $ns_pitch
+    for {set lane 0} {$lane < $::lane_count} {incr lane} {
+        set centre [expr {$core_x0 + ($lane + 0.5) * $column_width}]
+        dict set rows south_lane$lane [row_places [lane_bits smp_in_data $lane] $centre $::ns_pitch]
+    }
+    set south_group [list smp_in_valid ring_clk ring_rst_n ring_in ring_shift ring_update ring_capture ring_out scan_en]
+    for {set chain 0} {$chain < $::scan_chains} {incr chain} {
+        lappend south_group "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+    dict set rows south_centre [row_places $south_group $middle $::ns_pitch]
 
-# East and west: in the southern half, each input level with the neighbor's
-# output that drives it, so that slices abut.
-set edge_file [open flow/edge_pins.csv w]
+    # East and west: in the southern half, each input level with the
+    # neighbor's output that drives it, so that slices abut.
+    set west {}
+    set east {}
+    set slot 0
+    set y0 [expr {$core_y0 + 2.0}]
+    for {set b 0} {$b < 96} {incr b} {
+        foreach {west_pin east_pin} [list "west_in_data\[$b\]" "east_out_data\[$b\]" "west_out_data\[$b\]" "east_in_data\[$b\]"] {
+            set y [expr {round(($y0 + $slot * $::ew_pitch) / 0.048) * 0.048 + 0.012}]
+            lappend west $west_pin $y
+            lappend east $east_pin $y
+            incr slot
+        }
+    }
+    dict set rows west_side $west
+    dict set rows east_side $east
+    return $rows
+}
+
+set rows [edge_rows $die_width $core_x0 $core_y0 $core_width]
+
+# A derivative outline keeps the base's pin order. Its north centre block,
+# from the lane 1 row to the lane 2 row, is the base's block moved by whole
+# tracks, since with the formulas alone the lane 2 row would land on the
+# combiner group.
+set north_block {north_lane1 north_west north_clk north_east north_lane2}
+if {[info exists base_outline]} {
+    lassign $base_outline base_die_width base_core_x0 base_core_y0 base_core_width
+    set base_rows [edge_rows $base_die_width $base_core_x0 $base_core_y0 $base_core_width]
+    set shift [expr {-$north_block_shift_tracks * 0.048}]
+    foreach row $north_block {
+        dict set rows $row [concat {*}[lmap {name along} [dict get $base_rows $row] { list $name [expr {$along + $shift}] }]]
+    }
+} else {
+    set base_rows $rows
+}
+
+# Order along each edge against the base's, before anything is placed
+proc edge_order {rows edge} {
+    set places {}
+    dict for {row pins} $rows {
+        if {[string match $edge* $row]} { lappend places {*}$pins }
+    }
+    lmap {name along} [lsort -real -stride 2 -index 1 $places] { set name }
+}
+foreach edge {north south west east} {
+    if {[edge_order $rows $edge] ne [edge_order $base_rows $edge]} {
+        error "the $edge pins are not in the base's order"
+    }
+    set order [edge_order $rows $edge]
+    if {[llength [lsort -unique $order]] != [llength $order]} { error "a $edge pin is placed twice" }
+}
+
+set die_x1 $die_width
+set die_y1 $die_height
+dict for {row pins} $rows {
+    foreach {name along} $pins {
+        switch -glob $row {
+            north* { place_pin -pin_name $name -layer $pin_layer_ns -location [list $along $die_y1] -force_to_die_boundary }
+            south* { place_pin -pin_name $name -layer $pin_layer_ns -location [list $along 0] -force_to_die_boundary }
+            west*  { place_pin -pin_name $name -layer $pin_layer_ew -location [list 0 $along] -force_to_die_boundary }
+            east*  { place_pin -pin_name $name -layer $pin_layer_ew -location [list $die_x1 $along] -force_to_die_boundary }
+        }
+    }
+}
+
+# The side pins by height, for the top
+if {![info exists edge_pins_file]} { set edge_pins_file flow/edge_pins.csv }
+set edge_file [open $edge_pins_file w]
 puts $edge_file "# Generated by flow/floorplan.tcl and committed with it: east and west pins by height."
 puts $edge_file "slot,y_um,layer,west,east"
 set slot 0
-set y0 [expr {$core_y0 + 2.0}]
-for {set b 0} {$b < 96} {incr b} {
-    foreach {west east} [list "west_in_data\[$b\]" "east_out_data\[$b\]" "west_out_data\[$b\]" "east_in_data\[$b\]"] {
-        set y [expr {round(($y0 + $slot * $ew_pitch) / 0.048) * 0.048 + 0.012}]
-        place_pin -pin_name $west -layer $pin_layer_ew -location [list 0 $y] -force_to_die_boundary
-        place_pin -pin_name $east -layer $pin_layer_ew -location [list $die_x1 $y] -force_to_die_boundary
-        puts $edge_file [format "%d,%.3f,%s,%s,%s" $slot $y $pin_layer_ew $west $east]
-        incr slot
-    }
+foreach {west y} [dict get $rows west_side] {east -} [dict get $rows east_side] {
+    puts $edge_file [format "%d,%.3f,%s,%s,%s" $slot $y $pin_layer_ew $west $east]
+    incr slot
 }
 close $edge_file
 if {$y > $die_height / 2.0} { error "edge pins reach above the middle of the east and west edges" }
