@@ -22,25 +22,40 @@ ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E":
 FROZEN_SETTINGS = ["die_width", "die_height", "core_width", "core_height", "aspect_ratio", "site_name", "row_height",
                    "site_width", "sram_master", "sram_halo", "lane_count", "min_row_width", "pin_layer_ns",
                    "pin_layer_ew", "pin_tracks"]
+OUTLINE_SETTINGS = ["die_width", "die_height", "core_width", "core_height"]
 
 
 # ============================================================================
 # Readers
 # ============================================================================
 
-def read_settings(paths):
+def same_number(value, wanted):
+    try:
+        return abs(float(value) - wanted) < 1e-6
+    except (TypeError, ValueError):
+        return False
+
+
+def read_settings(paths, outline=None):
     """Settings of the files in order, the last value of a name winning, and
-    each frozen name that a later file changes."""
+    each frozen name that a later file changes. A derivative outline lets
+    later files set the die and core to exactly its sizes, and to no other."""
     settings = {}
     changed = []
     for index, path in enumerate(paths):
         text = open(path).read()
         for name, value in re.findall(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", text, re.M):
             value = value.strip("{}").split() if value.startswith("{") else value
+            if index and outline and name in outline and same_number(value, outline[name]):
+                settings[name] = value
+                continue
             if index and name in FROZEN_SETTINGS and settings.get(name) != value:
                 changed.append("%s %s in %s" % (name, value, path))
                 continue
             settings[name] = value
+    for name, wanted in sorted((outline or {}).items()):
+        if not same_number(settings.get(name), wanted) and not any(item.startswith(name + " ") for item in changed):
+            changed.append("%s %s against the outline's %.3f" % (name, settings.get(name), wanted))
     settings["platform_dir"] = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
     return settings, changed
 
@@ -87,6 +102,30 @@ def unescape(name):
     return name.replace("\\", "")
 
 
+def read_pins(items, units):
+    pins = {}
+    for item in items:
+        match = re.match(r"- (\S+) \+ NET (\S+)", item)
+        if not match or "+ USE POWER" in item or "+ USE GROUND" in item:
+            continue
+        layer = re.search(r"\+ LAYER (\S+)", item)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", item)
+        pins[unescape(match.group(1))] = {
+            "layer": layer.group(1) if layer else None,
+            "x": float(place.group(1)) / units if place else None,
+            "y": float(place.group(2)) / units if place else None,
+        }
+    return pins
+
+
+# A base layout is read for its outline and pins alone.
+def read_def_pins(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    return {"units": units, "die": die, "pins": read_pins(sections(text, ("PINS",))["PINS"], units)}
+
+
 # A reference layout is read for some masters alone and without its nets,
 # since a routed layout holds hundreds of thousands of fillers and wires.
 def read_def(path, masters=None):
@@ -117,18 +156,7 @@ def read_def(path, masters=None):
             "halo": [float(v) / units for v in halo.groups()] if halo else None,
         }
 
-    pins = {}
-    for item in parts["PINS"]:
-        match = re.match(r"- (\S+) \+ NET (\S+)", item)
-        if not match or "+ USE POWER" in item or "+ USE GROUND" in item:
-            continue
-        layer = re.search(r"\+ LAYER (\S+)", item)
-        place = re.search(r"\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", item)
-        pins[unescape(match.group(1))] = {
-            "layer": layer.group(1) if layer else None,
-            "x": float(place.group(1)) / units if place else None,
-            "y": float(place.group(2)) / units if place else None,
-        }
+    pins = read_pins(parts["PINS"], units)
 
     nets = {}
     for item in parts.get("NETS", []):
@@ -176,7 +204,9 @@ def core_box(layout):
     return (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + 0.27)
 
 
-def check_utilization(report, layout, sizes, settings):
+# A derivative outline has its own target, which the line sets beside the
+# base's so that it cannot be read as the base's target met.
+def check_utilization(report, layout, sizes, settings, base_target=None):
     x0, y0, x1, y1 = core_box(layout)
     area = 0.0
     for component in layout["components"].values():
@@ -184,20 +214,25 @@ def check_utilization(report, layout, sizes, settings):
         area += width * height
     utilization = area / ((x1 - x0) * (y1 - y0))
     target = float(settings["start_utilization"])
+    note = ""
+    if base_target is not None:
+        note = " (the derivative outline's own target, not the %g%% that releases 1.0 to 1.4 hold)" % (100 * base_target)
     report.check(abs(utilization - target) <= 0.01,
-                 "start utilization %.2f%% against %g%% +- 1 point" % (100 * utilization, 100 * target))
+                 "start utilization %.2f%% against %g%% +- 1 point%s" % (100 * utilization, 100 * target, note))
 
 
-def check_outline(report, layout, settings):
+def check_outline(report, layout, settings, outline=None):
+    sizes = outline or {name: float(settings[name]) for name in OUTLINE_SETTINGS}
+    source = "the derivative outline" if outline else "the frozen"
     die = layout["die"]
     width, height = die[2] - die[0], die[3] - die[1]
-    wanted = float(settings["die_width"]), float(settings["die_height"])
+    wanted = sizes["die_width"], sizes["die_height"]
     report.check(abs(width - wanted[0]) < 1e-3 and abs(height - wanted[1]) < 1e-3,
-                 "die %.3f x %.3f um against the frozen %.3f x %.3f um" % (width, height, wanted[0], wanted[1]))
+                 "die %.3f x %.3f um against %s %.3f x %.3f um" % (width, height, source, wanted[0], wanted[1]))
     x0, y0, x1, y1 = core_box(layout)
-    wanted = float(settings["core_width"]), float(settings["core_height"])
+    wanted = sizes["core_width"], sizes["core_height"]
     report.check(abs(x1 - x0 - wanted[0]) < 1e-3 and abs(y1 - y0 - wanted[1]) < 1e-3,
-                 "core %.3f x %.3f um against the frozen %.3f x %.3f um" % (x1 - x0, y1 - y0, wanted[0], wanted[1]))
+                 "core %.3f x %.3f um against %s %.3f x %.3f um" % (x1 - x0, y1 - y0, source, wanted[0], wanted[1]))
     aspect = (die[2] - die[0]) / (die[3] - die[1])
     target = float(settings["aspect_ratio"])
     report.check(abs(aspect - target) <= 0.005 * target, "die aspect %.4f against %.1f" % (aspect, target))
@@ -239,8 +274,12 @@ def check_srams(report, layout, settings):
     report.check(not short, "no row piece under %.0f um" % least)
 
 
-def check_frozen(report, changed, paths):
-    report.check(not changed, "floorplan settings of %s kept by %s" % (paths[0], ", ".join(paths[1:]))
+def check_frozen(report, changed, paths, outline=None):
+    resized = ""
+    if outline:
+        resized = " with the die and core set to %.3f x %.3f and %.3f x %.3f um" % tuple(
+            outline[name] for name in OUTLINE_SETTINGS)
+    report.check(not changed, "floorplan settings of %s kept by %s%s" % (paths[0], ", ".join(paths[1:]) or "none", resized)
                  + ("" if not changed else ": " + ", ".join(changed)))
 
 
@@ -302,6 +341,41 @@ def check_pins(report, layout, settings, edge_pins):
                 if abs(layout["pins"][name]["y"] - float(row["y_um"])) > 1e-3:
                     listed.append(name)
     report.check(not listed, "edge pins as listed in %s" % edge_pins + ("" if not listed else ": " + ", ".join(listed[:8])))
+
+
+def edge_orders(layout):
+    """Pin names along each edge, north and south from west to east, east
+    and west from south to north."""
+    orders = {edge: [] for edge in EDGES}
+    for name, pin in layout["pins"].items():
+        if pin["x"] is None:
+            continue
+        edge = edge_of(pin, layout["die"])
+        along = pin["x"] if edge in ("north", "south") else pin["y"]
+        orders[edge].append((along, name))
+    return {edge: [name for _, name in sorted(places)] for edge, places in orders.items()}
+
+
+def check_pin_order(report, layout, base, path):
+    ours, theirs = set(layout["pins"]), set(base["pins"])
+    missing, added = sorted(theirs - ours), sorted(ours - theirs)
+    report.check(not missing and not added, "%d ports as in %s" % (len(ours), path)
+                 + ("" if not missing else ", missing " + ", ".join(missing[:8]))
+                 + ("" if not added else ", added " + ", ".join(added[:8])))
+
+    directions = {"north": "west to east", "south": "west to east", "west": "south to north", "east": "south to north"}
+    base_orders = edge_orders(base)
+    for edge, order in edge_orders(layout).items():
+        wanted = base_orders[edge]
+        first = next((index for index, (name, other) in enumerate(zip(order, wanted)) if name != other),
+                     min(len(order), len(wanted)))
+        same = order == wanted
+        detail = ""
+        if not same:
+            detail = ": pin %d from the %s is %s where the base has %s" % (
+                first + 1, directions[edge].split()[0], order[first] if first < len(order) else "none",
+                wanted[first] if first < len(wanted) else "none")
+        report.check(same, "%s pin order as in %s (%d pins, %s)%s" % (edge, path, len(order), directions[edge], detail))
 
 
 def check_chains(report, layout, chains, settings):
@@ -561,27 +635,34 @@ def main():
                         help="settings, then a level's overrides, which may not change the floorplan")
     parser.add_argument("--edge-pins", required=True)
     parser.add_argument("--macros-from", help="layout whose SRAM places, orientations and keep-outs must be repeated")
+    parser.add_argument("--outline", type=float, nargs=4, metavar=("DIE_W", "DIE_H", "CORE_W", "CORE_H"),
+                        help="die and core of a derivative outline (um), which the overrides may set and no other")
+    parser.add_argument("--order-from", help="layout whose ports and pin order along every edge must be repeated")
     parser.add_argument("--ring-chains", type=int, nargs="+", help="the only chains that may hold ring_clk flops")
     parser.add_argument("--spares-free", action="store_true", help="no spare cell may be in use, as in a base layout")
     args = parser.parse_args()
 
     report = Report()
     try:
-        settings, changed = read_settings(args.settings)
+        outline = dict(zip(OUTLINE_SETTINGS, args.outline)) if args.outline else None
+        settings, changed = read_settings(args.settings, outline)
         lefs = [os.path.join(settings["platform_dir"], "lef", name) for name in
                 ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
                  "asap7sc7p5t_28_R_1x_220121a.lef", "fakeram_256x64.lef")]
         sizes = lef_sizes(lefs)
         layout = read_def(args.def_file)
         start = read_def(args.start_def) if args.start_def else layout
-        if len(args.settings) > 1:
-            check_frozen(report, changed, args.settings)
-        check_utilization(report, start, sizes, settings)
-        check_outline(report, layout, settings)
+        if len(args.settings) > 1 or outline:
+            check_frozen(report, changed, args.settings, outline)
+        base_target = float(read_settings(args.settings[:1])[0]["start_utilization"]) if outline else None
+        check_utilization(report, start, sizes, settings, base_target)
+        check_outline(report, layout, settings, outline)
         check_srams(report, layout, settings)
         if args.macros_from:
             check_same_srams(report, layout, read_def(args.macros_from, [settings["sram_master"]]), settings, args.macros_from)
         check_pins(report, layout, settings, args.edge_pins)
+        if args.order_from:
+            check_pin_order(report, layout, read_def_pins(args.order_from), args.order_from)
         chains = read_chains(args.chains)
         check_chains(report, layout, chains, settings)
         if args.ring_chains:
