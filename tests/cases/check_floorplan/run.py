@@ -12,6 +12,7 @@ import tempfile
 CHECK = os.path.join(os.path.dirname(__file__), "..", "..", "..", "scripts", "check_floorplan.py")
 MOVED_PIN = "east_out_data[5]"
 MOVED_SRAM = "u_delay_line.u_sram2.u_ram"
+SWAPPED_PINS = ("err_in_data[0]", "err_in_data[1]")
 
 
 def run(args):
@@ -30,7 +31,8 @@ def values(args, option):
 
 def rejected(args, option, text, failure, detail):
     """Whether the check fails as expected with the last value of an option
-    replaced by a file holding text."""
+    replaced by a file holding text. The detail is one text or a tuple of
+    texts that the failure line must all hold."""
     suffix = os.path.splitext(args[values(args, option)[1] - 1])[1]
     with tempfile.NamedTemporaryFile("w", suffix=suffix, delete=False) as handle:
         handle.write(text)
@@ -42,7 +44,9 @@ def rejected(args, option, text, failure, detail):
     finally:
         os.unlink(bad_file)
     print("\n".join(line for line in output.splitlines() if line.startswith("FAIL") or "FLOORPLAN" in line))
-    return code != 0 and any(line.startswith(failure) and detail in line for line in output.splitlines())
+    details = detail if isinstance(detail, tuple) else (detail,)
+    return code != 0 and any(line.startswith(failure) and all(part in line for part in details)
+                             for line in output.splitlines())
 
 
 # ============================================================================
@@ -66,6 +70,20 @@ def resized_die(text):
     if count != 1:
         raise ValueError("no DIEAREA")
     return resized
+
+
+# Two north pins exchanging places, each on the other's track
+def swapped_pins(text):
+    places = []
+    for name in SWAPPED_PINS:
+        pattern = re.compile(r"- %s \+ NET .*?\+ (?:PLACED|FIXED) \( (\d+ \d+) \)" % re.escape(name), re.S)
+        match = pattern.search(text)
+        if not match:
+            raise ValueError("pin %s not found" % name)
+        places.append(match.span(1))
+    (first_start, first_end), (second_start, second_end) = sorted(places)
+    first, second = text[first_start:first_end], text[second_start:second_end]
+    return text[:first_start] + second + text[first_end:second_start] + first + text[second_end:]
 
 
 # One SRAM a site (0.054 um) east of its place, still in its lane column
@@ -132,8 +150,13 @@ def main():
 
     def_file = args[values(args, "--def")[0]]
     layout = open(def_file).read()
+    outline = "--outline" in args
     cases = [("moved pin %s" % MOVED_PIN, "--def", moved_pin, layout, "FAIL  east and west pins in mirror order", MOVED_PIN),
-             ("resized die", "--def", resized_die, layout, "FAIL  die ", "against the frozen")]
+             ("resized die", "--def", resized_die, layout, "FAIL  die ",
+              "against the derivative outline" if outline else "against the frozen")]
+    if "--order-from" in args:
+        cases.append(("swapped pins %s" % " and ".join(SWAPPED_PINS), "--def", swapped_pins, layout,
+                      "FAIL  north pin order", ("where the base has",) + SWAPPED_PINS))
     if "--macros-from" in args:
         cases.append(("moved SRAM", "--def", moved_sram, layout, "FAIL  4 SRAMs placed", MOVED_SRAM))
     start, end = values(args, "--settings")
@@ -141,7 +164,13 @@ def main():
         level = open(args[end - 1]).read()
         cases.append(("wider SRAM keep-out", "--settings", lambda text: text + "\nset sram_halo 3.0\n", level,
                       "FAIL  floorplan settings of", "sram_halo 3.0"))
-        if re.search(r"^set\s+spare_grid_columns\s", level, re.M):
+        if outline:
+            cases.append(("other die in the settings", "--settings", lambda text: text + "\nset die_width 162.000\n",
+                          level, "FAIL  floorplan settings of", "die_width 162.000"))
+        # A derivative's overrides take the spare settings from the file
+        # that they source, which comes before them on the command line.
+        overrides = "".join(open(path).read() for path in args[start + 1:end])
+        if re.search(r"^set\s+spare_grid_columns\s", overrides, re.M):
             cases.append(("layout without spares", "--def", without_spares, layout, "FAIL  0 spare groups", "against"))
             if "--spares-free" in args:
                 cases.append(("spare in use", "--def", used_spare, layout, "FAIL  no spare used in the base", "spare_g01_inv_0"))
