@@ -58,7 +58,7 @@ compact-bench-runs: $(ECO2_SRC)/applied.sha256
 
 COMPACT_BASE_DEF ?= $(LP_DIR)/final/$(DESIGN).def
 COMPACT_SETTINGS  = --settings flow/settings.tcl flow/settings_$(LP_NAME).tcl flow/settings_$(COMPACT_NAME).tcl \
-                    --edge-pins $(COMPACT_EDGES)
+                    --edge-pins $(COMPACT_EDGES) --outline 164.052 109.350 160.812 107.190 --order-from $(COMPACT_BASE_DEF)
 COMPACT_FLOORPLAN = --def $(COMPACT_DIR)/cts/cts.def --start-def $(COMPACT_DIR)/place/place.def \
                     --chains $(COMPACT_DIR)/cts/chains.txt $(COMPACT_SETTINGS) --spares-free
 
