@@ -172,10 +172,11 @@ SIGNOFF_SCAN      ?= scan-shift SIM_STAGES=finish
 SIGNOFF_RESET     ?= reset-xcheck SIM_STAGES=finish
 SIGNOFF_BENCH     ?= bench-runs
 
-# Five levels in two lanes side by side: release 1.0, ECO 1 on its
+# Six levels in two lanes side by side: release 1.0, ECO 1 on its
 # database and the 1.26 GHz grade, and beside them the low-power revision
-# on its spare base and then ECO 2 on that base. Three whole sign-off runs
-# at once ran out of memory at 47 GB, so two run at a time with six jobs
+# on its spare base, ECO 2 on that base and the compact derivative, whose
+# pin order is held against the spare base. Three whole sign-off runs at
+# once ran out of memory at 47 GB, so two run at a time with six jobs
 # each. Each level has its sign-off run and the project's own checks, and
 # a lane goes on past a failed level. The patched sources are made first,
 # since both lanes read the 1.1 copy.
@@ -189,10 +190,10 @@ signoff:
 	@status=0; \
 	( s=0; $(LANE) || s=1; $(LANE) $(ECO_LEVEL) || s=1; $(LANE) $(GRADE_SIGNOFF) || s=1; exit $$s ) \
 	    > $(SIGNOFF_LANES)/releases.log 2>&1 & releases=$$!; \
-	( s=0; $(LANE) $(LP_SIGNOFF) || s=1; $(LANE) $(ECO2_SIGNOFF) || s=1; exit $$s ) \
+	( s=0; $(LANE) $(LP_SIGNOFF) || s=1; $(LANE) $(ECO2_SIGNOFF) || s=1; $(LANE) $(COMPACT_SIGNOFF) || s=1; exit $$s ) \
 	    > $(SIGNOFF_LANES)/revision.log 2>&1 & revision=$$!; \
 	wait $$releases || status=1; wait $$revision || status=1; \
-	echo; for level in $(SIGNOFF_LOGS) $(ECO_SIGNOFF_LOGS) $(GRADE_SIGNOFF_LOGS) $(LP_SIGNOFF_LOGS) $(ECO2_SIGNOFF_LOGS); do echo "$$level"; cat $$level/summary.txt; done; \
+	echo; for level in $(SIGNOFF_LOGS) $(ECO_SIGNOFF_LOGS) $(GRADE_SIGNOFF_LOGS) $(LP_SIGNOFF_LOGS) $(ECO2_SIGNOFF_LOGS) $(COMPACT_SIGNOFF_LOGS); do echo "$$level"; cat $$level/summary.txt; done; \
 	test $$status -eq 0
 
 # One level: its flow to GDS, the sign-off run, the project's own checks on

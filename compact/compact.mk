@@ -84,3 +84,20 @@ signoff-compact:
 
 handoff-compact:
 	$(MAKE) --no-print-directory handoff test-handoff $(COMPACT_SIGNOFF)
+
+# ============================================================================
+# Picture of the final layout
+# ============================================================================
+
+# Fillers cover the final layout's rows, so the picture shows the signal
+# wires of M2 to M7.
+COMPACT_PICTURE = runs/42-compact-final.png
+
+.PHONY: compact-picture
+
+compact-picture: $(COMPACT_PICTURE)
+
+$(COMPACT_PICTURE): $(COMPACT_DIR)/final/$(DESIGN).def flow/picture.tcl tools/tools.mk
+	PICTURE_DEF=$(COMPACT_DIR)/final/$(DESIGN).def PICTURE_OUT=$(COMPACT_DIR)/final/layout.png PICTURE_HIDE='M1 V1 V7 M8 V8 M9' \
+	    $(PICTURE) flow/picture.tcl > $(COMPACT_DIR)/final/picture.log 2>&1 || { tail -20 $(COMPACT_DIR)/final/picture.log; exit 1; }
+	$(SHRINK) $(COMPACT_DIR)/final/layout.png $@

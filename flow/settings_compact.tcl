@@ -49,3 +49,18 @@ set strap_layers {
 # the start, against 49% in the base, so the base's 0.62 would spread them
 # evenly with no room left for the tree, the spares and repair.
 set place_density     0.70
+
+# ============================================================================
+# Clock tree and repair
+# ============================================================================
+
+# The spare base kept 0.8 ps of the 150 ps stage spread (run 38): its S4
+# stage ended at the ECO's 95 ps floor and the output stage at 244.8 ps.
+# The inner stages are repaired and lifted 8 ps higher here, for margin.
+set inner_stage_margin 80
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+set eco_stage_target   103
