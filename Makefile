@@ -21,6 +21,7 @@ export THREADS
 
 include scripts/checks.mk
 include scripts/sims.mk
+include scripts/congestion.mk
 
 DESIGN  = parakou_jc
 RTL     = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
