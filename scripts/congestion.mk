@@ -54,11 +54,11 @@ lp-congestion-picture:
 	$(MAKE) --no-print-directory $(LP_LEVEL) congestion CONGESTION_TITLE='run 41, spare base, cts at global route'
 	cp $(LP_DIR)/congestion/congestion.png $(LP_CONGESTION_PICTURE)
 
-# Acceptance of the derivative's global route, set from the spare base's
-# route in run 41: no overflow on any layer, the router's tightest area at
-# most 90%, and the tightest tile at most 65% on M2 to M4 and 60% on M5 to
-# M7.
-COMPACT_CONGESTION_LIMITS = --max-overflow 0 --max-router-tightest 90 --max-tile lower 65 --max-tile upper 60
+# Acceptance of the derivative's global route, set in run 41 from the spare
+# base's route with the expected rise and the spread of four layouts: no
+# overflow on any layer, the router's tightest area at most 92%, and the
+# tightest tile at most 66% on M2 to M4 and 61% on M5 to M7.
+COMPACT_CONGESTION_LIMITS = --max-overflow 0 --max-router-tightest 92 --max-tile lower 66 --max-tile upper 61
 
 compact-congestion:
 	$(MAKE) --no-print-directory $(COMPACT_LEVEL) congestion CONGESTION_LIMITS='$(COMPACT_CONGESTION_LIMITS)' \
