@@ -50,9 +50,10 @@ Run  Commit   Stage         WNS ps     TNS ps   Hold ps  Overflow  DRC    Area u
 35   e99ed2b  sign-off      +38.5      0        +7.7     11        0      8,311
 36   ffd8efd  sign-off      +38.5      0        +7.7     11        0      8,311
 37   bd3f03a  partial       +55.0      0        +9.7     -         -      8,482
-38   790c19a  sign-off      +48.9      0        +6.6     -         0      8,426
+38   790c19a  sign-off      +48.9      0        +6.6     1         0      8,426
 39   9307469  ECO sign-off  +48.9      0        +6.6     -         0      8,426
-40   663712e  sign-off      +48.9      0        +6.6     -         0      8,426
+40   663712e  sign-off      +48.9      0        +6.6     1         0      8,426
+41   fc79961  global route  -          -        -        1         -      8,349
 ===  =======  ============  =========  =======  =======  ========  =====  ========
 
 Run 01 is the 9-bit row of the phase-width sweep (8 and 10 bits in its
@@ -121,4 +122,14 @@ its figures, open only on the frozen check's M1 item. Run 40 is the
 release run of release 1.4, ``make signoff`` of all five levels from a
 clean checkout, which rebuilt the final DEFs of runs 13, 15, 30, 38 and
 39 exactly; its row gives the spare base's figures, which ECO 2's equal.
+The overflow of runs 38 and 40 is the global router's last count on the
+spare base, which its next round cleared, and run 40's rebuild routed
+the base again with the same counts. The first base of run 37 kept no
+global route log, and ECO 2 routed only the nets that it changed, so runs
+37 and 39 have no overflow figure.
+
+Run 41 routed the spare base's clock tree stage globally again with the
+congestion report (``make lp-congestion``), without rebuilding it, and set
+from that route the acceptance figure for the compact derivative's global
+route. Its area is the cell area of that stage.
 
