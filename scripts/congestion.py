@@ -375,7 +375,7 @@ def write_picture(path, route, grid, groups, title, scale):
                "-annotate", "+10+%d" % (height + 26), "0%",
                "-annotate", "+300+%d" % (height + 26), "100%",
                "-annotate", "+360+%d" % (height + 12), title,
-               path]
+               "-strip", path]
     subprocess.run(command, check=True)
     os.unlink(raw)
 
