@@ -45,15 +45,6 @@ foreach layer [$tech getLayers] {
 # Wire demand from the guides
 # ============================================================================
 
-# A guide run over n gcells crosses n - 1 gcell edges, and each crossing
-# is one track of demand, counted in the gcell west or south of the edge,
-# as the grid counts its usage. Single-gcell guides hold only vias and pin
-# access.
-array set crossings {}
-array set wire_length {}
-foreach layer $layers { set wire_length($layer) 0.0 }
-set guides 0
-set routed_nets 0
 # A net with a wider rule (the clock tree's) takes a track for each pitch
 # that its width and spacing cover.
 proc track_cost {net layer} {
@@ -64,6 +55,15 @@ proc track_cost {net layer} {
     if {$layer_rule eq "NULL"} { return 1 }
     return [expr {max(1, int(ceil(double([$layer_rule getWidth] + [$layer_rule getSpacing]) / [$object getPitch])))}]
 }
+
+# A guide run over n gcells crosses n - 1 gcell edges, each counted in the
+# gcell west or south of the edge, as the grid counts its usage.
+# Single-gcell guides hold only vias and pin access.
+array set crossings {}
+array set wire_length {}
+foreach layer $layers { set wire_length($layer) 0.0 }
+set guides 0
+set routed_nets 0
 
 foreach net [$block getNets] {
     set net_guides [$net getGuides]
