@@ -368,13 +368,13 @@ def write_picture(path, route, grid, groups, title, scale):
     for step in range(11):
         bar += ["-fill", "rgb(%d,%d,%d)" % colour(step / 10.0 * FULL),
                 "-draw", "rectangle %d,%d %d,%d" % (10 + step * 30, height + 8, 40 + step * 30, height + 22)]
-    command = ["convert", raw, "-background", "white", "-gravity", "north", "-extent", "%dx%d" % (width, height + 48),
+    command = ["convert", raw, "-background", "white", "-gravity", "north", "-extent", "%dx%d" % (width, height + 62),
                "-gravity", "northwest", "-fill", "none", "-stroke", "white", "-strokewidth", "2"] + draw + \
               ["-stroke", "none"] + bar + \
               ["-fill", "black", "-font", "DejaVu-Sans", "-pointsize", "12",
                "-annotate", "+10+%d" % (height + 26), "0%",
                "-annotate", "+300+%d" % (height + 26), "100%",
-               "-annotate", "+360+%d" % (height + 12), title,
+               "-annotate", "+10+%d" % (height + 44), title,
                "-strip", path]
     subprocess.run(command, check=True)
     os.unlink(raw)
