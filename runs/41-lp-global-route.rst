@@ -78,7 +78,9 @@ tightest tiles.
    :alt: Wire demand against free tracks by tile, SRAMs outlined
 
 The picture colours each tile by the larger of its M2 to M4 and M5 to M7
-figures, from blue at 0% through green and yellow to red at 100%.
+figures, from blue at 0% through green and yellow to red at 100%. It was
+redrawn from the same tiles at commit 0ddba39, which moved the title under
+the scale.
 
 3 Other layouts
 ===============
