@@ -15,8 +15,9 @@ a failing case. The plan was then fixed, and the specification carries the
 fix. A second reading of the plan later added the cases of section 3, the
 review of the ECO 1 plan (status bits of release 1.1) those of section 4,
 the review of the 1.26 GHz grade those of section 5, the review of the
-low-power revision those of section 6, and the review of the spare base
-and ECO 2 of release 1.4 those of section 7.
+low-power revision those of section 6, the review of the spare base and
+ECO 2 of release 1.4 those of section 7, and the review of the compact
+derivative of release 1.5 those of section 8.
 
 2 First review
 ==============
@@ -239,4 +240,49 @@ M4    ``parakou_jc_eco2.toml`` with only its    medium    the file repeats the m
       ``[frozen]`` table and goals on the                 latch, crossing and power entries of        runs of ``parakou_jc_eco2`` (runs 39 and
       locked limits fails the structure,                  ``parakou_jc_lp.toml`` with ECO 2's own     40)
       crossing and equivalence checks                     design file and files
+====  ========================================  ========  ==========================================  ==========================================
+
+8 Review of the compact derivative
+==================================
+
+The plan of release 1.5 (the release 1.4 function laid out afresh in 84.7%
+of the 1.0 die area, with the same ports in the same order along each
+edge) was read once before any work on it, with only the requirements,
+the plan, the proposed limits and the released project's records, against
+the budgets and the geometry. It showed four faults, and the plan and the
+derivative's limits were changed for each. The same reading recomputed
+the outline (3,038 sites by 405 rows, 17,939.1 um2), the core, the fill
+figures, the side pin slots, the SRAM places and row pieces, the tap and
+spare reach and the static drop, and found them sound. The table gives the
+faults with the test or run that covers each fix.
+
+====  ========================================  ========  ==========================================  ==========================================
+ID    Failing case                              Severity  Fix or reason for none                      Covered by
+====  ========================================  ========  ==========================================  ==========================================
+C1    with the 1.0 pin formulas on the compact  high      the north centre block, from the lane 1     the ``frozen`` check's ``ports`` and
+      die, the lane 2 output row lands on 18              row to the lane 2 row with both centre      ``pin_order`` items against the spare
+      pins of the combiner group, and 105                 groups and ``clk``, is the base's block     base's final DEF; the floorplan
+      north pins change their order against               moved 147 tracks west (``clk`` 0.018 um     script's order comparison before it
+      the base                                            from the middle); the lane 0 and lane 3     places a pin; the floorplan check's
+                                                          rows follow their columns, and the          order against the base
+                                                          floorplan script compares the order along   (``--order-from``), seen to fail on two
+                                                          every edge with the base's before it        swapped pins (``make
+                                                          places                                      test-compact-check-floorplan``)
+C2    the same start content fills 64.1% of     medium    the derivative's purpose is the smaller     the floorplan check's start utilization
+      the compact core, and 54% would allow               outline, so its start utilization is        line, 64.08% against 64% by design,
+      at most 9,308 um2, which the netlist                about 64% by design; releases 1.0 to 1.4    beside the 54% of the other levels
+      cannot meet                                         keep the 54% outline, and the documents
+                                                          show both figures side by side
+C3    a goal of at most 17,994.6 um2 admits a   low       the die-area goal is a bracket of 17,939.0  the ``goals`` check of
+      162.0 x 108.0 um die, and the floorplan             to 17,939.2 um2; the floorplan check holds  ``parakou_jc_compact``; the floorplan
+      check froze the 1.0 outline names for               the derivative's die and core exactly       check with ``--outline``, seen to fail
+      every level                                         (``--outline``), and the other levels to    on a die of another size and on another
+                                                          their own outlines                          die in the settings
+C4    the routing estimate started from run     low       the baseline is the spare base's own        run 41 (the spare base's global route:
+      05's tightest cell of 87% (release 1.0,             global route, with M1 to M4 scaled by the   overflow by layer, tightest cells and
+      56,176 cells), not from the spare base,             area outside the SRAMs and keep-outs; the   congestion picture, and the acceptance
+      and scaled M1 to M4 by 15% instead of               acceptance figure for the derivative's      figure); the same report on each compact
+      the 18.7% that the SRAMs leave                      global route is set from it; run 41         layout at global route (run 42)
+                                                          compounds the rise to 13.3% on M2 to M4
+                                                          and 8.6% above
 ====  ========================================  ========  ==========================================  ==========================================

@@ -54,6 +54,7 @@ Run  Commit   Stage         WNS ps     TNS ps   Hold ps  Overflow  DRC    Area u
 39   9307469  ECO sign-off  +48.9      0        +6.6     -         0      8,426
 40   663712e  sign-off      +48.9      0        +6.6     1         0      8,426
 41   fc79961  global route  -          -        -        1         -      8,349
+42   58ea899  sign-off      +54.8      0        +8.0     3         0      8,480
 ===  =======  ============  =========  =======  =======  ========  =====  ========
 
 Run 01 is the 9-bit row of the phase-width sweep (8 and 10 bits in its
@@ -133,3 +134,7 @@ congestion report (``make lp-congestion``), without rebuilding it, and set
 from that route the acceptance figure for the compact derivative's global
 route. Its area is the cell area of that stage.
 
+Run 42 laid out the compact derivative twice, judged both at global
+route, and signed off the second layout (``make signoff-compact``). Its
+overflow is the global router's last count before its next round cleared
+it, as for runs 38 and 40.

@@ -66,3 +66,12 @@ compact-congestion:
 
 test-compact-congestion:
 	$(MAKE) --no-print-directory $(COMPACT_LEVEL) test-congestion CONGESTION_LIMITS='$(COMPACT_CONGESTION_LIMITS)'
+
+COMPACT_CONGESTION_PICTURE = runs/42-compact-congestion.png
+
+.PHONY: compact-congestion-picture
+
+compact-congestion-picture:
+	$(MAKE) --no-print-directory $(COMPACT_LEVEL) congestion CONGESTION_LIMITS='$(COMPACT_CONGESTION_LIMITS)' \
+	    CONGESTION_TITLE='run 42, compact derivative, cts at global route'
+	cp $(COMPACT_DIR)/congestion/congestion.png $(COMPACT_CONGESTION_PICTURE)
