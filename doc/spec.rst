@@ -822,6 +822,16 @@ north sets the plan:
 
 Signals route on M2 to M7, and M8 and M9 carry only power.
 
+The compact derivative of release 1.5 (``parakou_jc_compact``) keeps this
+plan in a die of 164.052 x 109.350 um (3,038 sites by 405 rows), with a
+core of 160.812 x 107.190 um and the same margins. Its columns are 40.20
+um wide, and the same start content fills 64% of its core by design. Its
+pins keep the spare base's order along every edge: the side pins keep
+their heights, the lane 0 and lane 3 rows follow their columns, and the
+north centre block, from the lane 1 output row to the lane 2 output row
+with the error and combiner groups and ``clk``, is the base's block moved
+147 tracks (7.056 um) west.
+
 12 Power grid
 =============
 
@@ -842,6 +852,11 @@ M9     1.600     1.600       8.64
 The grid was sized for 150 mW with 2 mW per SRAM. The workload measures
 61.8 mW, and the static drop fed over the M9 pins is 0.41% of the supply
 (run 12), which leaves the top's grid most of the 2% per rail.
+
+The compact derivative keeps the layers, widths and pitches. Its M8 and
+M9 straps are centred in the narrower core (offsets 3.675 and 0.246 um
+from the core edge), which fits 19 pairs of M9 straps where the 1.0
+offset of 1 um would fit 18 and leave 8.1 um bare at the east side.
 
 13 Clock tree
 =============
