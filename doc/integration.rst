@@ -735,7 +735,7 @@ V4 to M9                               unchanged
 
 The sign-off command's frozen check counts each new or re-netted pin via
 on M1, so its M1 item stays open, and the project's M1 mask check stands
-in (README, section Release 1.4). A top that takes ECO 2 therefore remakes
+in (release notes, section 6.2). A top that takes ECO 2 therefore remakes
 the masks of V1 to M4 of the slice and keeps the rest.
 
 13.3 Timing
@@ -782,3 +782,87 @@ check's M1 item, which is pending as a fault of the check (release run
 40). SRAM timing, power and drop rest on the SRAM's typical-only view and
 are estimates.
 
+14 Release 1.5: compact derivative
+==================================
+
+14.1 Row
+--------
+
+The compact derivative ``parakou_jc_compact`` serves a top whose slice row
+must be shorter. It is the release 1.4 function (capture bit 51 in the
+RTL, spare groups in the base) laid out in a die of 164.052 x 109.350 um,
+so the row of 28 slices in R0 is 28 x 164.052 = 4,593.5 um long, 396 um
+shorter than at the 1.0 pitch. Its ports and their order along every edge
+are those of the spare base, and the abutment rules of section 2 hold with
+the new pitch. The east edge lies at x = 164.052 um.
+
+14.2 Pins
+---------
+
+The side pins keep their slots and heights (section 2.2), from 3.084 to
+39.756 um, and the derivative's own pin order file, which the hand-off
+copies as ``parakou_jc_edge_pins.csv``, lists them. The north and south
+pins keep their layer and size. The table gives the span of each group in
+the derivative's final layout (run 42), from the west edge.
+
+================================================  =====  ==================
+Pins                                              Edge   x um
+================================================  =====  ==================
+``smp_in_data``, lanes 0 to 3                     south  18.780 to 145.308
+``smp_in_valid``, ``ring_*``, scan ports          south  78.204 to 85.884
+``smp_out_data``, lane 0                          north  27.132 to 33.084
+``smp_out_data``, lane 1                          north  65.580 to 71.532
+``err_in_data``, ``err_in_valid``                 north  66.204 to 81.564
+``clk``                                           north  82.044
+``rst_n``, ``csum_in_*``, ``psum_out_*``,         north  82.524 to 94.044
+``smp_out_valid``
+``smp_out_data``, lane 2                          north  92.604 to 98.556
+``smp_out_data``, lane 3                          north  131.004 to 136.956
+================================================  =====  ==================
+
+The lane 1 and lane 2 output rows interleave with the error and combiner
+groups on neighboring tracks, as in the base, since the north centre block
+is the base's block moved 7.056 um west. ``clk`` stands 0.018 um east of
+the middle of the north edge.
+
+14.3 Clocks and timing
+----------------------
+
+The derivative's clock tree is its own, so the top balances a row of
+compact slices to the derivative's models and not to those of release
+1.1. ``make handoff-compact`` writes the views (LEF, timing models at SS
+and FF, SPEF at both corners, netlist, GDS, constraints and the pin order
+file). The table gives the figures that the top balances and budgets
+against, beside the spare base (arrivals and setup from the SS model, hold
+from the FF model, insertion from the sign-off tree at SS).
+
+==============================================  ============  ============
+Figure                                          spare base    compact
+==============================================  ============  ============
+``clk`` mean arrival at the registers, SS, ps   207.8         199.9
+``clk`` mean arrival at the registers, FF, ps   125.9         121.0
+``clk`` insertion at SS, largest, latest, ps    246.8, 268.9  238.8, 260.6
+model's minimum ``clk`` period (SS), ps         840.1         835.7
+smallest port setup margin (SS), ps             139.0         91.3
+neighbor paths, setup (SS) and hold (FF), ps    302.0, 72.9   296.0, 82.0
+==============================================  ============  ============
+
+The smallest port setup margin is that of ``csum_in_valid``. Port skew at
+the registers is 33.7, 24.7 and 22.3 ps at SS, TT and FF, within the 44.4
+ps window (run 42).
+
+14.4 Power
+----------
+
+The derivative draws 58.64 mW on the workload at TT, 0.02 mW above the
+spare base, and its static drop is 0.29% on ``VDD`` and 0.31% on ``VSS``
+with 2 mW counted for each SRAM, so the top's grid must keep its own drop
+at the straps within 1.71% and 1.69%. The M9 straps keep the base's width
+and pitch and are centred in the narrower core, so the top's M9 to bump
+connection takes 19 pairs of straps across the slice.
+
+14.5 Status
+-----------
+
+The derivative is signed off (run 42). SRAM timing, power and drop rest
+on the SRAM's typical-only view and are estimates.
