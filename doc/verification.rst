@@ -803,3 +803,61 @@ The list gives what the checks of release 1.4 leave out.
   cells with tied inputs and open outputs. A spare gate's function is
   exercised only where ECO 2 uses it.
 
+8 Release 1.5
+=============
+
+8.1 Function
+------------
+
+The compact derivative ``parakou_jc_compact`` has no RTL, testbench or run
+file of its own. Its design file names ECO 2's patched copy, testbench and
+run files, so its ``design``, ``bench``, ``coverage`` and ``mutants``
+checks judge the same sources as ECO 2's, which CI runs once
+(``eco2-function``). Its ``gatesim``, ``equiv`` and ``rtl`` checks run on
+its own synthesized and final netlists, and CI proves its stitched
+placement equal to the patched RTL. The project's bench runs play ECO 2's
+copy again in the derivative's folder (``make compact-bench-runs``).
+
+8.2 Results
+-----------
+
+The table gives the function checks of the derivative's whole sign-off
+run on its final layout (run 42).
+
+=========================  ====================================================
+Checks                     Result
+=========================  ====================================================
+bench                      PASS; 8 samples a cycle, latencies 9, 7 and 7
+                           cycles
+coverage                   PASS, 100% of lines and branches
+mutants                    PASS, 29 of 30 general mutants (96.7%) and 20 of
+                           20 control mutants; the survivor is the SRAM 2
+                           chip enable stuck at 1
+gatesim, equiv, rtl        PASS on the synthesized and the final netlist
+bench runs                 PASS, with the SRAM pin watch and the clone check
+                           (``make compact-bench-runs``)
+=========================  ====================================================
+
+8.3 Own checks
+--------------
+
+The floorplan check takes the derivative's outline (``--outline``) and
+holds its die and core exactly to 164.052 x 109.350 and 160.812 x 107.190
+um, lets the derivative's settings change the outline names to those
+values and to nothing else, and reports its start utilization against its
+own 64% beside the 54% of releases 1.0 to 1.4. Against the spare base's
+final DEF (``--order-from``) it compares the set of ports and the order of
+the pins along every edge. Its bad inputs add a die of another size,
+another die in the settings and two north pins swapped, each of which
+fails (``make test-compact-check-floorplan``). The congestion report
+(``scripts/congestion.py``) judges each layout at global route against
+the acceptance figure of run 41, and refuses a grid without routes or
+without a layer, overflow on a layer, a tile or a router's area over its
+limit, and a route with no router's area (``make test-compact-congestion``).
+
+8.4 Known gaps
+--------------
+
+The gaps of sections 4, 6.4 and 7.4 hold for the derivative, since its
+sources are ECO 2's. The handshake runs use one ring phase in sign-off, as
+at the other levels.
