@@ -827,13 +827,14 @@ run on its final layout (run 42).
 =========================  ====================================================
 Checks                     Result
 =========================  ====================================================
-bench                      PASS; 8 samples a cycle, latencies 9, 7 and 7
-                           cycles
+bench                      PASS, 16 of 16 items; 8 samples a cycle, latencies
+                           9, 7 and 7 cycles
 coverage                   PASS, 100% of lines and branches
 mutants                    PASS, 29 of 30 general mutants (96.7%) and 20 of
                            20 control mutants; the survivor is the SRAM 2
                            chip enable stuck at 1
-gatesim, equiv, rtl        PASS on the synthesized and the final netlist
+gatesim, equiv, rtl        PASS, 24 of 24 gate-level items on the synthesized
+                           and the final netlist; both proved equal
 bench runs                 PASS, with the SRAM pin watch and the clone check
                            (``make compact-bench-runs``)
 =========================  ====================================================
