@@ -12,6 +12,7 @@ CI_LAYOUT_FILES = --def $(CI_PLACED).def --start-def $(BUILD)/place/place.def \
 .PHONY: check ci-model ci-function ci-eco1-function ci-equivalence ci-early ci-floorplan test-ci-floorplan test-ci-equivalence
 .PHONY: ci-1g26-function ci-1g26-equivalence ci-1g26-early ci-1g26-floorplan
 .PHONY: ci-lp-equivalence ci-lp-early ci-lp-floorplan
+.PHONY: ci-compact-equivalence ci-compact-early ci-compact-floorplan
 
 # ============================================================================
 # Steps
@@ -79,6 +80,31 @@ ci-lp-early:
 ci-lp-floorplan:
 	python3 scripts/check_floorplan.py --def $(LP_DIR)/scan_stitch/scan_stitch.def --start-def $(LP_DIR)/place/place.def \
 	    --chains $(LP_DIR)/scan_stitch/chains.txt $(LP_SETTINGS) --macros-from $(CI_PLACED).def
+
+# ============================================================================
+# Compact derivative
+# ============================================================================
+
+# The derivative has no function checks of its own in CI, because its RTL,
+# testbench and run files are those of ECO 2, which eco2-function and
+# eco2-bench-runs already run.
+
+# The derivative's placement with the ECO 2 RTL and its own sign-off
+# configuration. As for the revision, the early run keeps make off the
+# placement's stamps, which the equivalence beside it checks.
+ci-compact-equivalence: eco2-src
+	$(MAKE) --no-print-directory $(COMPACT_LEVEL) ci-equivalence
+
+ci-compact-early:
+	$(MAKE) --no-print-directory $(COMPACT_LEVEL) -o $(COMPACT_DIR)/scan_stitch/scan_stitch.odb ci-early
+
+# CI lays out no spare base to the end. Its pins are placed with the
+# floorplan and never move, so the revision's placement of the same run
+# stands in for the base's final DEF.
+ci-compact-floorplan: COMPACT_BASE_DEF = $(LP_DIR)/scan_stitch/scan_stitch.def
+ci-compact-floorplan:
+	python3 scripts/check_floorplan.py --def $(COMPACT_DIR)/scan_stitch/scan_stitch.def --start-def $(COMPACT_DIR)/place/place.def \
+	    --chains $(COMPACT_DIR)/scan_stitch/chains.txt $(COMPACT_SETTINGS) --spares-free
 
 # ============================================================================
 # Bad inputs
@@ -153,7 +179,7 @@ check:
 	$(call ci_step,ci-model)
 	$(call ci_together,ci-function ci-eco1-function ci-1g26-function eco2-function)
 	$(call ci_step,ci-flow)
-	$(call ci_together,1g26-ci-flow lp-ci-flow)
+	$(call ci_together,1g26-ci-flow lp-ci-flow compact-ci-flow)
 	$(call ci_step,bench-runs)
 	$(call ci_step,eco1-bench-runs)
 	$(call ci_step,1g26-bench-runs)
@@ -175,6 +201,7 @@ check:
 	$(call ci_step,ci-1g26-early,1g26-ci-flow)
 	$(call ci_step,ci-1g26-floorplan,1g26-ci-flow)
 	$(call ci_together,ci-lp-equivalence ci-lp-early ci-lp-floorplan,lp-ci-flow)
+	$(call ci_together,ci-compact-equivalence ci-compact-early ci-compact-floorplan,compact-ci-flow)
 	@echo; cat $(CI_SUMMARY); \
 	printf '%-22s %6d s\n' total $$(( $$(date +%s) - $$(cat $(CI_DIR)/start.txt) )); \
 	passed=$$(grep -c ' pass$$' $(CI_SUMMARY)); \
