@@ -33,8 +33,13 @@ ci-eco1-function: eco1-src
 ci-equivalence: $(CI_PLACED).odb
 	$(EQUIV) $(CI_DIR)/equivalence $(CI_PLACED).v $(BUILD)/synth/stages --hold scan_en=0 --remove-output scan_out
 
+# The early runs of the four levels go side by side, so each runs four of
+# its six timing sessions at a time. At three jobs its two audits ran one
+# after the other.
+CI_EARLY_JOBS ?= 4
+
 ci-early: $(CI_PLACED).odb
-	signoff run $(CI_SIGNOFF) -j $(THREADS) --early $(CI_PLACED).def --out $(BUILD)/signoff/ci-early
+	signoff run $(CI_SIGNOFF) -j $(CI_EARLY_JOBS) --early $(CI_PLACED).def --out $(BUILD)/signoff/ci-early
 
 ci-floorplan: $(CI_PLACED).odb
 	python3 scripts/check_floorplan.py $(CI_LAYOUT_FILES)
@@ -50,8 +55,8 @@ ci-1g26-function: 1g26-src
 ci-1g26-equivalence: 1g26-src
 	$(MAKE) --no-print-directory $(GRADE_LEVEL) ci-equivalence
 
-ci-1g26-early: 1g26-src
-	$(MAKE) --no-print-directory $(GRADE_LEVEL) ci-early
+ci-1g26-early:
+	$(MAKE) --no-print-directory $(GRADE_LEVEL) -o $(GRADE_DIR)/scan_stitch/scan_stitch.odb ci-early
 
 ci-1g26-floorplan:
 	python3 scripts/check_floorplan.py --def $(GRADE_DIR)/scan_stitch/scan_stitch.def --start-def $(GRADE_DIR)/place/place.def \
@@ -66,8 +71,7 @@ ci-1g26-floorplan:
 # already runs.
 
 # The revision's placement with the 1.1 RTL and its own sign-off
-# configuration. The early run runs beside the equivalence, so it keeps make
-# off the placement's stamps (-o), which the equivalence checks and rewrites.
+# configuration
 ci-lp-equivalence: eco1-src
 	$(MAKE) --no-print-directory $(LP_LEVEL) ci-equivalence
 
@@ -90,8 +94,7 @@ ci-lp-floorplan:
 # eco2-bench-runs already run.
 
 # The derivative's placement with the ECO 2 RTL and its own sign-off
-# configuration. As for the revision, the early run keeps make off the
-# placement's stamps, which the equivalence beside it checks.
+# configuration
 ci-compact-equivalence: eco2-src
 	$(MAKE) --no-print-directory $(COMPACT_LEVEL) ci-equivalence
 
@@ -124,43 +127,86 @@ test-ci-equivalence: $(CI_PLACED).odb
 	    && echo "test-ci-equivalence: PASS (the changed gate is found)"
 
 # ============================================================================
+# Groups
+# ============================================================================
+
+# Every step that needs no placement: the function checks, the flows through
+# global placement, the bench runs and the bad-input tests of sources and
+# scripts
+CI_UNPLACED = ci-model ci-function ci-eco1-function ci-1g26-function eco2-function \
+              ci-flow 1g26-ci-flow lp-ci-flow compact-ci-flow \
+              bench-runs eco1-bench-runs 1g26-bench-runs eco2-bench-runs test-eco2-bench-runs \
+              test-eco1-src test-1g26-src test-eco2-tb-patch test-eco2-rtl-patch \
+              test-spare-map test-script-checks test-sims
+
+# Every step on a placement of this run
+CI_PLACED_STEPS = test-ci-floorplan test-ci-flow ci-equivalence ci-early ci-floorplan \
+                  ci-1g26-equivalence ci-1g26-early ci-1g26-floorplan \
+                  ci-lp-equivalence ci-lp-early ci-lp-floorplan \
+                  ci-compact-equivalence ci-compact-early ci-compact-floorplan
+
+# A step runs only when every step it needs has passed in an earlier group.
+# step                                needs
+CI_NEEDS_test-ci-floorplan          = ci-flow
+CI_NEEDS_test-ci-flow               = ci-flow
+CI_NEEDS_ci-equivalence             = ci-flow
+CI_NEEDS_ci-early                   = ci-flow
+CI_NEEDS_ci-floorplan               = ci-flow
+CI_NEEDS_ci-1g26-equivalence        = 1g26-ci-flow
+CI_NEEDS_ci-1g26-early              = 1g26-ci-flow
+CI_NEEDS_ci-1g26-floorplan          = 1g26-ci-flow
+CI_NEEDS_ci-lp-equivalence          = lp-ci-flow
+CI_NEEDS_ci-lp-early                = lp-ci-flow
+CI_NEEDS_ci-lp-floorplan            = lp-ci-flow ci-flow
+CI_NEEDS_ci-compact-equivalence     = compact-ci-flow
+CI_NEEDS_ci-compact-early           = compact-ci-flow
+CI_NEEDS_ci-compact-floorplan       = compact-ci-flow lp-ci-flow
+
+# The steps on one placement run side by side, so only its equivalence
+# checks the placement's stamps, and the others take it as it is (-o), as
+# the levels' early runs do.
+CI_FLAGS_test-ci-floorplan          = -o $(CI_PLACED).odb
+CI_FLAGS_test-ci-flow               = -o $(CI_PLACED).odb
+CI_FLAGS_ci-early                   = -o $(CI_PLACED).odb
+CI_FLAGS_ci-floorplan               = -o $(CI_PLACED).odb
+
+# The function checks run three simulations each, which leaves about three
+# of the 15 cores to the flows, bench runs and tests beside them. Every
+# other step keeps THREADS, since the 1.0 placement's stamps hold it and a
+# step on it at another count would lay 1.0 out again. The levels pin their
+# own count.
+CI_FUNCTION_THREADS ?= 3
+CI_FUNCTION_STEPS    = ci-function ci-eco1-function ci-1g26-function eco2-function
+
+ci_threads = $(if $(filter $(1),$(CI_FUNCTION_STEPS)),$(CI_FUNCTION_THREADS),$(THREADS))
+
+# ============================================================================
 # All steps
 # ============================================================================
 
-# $(call ci_step,TARGET,NEEDED_STEP) runs one target and adds its verdict and
-# time to the summary. A step whose needed step failed is not run and fails.
 CI_SUMMARY = $(CI_DIR)/summary.txt
 
-define ci_step
-	@start=$$(date +%s); \
-	if [ -n "$(2)" ] && ! grep -q '^$(2) .* pass$$' $(CI_SUMMARY); then \
-	    verdict="FAIL (not run, $(2) failed)"; \
-	elif $(MAKE) --no-print-directory $(1); then \
-	    verdict=pass; \
-	else \
-	    verdict=FAIL; \
-	fi; \
-	printf '%-22s %6d s  %s\n' $(1) $$(( $$(date +%s) - start )) "$$verdict" | tee -a $(CI_SUMMARY)
+# $(call ci_start,TARGET) starts one target in the background with its own
+# log, and writes its verdict and time. A step whose needed step failed is
+# not run and fails.
+define ci_start
+( start=$$(date +%s); \
+  : > $(CI_DIR)/$(1).log; \
+  failed=$$(for needed in $(CI_NEEDS_$(1)); do grep -q "^$$needed .* pass$$" $(CI_SUMMARY) || echo $$needed; done); \
+  if [ -n "$$failed" ]; then \
+      verdict="FAIL (not run, $$(echo $$failed) failed)"; \
+  elif $(MAKE) --no-print-directory $(CI_FLAGS_$(1)) $(1) THREADS=$(call ci_threads,$(1)) > $(CI_DIR)/$(1).log 2>&1; then \
+      verdict=pass; \
+  else \
+      verdict=FAIL; \
+  fi; \
+  printf '%-22s %6d s  %s\n' $(1) $$(( $$(date +%s) - start )) "$$verdict" > $(CI_DIR)/$(1).verdict ) &
 endef
 
-# $(call ci_together,TARGETS,NEEDED_STEP) runs independent targets side by
-# side at CI_SHARED_THREADS each, then adds their logs and verdicts in order.
-# A level's own settings pin its thread count over this one.
-CI_SHARED_THREADS ?= 5
-
+# $(call ci_together,TARGETS) runs independent targets side by side, then
+# adds their logs and verdicts in order.
 define ci_together
-	@for target in $(1); do \
-	    ( start=$$(date +%s); \
-	      : > $(CI_DIR)/$$target.log; \
-	      if [ -n "$(2)" ] && ! grep -q '^$(2) .* pass$$' $(CI_SUMMARY); then \
-	          verdict="FAIL (not run, $(2) failed)"; \
-	      elif $(MAKE) --no-print-directory $$target THREADS=$(CI_SHARED_THREADS) > $(CI_DIR)/$$target.log 2>&1; then \
-	          verdict=pass; \
-	      else \
-	          verdict=FAIL; \
-	      fi; \
-	      printf '%-22s %6d s  %s\n' $$target $$(( $$(date +%s) - start )) "$$verdict" > $(CI_DIR)/$$target.verdict ) & \
-	done; \
+	@$(foreach target,$(1),$(call ci_start,$(target))) \
 	wait; \
 	for target in $(1); do \
 	    cat $(CI_DIR)/$$target.log; \
@@ -172,36 +218,16 @@ define ci_together
 	done
 endef
 
+# The patched copies are made first, since steps side by side read them. A
+# copy that fails here fails again in every step that needs it.
 check:
 	@mkdir -p $(CI_DIR)
-	@rm -f $(CI_SUMMARY) $(CI_DIR)/*.verdict
+	@rm -f $(CI_DIR)/*.verdict
+	@: > $(CI_SUMMARY)
 	@date +%s > $(CI_DIR)/start.txt
-	$(call ci_step,ci-model)
-	$(call ci_together,ci-function ci-eco1-function ci-1g26-function eco2-function)
-	$(call ci_step,ci-flow)
-	$(call ci_together,1g26-ci-flow lp-ci-flow compact-ci-flow)
-	$(call ci_step,bench-runs)
-	$(call ci_step,eco1-bench-runs)
-	$(call ci_step,1g26-bench-runs)
-	$(call ci_step,eco2-bench-runs)
-	$(call ci_step,test-eco2-bench-runs)
-	$(call ci_step,test-eco1-src)
-	$(call ci_step,test-1g26-src)
-	$(call ci_step,test-eco2-tb-patch)
-	$(call ci_step,test-eco2-rtl-patch)
-	$(call ci_step,test-spare-map)
-	$(call ci_step,test-script-checks)
-	$(call ci_step,test-sims)
-	$(call ci_step,test-ci-floorplan,ci-flow)
-	$(call ci_step,test-ci-flow,ci-flow)
-	$(call ci_step,ci-equivalence,ci-flow)
-	$(call ci_step,ci-early,ci-flow)
-	$(call ci_step,ci-floorplan,ci-flow)
-	$(call ci_step,ci-1g26-equivalence,1g26-ci-flow)
-	$(call ci_step,ci-1g26-early,1g26-ci-flow)
-	$(call ci_step,ci-1g26-floorplan,1g26-ci-flow)
-	$(call ci_together,ci-lp-equivalence ci-lp-early ci-lp-floorplan,lp-ci-flow)
-	$(call ci_together,ci-compact-equivalence ci-compact-early ci-compact-floorplan,compact-ci-flow)
+	-$(MAKE) --no-print-directory eco1-src eco2-src 1g26-src
+	$(call ci_together,$(CI_UNPLACED))
+	$(call ci_together,$(CI_PLACED_STEPS))
 	@echo; cat $(CI_SUMMARY); \
 	printf '%-22s %6d s\n' total $$(( $$(date +%s) - $$(cat $(CI_DIR)/start.txt) )); \
 	passed=$$(grep -c ' pass$$' $(CI_SUMMARY)); \
