@@ -8,9 +8,9 @@ Run 42: layout and sign-off of the compact derivative
 
 Run 42 laid out the compact derivative ``parakou_jc_compact`` (the release
 1.4 function in a die of 164.052 x 109.350 um) twice at 8 threads and
-signed off the second layout (final DEF 6b58ac7b). ``make signoff-
-compact`` ran its whole sign-off with ``--record`` on the flow of commit
-58ea899 and gave
+signed off the second layout (final DEF 6b58ac7b). ``make
+signoff-compact`` ran its whole sign-off with ``--record`` on the flow of
+commit 58ea899 and gave
 
 ::
 
