@@ -179,7 +179,10 @@ SIGNOFF_BENCH     ?= bench-runs
 # once ran out of memory at 47 GB, so two run at a time with six jobs
 # each. Each level has its sign-off run and the project's own checks, and
 # a lane goes on past a failed level. The patched sources are made first,
-# since both lanes read the 1.1 copy.
+# since both lanes read the 1.1 copy. The revision's frozen check and
+# floorplan check read ECO 1's final layout, which the other lane would
+# build only after the 1.0 sign-off, so release 1.0 and ECO 1 are laid out
+# before the lanes start.
 SIGNOFF_LANES      = $(BUILD)/signoff/lanes
 SIGNOFF_LANE_JOBS ?= 6
 LANE               = $(MAKE) --no-print-directory SIGNOFF_THREADS=$(SIGNOFF_LANE_JOBS) signoff-level
@@ -187,6 +190,7 @@ LANE               = $(MAKE) --no-print-directory SIGNOFF_THREADS=$(SIGNOFF_LANE
 signoff:
 	@mkdir -p $(SIGNOFF_LANES)
 	$(MAKE) --no-print-directory eco1-src eco2-src 1g26-src
+	$(MAKE) --no-print-directory eco1-gds
 	@status=0; \
 	( s=0; $(LANE) || s=1; $(LANE) $(ECO_LEVEL) || s=1; $(LANE) $(GRADE_SIGNOFF) || s=1; exit $$s ) \
 	    > $(SIGNOFF_LANES)/releases.log 2>&1 & releases=$$!; \
