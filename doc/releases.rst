@@ -21,7 +21,8 @@ The RTL of release 1.0 is frozen at commit f18c961 and its outline at the
 die of run 07. Later releases change the RTL only through patches that
 make applies to a copy of the sources: ``eco/`` for release 1.1,
 ``grade/`` on top of it for the 1.26 GHz grade, and ``eco2/`` on top of
-ECO 1's for ECO 2. The low-power revision uses the 1.1 sources unchanged.
+ECO 1's for ECO 2. The low-power revision uses the 1.1 sources unchanged,
+and the compact derivative ECO 2's patched copy.
 
 The table lists the releases with their release runs.
 
@@ -35,6 +36,8 @@ Release  Tag       Commit   Run  Change                                 Signed o
 1.2.2    v1.2.2    58f0826  30   two run files added to the bench       3 of 3
 1.3      v1.3      ffd8efd  36   low-power revision, ``parakou_jc_lp``  4 of 4
 1.4      v1.4      663712e  40   spare base, ECO 2 ``parakou_jc_eco2``  4 of 5
+1.5      v1.5      2ddbab1  43   compact derivative                     5 of 6
+                                     ``parakou_jc_compact``
 =======  ========  =======  ===  =====================================  ==========
 
 2 Release 1.0
@@ -364,3 +367,84 @@ three lanes side by side and was stopped after the 1.0 sign-off run was
 killed for lack of memory, and the second, with two lanes of six jobs
 each, kept the first pass's layouts and rebuilt only ECO 2. The killed 1.0
 run was not repeated on its own.
+
+7 Release 1.5
+=============
+
+Release 1.5 (commit 2ddbab1, tagged ``v1.5``, run 43) adds the compact
+derivative ``parakou_jc_compact`` for a top whose slice row must be
+shorter. It is the release 1.4 function, the 1.1 sources with the ECO 1
+and ECO 2 patches on a copy, synthesized and laid out afresh with the
+revision's settings and spare groups in a die of 164.052 x 109.350 um,
+84.7% of the 1.0 die area, with the spare base's ports in the same order
+along every edge. Releases 1.0 to 1.4 keep their layouts and final DEFs.
+The integration notes, section 14, say what the top must know.
+
+7.1 Compact derivative
+----------------------
+
+The derivative fills its core to 64% at the start of placement by design,
+where releases 1.0 to 1.4 keep the 54% of the requirements' outline, so
+the two figures belong to different outlines. The north centre pin block
+is the spare base's moved 147 tracks west, the lane 0 and lane 3 pin rows
+follow the narrower columns, and the side pins keep their heights. The
+table gives the derivative's targets against run 42, beside the spare
+base.
+
+================================  ==================  ==============  ==================
+Target                            Limit               spare base      Measured (run 42)
+                                                      (run 38)
+================================  ==================  ==============  ==================
+die                               164.052 x 109.350   178.20 x        164.052 x 109.350
+                                  um, 17,939.0 to     118.80 um       um, 17,939.1 um2
+                                  17,939.2 um2
+start utilization                 about 64% by        53.88%          64.08%
+                                  design
+ports and pin order               as the spare base   -               0 changes
+power on the workload, TT         at most 60.0 mW     58.62 mW        58.64 mW
+cell area                         at most 8,600 um2   8,426.4 um2     8,480.4 um2
+core clock at SS, 0.63 V, 100 C   889 ps, +20 kept    +48.9 ps        +54.8 ps
+hold at FF, both modes            +5 kept             +6.6 ps         +8.0 ps
+stage slack spread                at most 150 ps      149.2 ps        103.8 ps
+SLVT share                        at most 32%         26.2%           28.9%
+clock insertion at SS             at most 350 ps      246.8 ps        238.8 ps
+port skew, SS, TT and FF          at most 44.4 ps     33.5, 22.5,     33.7, 24.7,
+                                                      16.5 ps         22.3 ps
+spare groups, reach               every register      49 groups,      49 groups,
+                                  within 25 um        22.2 um         20.5 um
+static IR drop, each rail         at most 2%          0.39%           0.31%
+global route, tightest area       at most 92%         76%             85%
+placed cells                      about 50,000        58,832          59,438
+================================  ==================  ==============  ==================
+
+The spread falls to 103.8 ps because the inner sample stages were
+repaired and lifted 8 ps higher and the port stages came down with the
+shorter wires. Run 41 set the global route's acceptance figure from the
+spare base's own route, and run 42 gives the derivative's layouts. The
+``clk`` arrival of the derivative's models is its own (199.9 ps at SS and
+121.0 ps at FF), since the top balances a row of compact slices to them.
+
+7.2 Release run
+---------------
+
+Run 43 rebuilt all six levels from an empty build folder to the final
+DEFs of the earlier runs and ran each level's whole sign-off and the
+project's scripts. The table gives each level's verdict and final DEF.
+
+=======================  ==============================  =======  =========
+Level                    Layout                          Verdict  Final DEF
+=======================  ==============================  =======  =========
+``parakou_jc``           release 1.0 (run 13)            PASS     5c5665d7
+``parakou_jc_eco1``      ECO 1 on 1.0 (run 15)           PASS     b23f074d
+``parakou_jc_1g26``      1.26 GHz grade (run 30)         PASS     30dbee5d
+``parakou_jc_lp``        spare base (run 38)             PASS     f0ac6184
+``parakou_jc_eco2``      ECO 2 on the base (run 39)      OPEN     6294f9af
+``parakou_jc_compact``   compact derivative (run 42)     PASS     6b58ac7b
+=======================  ==============================  =======  =========
+
+Every project script passed on all six layouts, and the ``record`` check
+of every level passed 20 of 20 items. ``parakou_jc_eco2`` stays open on
+the frozen check's M1 item as at release 1.4. A first attempt of the run
+stopped when the revision's lane reached its sign-off before ECO 1's
+final layout existed, and ``make signoff`` now lays out 1.0 and ECO 1
+before its lanes start.
