@@ -55,6 +55,7 @@ Run  Commit   Stage         WNS ps     TNS ps   Hold ps  Overflow  DRC    Area u
 40   663712e  sign-off      +48.9      0        +6.6     1         0      8,426
 41   fc79961  global route  -          -        -        1         -      8,349
 42   58ea899  sign-off      +54.8      0        +8.0     3         0      8,480
+43   2ddbab1  sign-off      +54.8      0        +8.0     3         0      8,480
 ===  =======  ============  =========  =======  =======  ========  =====  ========
 
 Run 01 is the 9-bit row of the phase-width sweep (8 and 10 bits in its
@@ -138,3 +139,9 @@ Run 42 laid out the compact derivative twice, judged both at global
 route, and signed off the second layout (``make signoff-compact``). Its
 overflow is the global router's last count before its next round cleared
 it, as for runs 38 and 40.
+
+Run 43 is the release run of release 1.5, ``make signoff`` of all six
+levels from an empty build folder, which rebuilt the final DEFs of runs
+13, 15, 30, 38, 39 and 42 exactly. Its row gives the compact derivative's
+figures. A first attempt of it stopped on a fault of the lanes' order,
+which its record describes.
