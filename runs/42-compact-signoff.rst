@@ -39,7 +39,7 @@ the logic spread over the lane columns, with free space only beside the
 SRAMs on the north edge and in two small holes in the centre. At global
 route the first layout kept +40.4 ps of setup at SS and +8.1 ps of hold at
 FF, against +41.3 and +8.3 ps in the spare base, with 1,599 tracks of
-overflow in the first routes, none at the end, and the router's tightest
+overflow in the first routes, none on any layer at the end, and the router's tightest
 area at 84%.
 
 The spare base had kept only 0.8 ps of the 150 ps stage spread, with S4
