@@ -216,9 +216,10 @@ plus 4 core cycles after the last update.
 ==========
 
 The table gives the outcome wherever two requests can meet on one address
-or resource. No outcome on the ring depends on where a crossing resolves,
-because the core answers within the ring cycle of each request
-(specification, section 9.3).
+or resource. Apart from bit 62 where an update and a capture meet, no
+outcome on the ring depends on where a crossing resolves, because the core
+answers within the ring cycle of each request (specification, section
+9.3).
 
 ===========================================  ===============================
 Case                                         Outcome
@@ -228,7 +229,10 @@ SRAM write and read in one cycle             cannot happen: writes use odd
                                              *T0*
 ``ring_update`` and ``ring_capture`` in      both taken; the shadow takes
 one ring cycle                               the shift register before the
-                                             capture's answer loads it
+                                             capture's answer loads it;
+                                             bit 62 of the answer may show
+                                             the pending copy before or
+                                             after this update
 capture answer and ``ring_shift`` in one     the answer loads; the shift
 ring cycle                                   is lost
 ``ring_update`` and ``ring_shift`` in one    shadow takes the value before

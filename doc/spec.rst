@@ -358,7 +358,8 @@ Symbol 1's slope has twice the gain of symbol 0's. Every stored lane is
 read.
 
 Error *j* of polarization *p* (``err_in_data`` error 2\ *p* + *j*) has
-parts *e*\ :sub:`I` and *e*\ :sub:`Q`. Its detector term is the real part
+parts *e*\ :sub:`I` and *e*\ :sub:`Q`. Each error is the decision minus the
+equalizer's output. Its detector term is the real part
 of the error times the conjugate slope,
 
    *d*\ :sub:`p,j` = *e*\ :sub:`I` x *v*\ :sub:`j,I` + *e*\ :sub:`Q` x
@@ -441,7 +442,8 @@ A ramp moves the lane phases from *E* to *E*' over *L*\ :sub:`r` cycles in
 steps of one chip sample. The *N* slices of the receive path share one
 time line, in which lane *s* of slice *k* in cycle *c* of the ramp is chip
 sample 4\ *N* *c* + 4 *k* + *s*. The slice index *k* is part of the
-configuration. With *L*\ :sub:`r` the length of the block to which cycle
+configuration. A running ramp keeps the slice index with which it started.
+With *L*\ :sub:`r` the length of the block to which cycle
 *t* belongs and Δ = *E*' - *E*,
 
    *u* = trunc0(Δ x *F* / 2\ :sup:`20 + log2 L_r`)
@@ -683,6 +685,11 @@ while their request or acknowledge is high, so the data cross without
 synchronizers of their own.
 
 The core's reset state crosses into the ring domain by a synchronizer.
+The ring side sees the core enter or leave reset at the third to fifth ring
+edge after it does. An update or capture given before then, or during a
+core reset that ends before the ring side sees it, may be refused,
+withdrawn or taken, and the ring master repeats the update and discards
+such a capture (section 8).
 While it shows the core in reset, updates are refused (nothing changes) and
 captures are answered at once with the stale word (interface
 description, section 4.2). The core
@@ -752,7 +759,9 @@ cycles plus 4 core cycles before the top may commit.
 ================================
 
 ``clk`` clocks everything but the ring. ``ring_clk`` clocks the ring's shift
-register, shadow copy and the ring side of the handshakes. In ``func`` the
+register, shadow copy and the ring side of the handshakes. ``ring_clk`` may
+stop once 8 ring cycles have passed since the last ``ring_update`` or
+``ring_capture``, and the core runs on without it. In ``func`` the
 two clocks are asynchronous. In ``shift`` the tester pulses both in phase
 at 100 MHz with ``scan_en`` high. Every crossing between them passes a
 two-flop synchronizer (``jc_sync``) or is data held still under a
