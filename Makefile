@@ -158,4 +158,5 @@ include grade/grade.mk
 include lp/lp.mk
 include eco2/eco2.mk
 include eco2/function.mk
+include eco3/eco3.mk
 include compact/compact.mk

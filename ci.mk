@@ -95,7 +95,7 @@ ci-lp-floorplan:
 
 # The derivative's placement with the ECO 2 RTL and its own sign-off
 # configuration
-ci-compact-equivalence: eco2-src
+ci-compact-equivalence: eco3-src
 	$(MAKE) --no-print-directory $(COMPACT_LEVEL) ci-equivalence
 
 ci-compact-early:
@@ -225,7 +225,7 @@ check:
 	@rm -f $(CI_DIR)/*.verdict
 	@: > $(CI_SUMMARY)
 	@date +%s > $(CI_DIR)/start.txt
-	-$(MAKE) --no-print-directory eco1-src eco2-src 1g26-src
+	-$(MAKE) --no-print-directory eco1-src eco2-src eco3-src 1g26-src
 	$(call ci_together,$(CI_UNPLACED))
 	$(call ci_together,$(CI_PLACED_STEPS))
 	@echo; cat $(CI_SUMMARY); \

@@ -189,7 +189,7 @@ LANE               = $(MAKE) --no-print-directory SIGNOFF_THREADS=$(SIGNOFF_LANE
 
 signoff:
 	@mkdir -p $(SIGNOFF_LANES)
-	$(MAKE) --no-print-directory eco1-src eco2-src 1g26-src
+	$(MAKE) --no-print-directory eco1-src eco2-src eco3-src 1g26-src
 	$(MAKE) --no-print-directory eco1-gds
 	@status=0; \
 	( s=0; $(LANE) || s=1; $(LANE) $(ECO_LEVEL) || s=1; $(LANE) $(GRADE_SIGNOFF) || s=1; exit $$s ) \

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# compact.mk  Compact derivative parakou_jc_compact of release 1.4
+# compact.mk  Compact derivative parakou_jc_compact
 # ----------------------------------------------------------------------------
 
 COMPACT_NAME    = compact
@@ -9,12 +9,13 @@ COMPACT_CONFIG  = signoff/$(DESIGN)_$(COMPACT_NAME).toml
 COMPACT_LIMITS  = signoff/$(DESIGN)_$(COMPACT_NAME).limits.toml
 COMPACT_EDGES   = flow/edge_pins_$(COMPACT_NAME).csv
 
-# The release 1.4 function, the ECO 1 and ECO 2 patches on the copy that
-# ECO 2 builds, laid out afresh at the revision's pinned thread count.
+# The release 1.4 function with ECO 3, the ECO 1, ECO 2 and ECO 3 patches on
+# the copy that ECO 3 builds, laid out afresh at the revision's pinned thread
+# count.
 COMPACT_THREADS     = $(LP_THREADS)
 COMPACT_STAGE_FILES = $(LP_STAGE_FILES) flow/settings_$(COMPACT_NAME).tcl
 
-COMPACT_LEVEL = BUILD=$(COMPACT_DIR) COMPACT_DIR=$(COMPACT_DIR) ECO_DIR=$(ECO_DIR) LP_DIR=$(LP_DIR) ECO2_DIR=$(ECO2_DIR) \
+COMPACT_LEVEL = BUILD=$(COMPACT_DIR) COMPACT_DIR=$(COMPACT_DIR) ECO_DIR=$(ECO_DIR) LP_DIR=$(LP_DIR) ECO2_DIR=$(ECO2_DIR) ECO3_DIR=$(ECO3_DIR) \
                 DESIGN_JSON=$(COMPACT_DESIGN) THREADS=$(COMPACT_THREADS) \
                 LEVEL_SETTINGS=flow/settings_$(COMPACT_NAME).tcl SYNTH_SDC=constraints/synthesis_$(LP_NAME).sdc \
                 SETTINGS='$(COMPACT_STAGE_FILES)' SYNTH_VTS='LVT SLVT RVT' SIGNOFF_CONFIG=$(COMPACT_CONFIG) \
@@ -27,32 +28,32 @@ COMPACT_LEVEL = BUILD=$(COMPACT_DIR) COMPACT_DIR=$(COMPACT_DIR) ECO_DIR=$(ECO_DI
 # Synthesis and layout
 # ============================================================================
 
-compact-synth: eco2-src
+compact-synth: eco3-src
 	$(MAKE) --no-print-directory $(COMPACT_LEVEL) synth
 
-compact-floorplan: eco2-src
+compact-floorplan: eco3-src
 	$(MAKE) --no-print-directory $(COMPACT_LEVEL) floorplan
 
-compact-place: eco2-src
+compact-place: eco3-src
 	$(MAKE) --no-print-directory $(COMPACT_LEVEL) detail_place
 
-compact-global-route: eco2-src
+compact-global-route: eco3-src
 	$(MAKE) --no-print-directory $(COMPACT_LEVEL) global_route
 
-compact-gds: eco2-src
+compact-gds: eco3-src
 	$(MAKE) --no-print-directory $(COMPACT_LEVEL) gds
 
-compact-ci-flow: eco2-src
+compact-ci-flow: eco3-src
 	$(MAKE) --no-print-directory $(COMPACT_LEVEL) ci-flow
 
 # ============================================================================
 # Checks of the derivative
 # ============================================================================
 
-# ECO 2's runs on the same patched copy, in the derivative's own folder
-compact-bench-runs: $(ECO2_SRC)/applied.sha256
+# The runs of ECO 3's patched copy, in the derivative's own folder
+compact-bench-runs: $(ECO3_SRC)/applied.sha256
 	$(need_simulator)
-	python3 scripts/bench_runs.py --source $(ECO2_SRC) --out $(COMPACT_DIR)/sims/bench --design-runs --run handshakes \
+	python3 scripts/bench_runs.py --source $(ECO3_SRC) --out $(COMPACT_DIR)/sims/bench --design-runs --run handshakes \
 	    $(addprefix --phase ,$(BENCH_PHASES)) --pending signoff/pending --key $(COMPACT_NAME)-bench-runs \
 	    -- $(call four_state,parakou_jc_tb,$(abspath $(COMPACT_DIR)/sims/bench/files.f))
 
