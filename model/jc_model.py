@@ -25,8 +25,9 @@ RAMP_LATENCY = 7
 FILL_GUARD = 4
 HISTORY_DEPTH = 1024
 
-RELEASES = ('1.0', '1.1', '1.4')
-STATUS_RELEASES = ('1.1', '1.4')
+RELEASES = ('1.0', '1.1', '1.4', '1.6')
+STATUS_RELEASES = ('1.1', '1.4', '1.6')
+RAMP_RELEASES = ('1.4', '1.6')
 LIMIT_BIT = 49
 HOLD_BIT = 50
 RAMP_BIT = 51
@@ -487,6 +488,7 @@ class Slice:
         self.pending_written = True
 
     def capture_word(self):
+        """Snapshot of the current cycle, with the fields of the configuration in force."""
         config = self.active
         word = to_unsigned(self.estimate, 32)
         word |= config.delay_clamped << 32
@@ -670,7 +672,7 @@ class Slice:
             self._schedule(n + STATUS_LATENCY, 'status', (limit, hold))
 
         # The ramp start is seen one cycle before ramp cycle 0
-        if self.release == '1.4':
+        if self.release in RAMP_RELEASES:
             self._schedule(n + RAMP_LATENCY - 1, 'start', True)
 
         ramp = Ramp(n + RAMP_LATENCY, begin, end, self.block_length,

@@ -16,20 +16,21 @@ if ROOT not in sys.path:
     sys.path.insert(0, ROOT)
 
 from model.jc_model import (ACKNOWLEDGE_EDGES, DELAY_MIN, HOLD_BIT, LIMIT_BIT,  # noqa: E402
-                            PHASE_MAX, PHASE_MIN, RAMP_BIT, SLICES, WITHDRAW_CYCLES, RingSide, Slice,
-                            PSUM_LATENCY, edge_words, lagrange_terms, pack_errors, pack_samples,
-                            partial_sum, phase_fields, round_half_away, to_signed,
+                            PHASE_MAX, PHASE_MIN, RAMP_BIT, RAMP_RELEASES, SLICES, WITHDRAW_CYCLES,
+                            RingSide, Slice, PSUM_LATENCY, edge_words, lagrange_terms, pack_errors,
+                            pack_samples, partial_sum, phase_fields, round_half_away, to_signed,
                             to_unsigned, unpack_samples, update_word)
 
 CASE_DIR = os.path.join(ROOT, 'tests', 'cases')
 RELEASE_CASE_DIR = {'1.0': CASE_DIR, '1.1': os.path.join(ROOT, 'eco', 'cases'),
-                    '1.4': os.path.join(ROOT, 'eco2', 'cases')}
+                    '1.4': os.path.join(ROOT, 'eco2', 'cases'),
+                    '1.6': os.path.join(ROOT, 'eco3', 'cases')}
 RELEASE_DESIGN = {'1.0': 'design.json', '1.1': 'eco/parakou_jc_eco1.json',
-                  '1.4': 'eco2/parakou_jc_eco2.json'}
+                  '1.4': 'eco2/parakou_jc_eco2.json', '1.6': 'compact/parakou_jc_compact.json'}
 
 # Each release's bench reads its own folder first and then those of the
 # releases before it, so it gets a run file only where the content differs.
-RELEASE_BEFORE = {'1.1': '1.0', '1.4': '1.1'}
+RELEASE_BEFORE = {'1.1': '1.0', '1.4': '1.1', '1.6': '1.4'}
 
 # A speed grade carries the function of one release on a receive path of
 # its own slice count, with its own core period.
@@ -106,6 +107,14 @@ STATUS_MASK = 1 << LIMIT_BIT | 1 << HOLD_BIT | 1 << RAMP_BIT
 # reported, left, first event in the take cycle, and event in the next cycle.
 RAMP_CLASS_LOW = 400
 RAMP_CLASS_BITS = 4
+
+# A commit op is a status op whose window holds one commit. Each of its
+# classes gives bits 51 to 49 reported and left, and where its takes lie
+# against the commit: 0 before it, 1 in its cycle, 2 in the cycle after and
+# 3 later. The op's expected word holds the upper half of the answer before
+# the commit in bits 63:32 and after it in bits 31:0.
+OP_KIND_COMMIT = 3
+COMMIT_LATER = 3
 
 # ----------------------------------------------------------------------------
 # Timing assumptions of the testbench
@@ -588,6 +597,16 @@ class Case:
         self.ring_exact = True
         return first, last
 
+    def commit_capture(self, start, shift):
+        """Schedule a commit op at start and return its window of take cycles.
+
+        The caller drives the combined sums of the window and commits in one
+        of its cycles, and finish() sorts the take cycles into classes.
+        """
+        first, last = self.status_capture(start, shift)
+        self.ops[-1]['kind'] = OP_KIND_COMMIT
+        return first, last
+
     def sweep_spacing(self, count, shortest=None, step=1):
         """Spacing at which count ops meet the ring edge across a ring period.
 
@@ -653,6 +672,79 @@ class Case:
         op['expect'] = common.pop() << 32
         op['classes'] = classes
 
+    def resolve_commit(self, watch, following):
+        """Classes of take cycles of a commit op, told apart by the estimate.
+
+        A capture taken in cycle c holds the fields of the configuration in
+        force in c, the new one from the cycle after the commit on. Bits that
+        the status or commit op of the next capture reports in every class
+        are not left to it, since they change nothing there. This keeps one class
+        for the takes after a frozen commit, whose estimate no longer moves
+        while bit 51 events go on for three more cycles.
+        """
+        op = watch['op']
+        words = watch['words']
+        first, last = watch['first'], watch['last']
+        if len(words) != last - first + 1:
+            raise RuntimeError(f'{self.name}: commit op at {op["start"]} not followed')
+        commits = [cycle for cycle in range(first, last + 1)
+                   if self.inputs[cycle]['csum_in_valid'] and self.inputs[cycle]['csum_in_commit']]
+        if len(commits) != 1 or not first < commits[0] < last - 2:
+            raise RuntimeError(f'{self.name}: commit op at {op["start"]} needs one commit inside its window')
+        commit = commits[0]
+
+        upper = [word >> 32 & ~(STATUS_MASK >> 32) for word in words]
+        before = set(upper[:commit - first + 1])
+        after = set(upper[commit - first + 1:])
+        if len(before) != 1 or len(after) != 1 or before == after:
+            raise RuntimeError(f'{self.name}: commit op at {op["start"]}: the fields do not change '
+                               f'in the cycle after the commit')
+
+        kept = 0
+        if following is not None:
+            kept = 7
+            for word in following['words']:
+                kept &= word >> LIMIT_BIT
+        cycles = []
+        for index, word in enumerate(words):
+            cycle = first + index
+            left = 0
+            for value in watch['set'][index:-1]:
+                left |= value
+            cycles.append({'estimate': word & MASK32, 'report': word >> LIMIT_BIT & 7,
+                           'left': left & ~kept & 7,
+                           'position': 0 if cycle < commit else min(cycle - commit + 1, COMMIT_LATER)})
+        fields = ('report', 'left', 'position')
+        classes = []
+        for cycle in cycles:
+            key = tuple(cycle[field] for field in fields)
+            if classes and tuple(classes[-1][field] for field in fields) == key:
+                group = classes[-1]
+                group['low'] = min(group['low'], cycle['estimate'])
+                group['high'] = max(group['high'], cycle['estimate'])
+            else:
+                classes.append(dict(cycle, low=cycle['estimate'], high=cycle['estimate']))
+        if len(classes) > STATUS_MAX_CLASSES:
+            raise RuntimeError(f'{self.name}: commit op at {op["start"]} has {len(classes)} classes')
+        for cycle in cycles:
+            match = next(group for group in classes
+                         if group['low'] <= cycle['estimate'] <= group['high'])
+            if tuple(match[field] for field in fields) != tuple(cycle[field] for field in fields):
+                raise RuntimeError(f'{self.name}: commit op at {op["start"]}: estimate '
+                                   f'{cycle["estimate"]:08x} belongs to two classes')
+        op['expect'] = before.pop() << 32 | after.pop()
+        op['classes'] = classes
+        op['commit'] = commit
+
+    def next_status_watch(self, op):
+        """Watch of the status or commit op that takes the next capture after op, if any."""
+        for later in self.ops[self.ops.index(op) + 1:]:
+            if later.get('kind') in (OP_KIND_STATUS, OP_KIND_COMMIT):
+                return next(watch for watch in self.status_watches if watch['op'] is later)
+            if later['capture'] == 'fresh' or later.get('takes'):
+                return None
+        return None
+
     def resolve_script(self, op):
         """Ring_out after each edge of a script and its final word."""
         ring = RingSide(op['first_word'])
@@ -701,7 +793,10 @@ class Case:
             if op.get('kind') == OP_KIND_SCRIPT:
                 self.resolve_script(op)
         for watch in self.status_watches:
-            self.resolve_status(watch)
+            if watch['op']['kind'] == OP_KIND_COMMIT:
+                self.resolve_commit(watch, self.next_status_watch(watch['op']))
+            else:
+                self.resolve_status(watch)
 
         # The bench carries the bits left by a status op only to the next
         # status op, so any other capture must follow a status op that leaves none.
@@ -709,6 +804,8 @@ class Case:
         for op in self.ops:
             if op.get('kind') == OP_KIND_STATUS:
                 open_chain = any(group['carry'] or group['ramp'] & 2 for group in op['classes'])
+            elif op.get('kind') == OP_KIND_COMMIT:
+                open_chain = any(group['left'] for group in op['classes'])
             elif open_chain and (op['capture'] == 'fresh' or op.get('takes')):
                 raise RuntimeError(f'{self.name}: capture at {op["start"]} after a status op '
                                    f'that leaves bits')
@@ -783,6 +880,12 @@ class Case:
                         | group['carry'] << 66 | group['exact'] << 68
                     value |= entry << (STATUS_CLASS_BITS * index)
                     value |= group['ramp'] << (RAMP_CLASS_LOW + RAMP_CLASS_BITS * index)
+            if op.get('kind') == OP_KIND_COMMIT:
+                value |= OP_KIND_COMMIT << 376 | len(op['classes']) << 368
+                for index, group in enumerate(op['classes']):
+                    entry = group['low'] | group['high'] << 32 | group['report'] << 64 \
+                        | group['left'] << 67 | group['position'] << 70
+                    value |= entry << (STATUS_CLASS_BITS * index)
             if op.get('kind') == OP_KIND_SCRIPT:
                 value |= OP_KIND_SCRIPT << 376 | len(op['script']) << 368
                 for index, (command, out) in enumerate(zip(op['script'], op['outs'])):
@@ -1630,7 +1733,7 @@ def run_status():
     # From release 1.4 each sum of a window but the first cuts a ramp short.
     # The sums start four cycles earlier there, so that bit 51 is set before
     # the window and adds no class.
-    lead = 10 if case.release == '1.4' else 6
+    lead = 10 if case.release in RAMP_RELEASES else 6
     for index, offset in enumerate([9] * 15 + [None]):
         start = base + index * spacing
         case.advance_to(start - lead)
@@ -2005,6 +2108,74 @@ def run_ramp_cut():
     return case
 
 
+def run_commit_capture():
+    case = Case('commit_capture', 116, 0, 'configuration fields of captures taken around a commit')
+    case.reset(12)
+    step = 1 << 12
+
+    # Unit proportional gain and no integral gain, so that each sum adds
+    # its value to E. Every configuration differs from the one before in
+    # its decision delay, block length code and slice index.
+    def configure(index, freeze=0):
+        return update_word(proportional_gain=1, delay=40 + 13 * index, length_code=index % 4,
+                           slice=(5 + 9 * index) % SLICES, freeze=freeze)
+
+    def ring_length(steps):
+        return math.ceil((steps + 1) * case.ring_cycles) + COMMIT_WAIT + 4
+
+    # Sums in every cycle from 12 cycles before the window to 3 cycles
+    # before its end, so that each take cycle reads an estimate of its own
+    # and bit 51 is set before the first take. The commit falls in the middle
+    # of the take cycles that the ring phases give (start + 7 to start + 20).
+    lead = 14
+    commit_at = 13
+
+    def window(start, shift):
+        case.advance_to(start - lead)
+        _, last = case.commit_capture(start, shift)
+        while case.cycle <= last - 3:
+            case.combined_sum(step, commit=int(case.cycle == start + commit_at))
+
+    case.ring(shift=configure(0), update=True)
+    case.advance_to(case.commit_ready)
+    case.combined_sum(0, commit=1)
+    index = 1
+
+    # Each group has 15 ops, each of which meets the ring edge up to one
+    # cycle earlier than the one before, so that their takes cross a whole
+    # ring period and fall in tc, tc + 1 and tc + 2 at any ring phase.
+    #
+    # Commits that set freeze. The sum of the commit is frozen, so E is the
+    # same from tc + 2 on. Each op shifts in its configuration with freeze
+    # clear, a commit after the op makes it active, and the next
+    # configuration is shifted in and updated.
+    spacing = case.sweep_spacing(15, shortest=2 * ring_length(STATUS_RING_STEPS) + ring_length(1 + RING_WAIT))
+    case.ring(shift=configure(index, freeze=1), update=True)
+    base = case.ring_free + lead
+    for count in range(15):
+        window(base + count * spacing, configure(index))
+        case.advance_to(case.ring_free)
+        case.ring(update=True)
+        case.advance_to(case.commit_ready)
+        case.combined_sum(0, commit=1)
+        index += 1
+        case.ring(shift=configure(index, freeze=int(count < 14)), update=True)
+
+    # Commits that leave freeze clear. Each op shifts in the next
+    # configuration, and an update without a shift sends it to the core.
+    spacing = case.sweep_spacing(15, shortest=ring_length(STATUS_RING_STEPS) + ring_length(1 + RING_WAIT))
+    base = case.ring_free + lead
+    for count in range(15):
+        window(base + count * spacing, configure(index + 1))
+        index += 1
+        case.advance_to(case.ring_free)
+        case.ring(update=True)
+    case.advance_to(case.ring_free + 10)
+
+    case.stats['commit_ops'] = len(case.status_watches)
+    return case
+
+
 RUNS = {
     'workload': run_workload,
     'latency': run_latency,
@@ -2021,12 +2192,14 @@ RUNS = {
     'status': run_status,
     'capture_update': run_capture_update,
     'ramp_cut': run_ramp_cut,
+    'commit_capture': run_commit_capture,
 }
 
 
 # Runs of one release and those after it
 RELEASE_RUNS = {'1.0': [], '1.1': ['status', 'capture_update'],
-                '1.4': ['status', 'capture_update', 'ramp_cut']}
+                '1.4': ['status', 'capture_update', 'ramp_cut'],
+                '1.6': ['status', 'capture_update', 'ramp_cut', 'commit_capture']}
 
 
 def build(name, release, grade=None):
@@ -2055,8 +2228,8 @@ def main():
                         help='speed grade: every run that its design file names, with its '
                              'release, slice count and core period')
     parser.add_argument('--out', help='output folder (default: tests/cases for 1.0, '
-                                      'eco/cases for 1.1, eco2/cases for 1.4, the grade\'s '
-                                      'own folder)')
+                                      'eco/cases for 1.1, eco2/cases for 1.4, eco3/cases for 1.6, '
+                                      'the grade\'s own folder)')
     args = parser.parse_args()
 
     release = GRADES[args.grade]['release'] if args.grade else args.release
