@@ -159,4 +159,5 @@ include lp/lp.mk
 include eco2/eco2.mk
 include eco2/function.mk
 include eco3/eco3.mk
+include eco3/function.mk
 include compact/compact.mk
