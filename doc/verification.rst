@@ -810,19 +810,20 @@ The list gives what the checks of release 1.4 leave out.
 ------------
 
 The compact derivative ``parakou_jc_compact`` has no RTL, testbench or run
-file of its own. Its design file names ECO 2's patched copy, testbench and
-run files, so its ``design``, ``bench``, ``coverage`` and ``mutants``
-checks judge the same sources as ECO 2's, which CI runs once
-(``eco2-function``). Its ``gatesim``, ``equiv`` and ``rtl`` checks run on
-its own synthesized and final netlists, and CI proves its stitched
-placement equal to the patched RTL. The project's bench runs play ECO 2's
-copy again in the derivative's folder (``make compact-bench-runs``).
+file of its own. Its design file names ECO 3's patched copy and testbench,
+with the run files of ``eco3/cases`` beside those of release 1.4, so its
+``design``, ``bench``, ``coverage`` and ``mutants`` checks judge the
+sources of release 1.6 (section 9), which ``make eco3-function`` runs. Its
+``gatesim``, ``equiv`` and ``rtl`` checks run on its own synthesized and
+final netlists, and CI proves its stitched placement equal to the patched
+RTL. The project's bench runs play ECO 3's copy in the derivative's folder
+(``make compact-bench-runs``).
 
 8.2 Results
 -----------
 
 The table gives the function checks of the derivative's whole sign-off
-run on its final layout (run 42).
+run on its final layout (run 42), which judged ECO 2's sources.
 
 =========================  ====================================================
 Checks                     Result
@@ -860,5 +861,227 @@ limit, and a route with no router's area (``make test-compact-congestion``).
 --------------
 
 The gaps of sections 4, 6.4 and 7.4 hold for the derivative, since its
-sources are ECO 2's. The handshake runs use one ring phase in sign-off, as
-at the other levels.
+sources are ECO 2's with ECO 3's patches on top, and section 9.4 adds
+those of ECO 3. The handshake runs use one ring phase in sign-off, as at
+the other levels.
+
+9 Release 1.6
+=============
+
+9.1 Function
+------------
+
+ECO 3 makes the capture word carry the decision delay, block length code,
+freeze and slice index of the configuration in force in the cycle in which
+the core takes the capture. After a commit in cycle *t*\ :sub:`c` that is
+the new configuration from *t*\ :sub:`c` + 1 on (specification, sections
+5.3 and 7.3, and interface description, section 4.2). The RTL and
+testbench changes are patches in ``eco3/``, which ``make eco3-src``
+applies after those of ECO 1 and ECO 2 to a copy in ``build/eco3/src``.
+The compact derivative lays out that copy and is the only level that
+carries ECO 3.
+
+The model gives release 1.6 as release 1.4, since its active copy already
+serves a commit to captures from the cycle after it.
+``tests/gen_cases.py --release 1.6`` writes into ``eco3/cases`` only the
+runs whose content differs from release 1.4, which is the new run
+``commit_capture`` alone. The patched testbench reads a run file from
+``eco3/cases`` first and then from the folders of release 1.4.
+
+In ``commit_capture`` the proportional gain is 1 with no shift and the
+integral gain 0. A combined sum of 4096 arrives in every cycle from 12
+cycles before each capture window to 3 cycles before its end, so that the
+captured estimate names the cycle in which the core took the capture.
+Each window holds one commit, 13 cycles after the op's planned start and
+near the middle of the take cycles that the ring phases give. Every commit
+changes the decision delay, the block length code and the slice index.
+The table gives the two groups of the run, which has 43,949 cycles and 77
+ring operations (44,027 rows, 67% of the testbench's capacity).
+
+================  =========================  ===================================
+Group             Commit ops                 Commit and what follows the op
+================  =========================  ===================================
+freeze set        15, 1,812 cycles apart     the commit also sets freeze, so
+                                             its own sum is frozen and *E* is
+                                             the same from *t*\ :sub:`c` + 2
+                                             on; a commit without a capture
+                                             releases freeze, and the next
+                                             configuration is shifted in
+freeze clear      15, 1,002 cycles apart     freeze stays clear; the op shifts
+                                             in the next configuration, and an
+                                             update without a shift sends it
+================  =========================  ===================================
+
+Each op meets the ring edge up to one cycle earlier than the one before
+(0.98 cycles in the first group and 0.88 in the second), so that the
+fifteen takes of a group cross a whole ring period and fall in
+*t*\ :sub:`c`, *t*\ :sub:`c` + 1 and *t*\ :sub:`c` + 2 at any ring phase.
+
+A commit op is a status op (section 2.2) whose window holds one commit.
+The run file gives each class of take cycles its estimate range, bits 51
+to 49 reported and left, and where its takes lie against the commit:
+before it, in its cycle, in the cycle after, or later. The op holds the
+upper half of the answer before and after the commit. The testbench
+compares the whole answer, with the upper half that the class selects and
+bits 49 to 51 as the class reports them, together with those left by the
+status or commit op before. A file with commit ops fails unless some
+capture was taken in the cycle after a commit, and the testbench prints
+how many captures fell before the commit, in its cycle, in the cycle
+after and later.
+
+The generator refuses a commit op whose model words do not change their
+fields in exactly the cycle after the commit. Bits that the status or
+commit op of the next capture reports in every class are not left to it,
+because they change nothing there. This keeps one class for the takes
+after a frozen commit, whose estimate no longer moves while bit 51 events
+go on for three more cycles.
+
+The derivative's design file names twelve runs with four pairs: the three
+of release 1.4 and ``delay+commit_capture``. ``delay`` commits new
+decision delays and reads them back only in captures whose windows hold
+no sum and so no commit, so a failure of the pair on a field after a
+commit can only come from its second file.
+
+The table gives the model tests of the change
+(``tests/model/test_model_commit_capture.py``). Each was seen to fail once
+in a scratch copy of the model, the first two on a snapshot whose fields
+lag by one cycle and the third on a release 1.6 without bit 51.
+
+==========================================================  =====================================
+Test                                                        Check
+==========================================================  =====================================
+``test_capture_fields_change_in_the_cycle_after_a_commit``  every release, a commit in
+                                                            *t*\ :sub:`c` among sums of 4096
+                                                            from *t*\ :sub:`c` - 12 to
+                                                            *t*\ :sub:`c` + 3: the old fields
+                                                            up to *t*\ :sub:`c`, the new ones
+                                                            from *t*\ :sub:`c` + 1, and an
+                                                            estimate that names every cycle
+``test_frozen_commit_shows_freeze_from_the_cycle_after``    freeze from *t*\ :sub:`c` + 1, the
+                                                            estimate of *t*\ :sub:`c` + 1 apart
+                                                            from that of later cycles
+``test_release_16_keeps_release_14``                        3,000 random cycles with updates,
+                                                            commits and captures: the same
+                                                            outputs and capture words
+==========================================================  =====================================
+
+9.2 Results
+-----------
+
+The table gives the function checks of ECO 3 with the run that made each
+figure, all on commit d399d40.
+
+=========================  ====================================================
+Checks                     Result
+=========================  ====================================================
+bench                      PASS, 16 of 16 items, the twelve runs (16 files) in
+                           3.05 s of simulation, ``delay+commit_capture`` at
+                           50,085 cycles (``make eco3-function`` at 4
+                           threads, 132 s)
+coverage                   PASS, 389 of 389 lines and 129 of 129 branches
+mutants                    PASS, 29 of 30 general mutants and 20 of 20 control
+                           mutants, one control mutant proved equivalent; the
+                           survivor is the SRAM 2 chip enable stuck at 1, as
+                           in releases 1.0 to 1.4; the draw held no mutant of
+                           the changed lines, and five written by hand were
+                           all caught by ``commit_capture``
+bench runs                 PASS, 24 of 24 with the SRAM pin watch and the clone
+                           check (``make compact-bench-runs``, 11 s)
+pair bad inputs            PASS, the pair fails on its second file on the
+                           release 1.4 RTL, on a lagging freeze bit and for
+                           three bad run files (``make test-eco3-bench-runs``,
+                           5.4 s)
+gatesim, equiv, rtl        not run; they need the derivative's netlists of the
+                           ECO 3 copy
+=========================  ====================================================
+
+On the copy without ``eco3/rtl.patch``, the 1.4 RTL with ECO 3's
+testbench, ``commit_capture`` fails from the default ring phase on the
+three takes in the cycle after a commit and on nothing else, in Verilator
+and in the four-state simulator alike:
+
+.. code-block:: text
+
+   MISMATCH cycle 20711: commit capture of ring operation 32: word c008b4aa00128000, expected c0094eb700128000 (class 2, in the cycle after the commit)
+   MISMATCH cycle 30779: commit capture of ring operation 49: word c00890f8001de000, expected c0092305001de000 (class 2, in the cycle after the commit)
+   MISMATCH cycle 43805: commit capture of ring operation 75: word c008e3a100441000, expected c00975ae00441000 (class 2, in the cycle after the commit)
+   BENCH FAIL commit_capture: 3 mismatches
+
+The sign-off build of the testbench was also run by hand on
+``commit_capture`` from 17 ring phases over one ring period (0 to
+9.375 ns). On the ECO 3 copy all 17 runs passed, with takes in
+*t*\ :sub:`c` and *t*\ :sub:`c` + 1 in both groups and in
+*t*\ :sub:`c` + 2 in the group without freeze at every phase. On the 1.4
+RTL all 17 failed, with 2 to 4 mismatches each. From the default phase 15
+of the 30 commit captures fell before the commit, 3 in its cycle, 3 in the
+cycle after and 9 later.
+
+Five mutants of the changed lines were written by hand in a scratch copy
+that the project does not keep: the decision delay, the block length code,
+the freeze bit and the slice index each taken from the active copy, and
+all four fields taken from the pending copy. ``commit_capture`` caught each
+from all 17 ring phases. The lagging freeze bit gives one or two
+mismatches, since only the first group changes freeze.
+
+The 94 model tests pass. The run files of releases 1.0, 1.1 and the grade
+were written again into a scratch folder and equal the committed ones byte
+for byte, and ``make eco2-cases`` and ``make eco3-cases`` wrote
+``eco2/cases`` and ``eco3/cases`` again byte for byte.
+
+9.3 Own checks
+--------------
+
+The table gives the checks of ECO 3 and what each runs.
+
+===============================  ==============================================
+Command                          Check
+===============================  ==============================================
+``make eco3-function``           sign-off lock, design, bench, coverage and
+                                 mutants of ``parakou_jc_compact`` on the
+                                 patched copy
+``make compact-bench-runs``      every file of the bench list alone, then
+                                 ``handshakes`` from eight ring phases, with
+                                 the SRAM pin watch and the clone check bound
+                                 in
+``make eco3-cases``              ``eco3/cases`` written again byte for byte
+``make test-eco3-tb-patch``      a testbench patch whose first context line no
+                                 longer matches is refused
+``make test-eco3-rtl-patch``     the same for the RTL patch
+``make test-eco3-bench-runs``    the pair ``delay+commit_capture`` passes
+                                 unaltered and fails on ``commit_capture``
+                                 after ``delay`` passed, on the 1.4 RTL, on a
+                                 snapshot freeze bit taken from the active
+                                 copy, and for three bad run files: the fields
+                                 after the commit wrong, the cycle after a
+                                 commit expecting the fields before it, and no
+                                 class in the cycle after a commit
+===============================  ==============================================
+
+9.4 Known gaps
+--------------
+
+The list gives what the checks of release 1.6 leave out.
+
+* Levels 1.0 to 1.4 (``parakou_jc``, ``parakou_jc_eco1``,
+  ``parakou_jc_1g26``, ``parakou_jc_lp`` and ``parakou_jc_eco2``) keep the
+  one-cycle lag of the configuration fields after a commit: a capture that
+  the core takes in the cycle after a commit reports the fields from before
+  it. Their benches do not play ``commit_capture``.
+* The gate-level runs, the equivalence checks and the ``rtl`` check of the
+  derivative with ECO 3 were not run with these checks.
+* The gate-level runs of ``commit_capture`` start from the state that
+  ``delay`` leaves, as for every pair (section 4).
+* In the group that sets freeze the estimate is the same from
+  *t*\ :sub:`c` + 2 on, so a take in *t*\ :sub:`c` + 2 cannot be told
+  from a later one there. A commit that releases freeze is not checked in
+  the cycle after it, because the estimate does not move before such a
+  commit.
+* The sign-off bench and the bench runs play ``commit_capture`` from the
+  default ring phase. The 17 phases of section 9.2 were run by hand.
+* The ops spread their takes over a ring period by the testbench's
+  0.889 ns and 10 ns clocks. At other periods the run can meet no take in
+  the cycle after a commit, and it then fails.
+* Where the next status or commit op reports a bit in every class, the
+  run does not check whether a commit op's take left that bit.
+* CI's step list holds none of the targets of section 9.3. It runs
+  ``eco2-function`` and ``eco2-bench-runs`` on ECO 2's copy.
