@@ -89,11 +89,10 @@ ci-lp-floorplan:
 # Compact derivative
 # ============================================================================
 
-# The derivative has no function checks of its own in CI, because its RTL,
-# testbench and run files are those of ECO 2, which eco2-function and
-# eco2-bench-runs already run.
+# The derivative's function checks are ECO 3's (eco3-function and
+# compact-bench-runs), since it lays out ECO 3's patched copy.
 
-# The derivative's placement with the ECO 2 RTL and its own sign-off
+# The derivative's placement with the ECO 3 RTL and its own sign-off
 # configuration
 ci-compact-equivalence: eco3-src
 	$(MAKE) --no-print-directory $(COMPACT_LEVEL) ci-equivalence
@@ -133,10 +132,12 @@ test-ci-equivalence: $(CI_PLACED).odb
 # Every step that needs no placement: the function checks, the flows through
 # global placement, the bench runs and the bad-input tests of sources and
 # scripts
-CI_UNPLACED = ci-model ci-function ci-eco1-function ci-1g26-function eco2-function \
+CI_UNPLACED = ci-model ci-function ci-eco1-function ci-1g26-function eco2-function eco3-function \
               ci-flow 1g26-ci-flow lp-ci-flow compact-ci-flow \
               bench-runs eco1-bench-runs 1g26-bench-runs eco2-bench-runs test-eco2-bench-runs \
+              compact-bench-runs test-eco3-bench-runs \
               test-eco1-src test-1g26-src test-eco2-tb-patch test-eco2-rtl-patch \
+              test-eco3-tb-patch test-eco3-rtl-patch \
               test-spare-map test-script-checks test-sims
 
 # Every step on a placement of this run
@@ -170,13 +171,13 @@ CI_FLAGS_test-ci-flow               = -o $(CI_PLACED).odb
 CI_FLAGS_ci-early                   = -o $(CI_PLACED).odb
 CI_FLAGS_ci-floorplan               = -o $(CI_PLACED).odb
 
-# The function checks run three simulations each, which leaves about three
-# of the 15 cores to the flows, bench runs and tests beside them. Every
+# The five function checks run two simulations each, which leaves about
+# five of the 15 cores to the flows, bench runs and tests beside them. Every
 # other step keeps THREADS, since the 1.0 placement's stamps hold it and a
 # step on it at another count would lay 1.0 out again. The levels pin their
 # own count.
-CI_FUNCTION_THREADS ?= 3
-CI_FUNCTION_STEPS    = ci-function ci-eco1-function ci-1g26-function eco2-function
+CI_FUNCTION_THREADS ?= 2
+CI_FUNCTION_STEPS    = ci-function ci-eco1-function ci-1g26-function eco2-function eco3-function
 
 ci_threads = $(if $(filter $(1),$(CI_FUNCTION_STEPS)),$(CI_FUNCTION_THREADS),$(THREADS))
 
