@@ -92,7 +92,7 @@ handoff-compact:
 
 # Fillers cover the final layout's rows, so the picture shows the signal
 # wires of M2 to M7.
-COMPACT_PICTURE = runs/42-compact-final.png
+COMPACT_PICTURE = runs/44-compact-final.png
 
 .PHONY: compact-picture
 

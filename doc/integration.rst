@@ -782,15 +782,17 @@ check's M1 item, which is pending as a fault of the check (release run
 40). SRAM timing, power and drop rest on the SRAM's typical-only view and
 are estimates.
 
-14 Release 1.5: compact derivative
-==================================
+14 Releases 1.5 and 1.6: compact derivative
+===========================================
 
 14.1 Row
 --------
 
 The compact derivative ``parakou_jc_compact`` serves a top whose slice row
-must be shorter. It is the release 1.4 function (capture bit 51 in the
-RTL, spare groups in the base) laid out in a die of 164.052 x 109.350 um,
+must be shorter. It is the release 1.4 function with ECO 3 of release 1.6
+(capture bit 51 and the configuration fields of the cycle in which the core
+takes a capture, spare groups in the base) laid out in a die of 164.052 x
+109.350 um,
 so the row of 28 slices in R0 is 28 x 164.052 = 4,593.5 um long, 396 um
 shorter than at the 1.0 pitch. Its ports and their order along every edge
 are those of the spare base, and the abutment rules of section 2 hold with
@@ -803,7 +805,8 @@ The side pins keep their slots and heights (section 2.2), from 3.084 to
 39.756 um, and the derivative's own pin order file, which the hand-off
 copies as ``parakou_jc_edge_pins.csv``, lists them. The north and south
 pins keep their layer and size. The table gives the span of each group in
-the derivative's final layout (run 42), from the west edge.
+the derivative's final layouts of runs 42 and 44, which place the pins
+alike, from the west edge.
 
 ================================================  =====  ==================
 Pins                                              Edge   x um
@@ -839,30 +842,30 @@ from the FF model, insertion from the sign-off tree at SS).
 ==============================================  ============  ============
 Figure                                          spare base    compact
 ==============================================  ============  ============
-``clk`` mean arrival at the registers, SS, ps   207.8         199.9
-``clk`` mean arrival at the registers, FF, ps   125.9         121.0
-``clk`` insertion at SS, largest, latest, ps    246.8, 268.9  238.8, 260.6
-model's minimum ``clk`` period (SS), ps         840.1         835.7
-smallest port setup margin (SS), ps             139.0         91.3
-neighbor paths, setup (SS) and hold (FF), ps    302.0, 72.9   296.0, 82.0
+``clk`` mean arrival at the registers, SS, ps   207.8         208.4
+``clk`` mean arrival at the registers, FF, ps   125.9         125.7
+``clk`` insertion at SS, largest, latest, ps    246.8, 268.9  241.4, 262.4
+model's minimum ``clk`` period (SS), ps         840.1         834.0
+smallest port setup margin (SS), ps             139.0         135.2
+neighbor paths, setup (SS) and hold (FF), ps    302.0, 72.9   314.4, 74.1
 ==============================================  ============  ============
 
-The smallest port setup margin is that of ``csum_in_valid``. Port skew at
-the registers is 33.7, 24.7 and 22.3 ps at SS, TT and FF, within the 44.4
-ps window (run 42).
+The smallest port setup margin is that of ``csum_in_data``. Port skew at
+the registers is 39.5, 28.5 and 22.6 ps at SS, TT and FF, within the 44.4
+ps window (run 44).
 
 14.4 Power
 ----------
 
-The derivative draws 58.64 mW on the workload at TT, 0.02 mW above the
-spare base, and its static drop is 0.29% on ``VDD`` and 0.31% on ``VSS``
+The derivative draws 58.35 mW on the workload at TT, 0.27 mW below the
+spare base, and its static drop is 0.31% on ``VDD`` and 0.33% on ``VSS``
 with 2 mW counted for each SRAM, so the top's grid must keep its own drop
-at the straps within 1.71% and 1.69%. The M9 straps keep the base's width
+at the straps within 1.69% and 1.67%. The M9 straps keep the base's width
 and pitch and are centred in the narrower core, so the top's M9 to bump
 connection takes 19 pairs of straps across the slice.
 
 14.5 Status
 -----------
 
-The derivative is signed off (run 42). SRAM timing, power and drop rest
+The derivative is signed off (run 44). SRAM timing, power and drop rest
 on the SRAM's typical-only view and are estimates.

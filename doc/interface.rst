@@ -23,6 +23,12 @@ phases that follow from it (specification, section 7.2).
 Release 1.4 adds bit 51 of the capture word, ramp cut short, and changes
 nothing else at the ports. It is the level ``parakou_jc_eco2``.
 
+In release 1.6, the compact derivative ``parakou_jc_compact``, bits 32 to
+48 of the capture word are those of the configuration in force in the cycle
+in which the core takes the capture (section 4.2). The earlier levels give
+the configuration from before a commit in a capture taken in the cycle
+after it.
+
 2 Ports
 =======
 

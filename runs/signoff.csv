@@ -40,19 +40,19 @@ parakou_jc_compact,bench_error_latency_cycles,7
 parakou_jc_compact,bench_sample_latency_cycles,9
 parakou_jc_compact,bench_samples_per_cycle,8
 parakou_jc_compact,bench_sum_latency_cycles,7
-parakou_jc_compact,cell_area_um2,8480.41
+parakou_jc_compact,cell_area_um2,8396.05
 parakou_jc_compact,core_area_um2,17237.4
 parakou_jc_compact,die_area_um2,17939.1
 parakou_jc_compact,excepted_endpoints,232
 parakou_jc_compact,exceptions,6
-parakou_jc_compact,hold_slack_ns,0.008046
+parakou_jc_compact,hold_slack_ns,0.00729
 parakou_jc_compact,max_delays_ns,0.889
 parakou_jc_compact,period_ns,0.889
-parakou_jc_compact,power_mw,58.6446
-parakou_jc_compact,setup_slack_ns,0.054838
-parakou_jc_compact,synth_cells,52955
+parakou_jc_compact,power_mw,58.3545
+parakou_jc_compact,setup_slack_ns,0.055103
+parakou_jc_compact,synth_cells,51954
 parakou_jc_compact,timed_endpoints,37594
-parakou_jc_compact,wire_length_um,217783
+parakou_jc_compact,wire_length_um,211534
 parakou_jc_eco1,bench_cycles,2600
 parakou_jc_eco1,bench_error_latency_cycles,7
 parakou_jc_eco1,bench_sample_latency_cycles,9
