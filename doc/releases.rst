@@ -20,9 +20,10 @@ a new layout for it. Only SIGNOFF PASS is signed off.
 The RTL of release 1.0 is frozen at commit f18c961 and its outline at the
 die of run 07. Later releases change the RTL only through patches that
 make applies to a copy of the sources: ``eco/`` for release 1.1,
-``grade/`` on top of it for the 1.26 GHz grade, and ``eco2/`` on top of
-ECO 1's for ECO 2. The low-power revision uses the 1.1 sources unchanged,
-and the compact derivative ECO 2's patched copy.
+``grade/`` on top of it for the 1.26 GHz grade, ``eco2/`` on top of ECO
+1's for ECO 2, and ``eco3/`` on top of ECO 2's for ECO 3. The low-power
+revision uses the 1.1 sources unchanged, and the compact derivative ECO
+3's patched copy.
 
 The table lists the releases with their release runs.
 
@@ -38,6 +39,7 @@ Release  Tag       Commit   Run  Change                                 Signed o
 1.4      v1.4      663712e  40   spare base, ECO 2 ``parakou_jc_eco2``  4 of 5
 1.5      v1.5      2ddbab1  43   compact derivative                     5 of 6
                                      ``parakou_jc_compact``
+1.6      v1.6      77c7b40  45   ECO 3 in the compact derivative        5 of 6
 =======  ========  =======  ===  =====================================  ==========
 
 2 Release 1.0
@@ -448,3 +450,92 @@ the frozen check's M1 item as at release 1.4. A first attempt of the run
 stopped when the revision's lane reached its sign-off before ECO 1's
 final layout existed, and ``make signoff`` now lays out 1.0 and ECO 1
 before its lanes start.
+
+Release 1.6 lays the derivative out again with ECO 3 (section 8). The
+derivative's layout of release 1.5 (final DEF 6b58ac7b) rebuilds from the
+tag ``v1.5``.
+
+8 Release 1.6
+=============
+
+Release 1.6 (commit 77c7b40, tagged ``v1.6``, run 45) brings ECO 3 into
+the compact derivative. A capture now reports the decision delay, block
+length code, freeze and slice index of the configuration in force in the
+cycle in which the core takes it, which is the new configuration from the
+cycle after a commit (interface description, section 4.2). The snapshot
+register takes the four fields from the next configuration instead of the
+active copy, as every other unit in that cycle does. The change is ``eco3/rtl.patch``,
+applied after the ECO 2 patches, and the run ``commit_capture`` of the
+testbench patch ``eco3/tb.patch`` fails on the 1.4 RTL and passes with the
+patch (verification summary, section 9).
+
+The derivative is synthesized and laid out afresh from the patched copy
+with the settings of release 1.5. Its floorplan, pins and spare grid are
+those of run 42, and the synthesized netlist is new, so placement, tree
+and routing differ. Releases 1.0 to 1.4 keep their layouts, final DEFs
+and function, so a capture taken in the cycle after a commit still gives
+the old fields at those levels.
+
+8.1 Compact derivative with ECO 3
+---------------------------------
+
+The table gives the derivative's targets against run 44, beside its
+layout of release 1.5.
+
+================================  ==================  ==============  ==================
+Target                            Limit               release 1.5     Measured (run 44)
+                                                      (run 42)
+================================  ==================  ==============  ==================
+ports and pin order               as the spare base   0 changes       0 changes
+start utilization                 about 64% by        64.08%          63.57%
+                                  design
+power on the workload, TT         at most 60.0 mW     58.64 mW        58.35 mW
+cell area                         at most 8,600 um2   8,480.4 um2     8,396.1 um2
+core clock at SS, 0.63 V, 100 C   889 ps, +20 kept    +54.8 ps        +55.1 ps
+hold at FF, both modes            +5 kept             +8.0 ps         +7.3 ps
+stage slack spread                at most 150 ps      103.8 ps        133.9 ps
+SLVT share                        at most 32%         28.9%           21.2%
+clock insertion at SS             at most 350 ps      238.8 ps        241.4 ps
+port skew, SS, TT and FF          at most 44.4 ps     33.7, 24.7,     39.5, 28.5,
+                                                      22.3 ps         22.6 ps
+spare groups, reach               every register      49 groups,      49 groups,
+                                  within 25 um        20.5 um         20.4 um
+static IR drop, each rail         at most 2%          0.29%, 0.31%    0.31%, 0.33%
+global route, tightest area       at most 92%         85%             75%
+placed cells                      about 50,000        59,438          58,172
+================================  ==================  ==============  ==================
+
+Synthesis mapped the patched copy to 51,958 cells where release 1.5 had
+52,959, with the same 8,965 registers, so the layout starts from a
+different netlist. The stage spread rises to 133.9 ps because the output
+stage keeps 240.7 ps while S7 is the lowest inner stage at 106.8 ps, and
+port skew at SS rises to 39.5 ps, 4.9 ps inside its window. The ``clk``
+arrival of the models is 208.4 ps at SS and 125.7 ps at FF (integration
+notes, section 14.3).
+
+The record of run 44 gives the layout, its global route and the stage
+slack table, and its picture ``runs/44-compact-final.png`` shows the final
+layout.
+
+8.2 Release run
+---------------
+
+Run 45 rebuilt all six levels from an empty build folder to the final
+DEFs of the earlier runs and ran each level's whole sign-off and the
+project's scripts. The table gives each level's verdict and final DEF.
+
+=======================  ==============================  =======  =========
+Level                    Layout                          Verdict  Final DEF
+=======================  ==============================  =======  =========
+``parakou_jc``           release 1.0 (run 13)            PASS     5c5665d7
+``parakou_jc_eco1``      ECO 1 on 1.0 (run 15)           PASS     b23f074d
+``parakou_jc_1g26``      1.26 GHz grade (run 30)         PASS     30dbee5d
+``parakou_jc_lp``        spare base (run 38)             PASS     f0ac6184
+``parakou_jc_eco2``      ECO 2 on the base (run 39)      OPEN     6294f9af
+``parakou_jc_compact``   compact with ECO 3 (run 44)     PASS     e04d2445
+=======================  ==============================  =======  =========
+
+Every project script passed on all six layouts, and the ``record`` check
+of every level passed 20 of 20 items. ``parakou_jc_eco2`` stays open on
+the frozen check's M1 item as at release 1.4.
+

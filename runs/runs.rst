@@ -57,6 +57,7 @@ Run  Commit   Stage         WNS ps     TNS ps   Hold ps  Overflow  DRC    Area u
 42   58ea899  sign-off      +54.8      0        +8.0     3         0      8,480
 43   2ddbab1  sign-off      +54.8      0        +8.0     3         0      8,480
 44   0dff09a  sign-off      +55.1      0        +7.3     1         0      8,396
+45   77c7b40  sign-off      +55.1      0        +7.3     1         0      8,396
 ===  =======  ============  =========  =======  =======  ========  =====  ========
 
 Run 01 is the 9-bit row of the phase-width sweep (8 and 10 bits in its
@@ -150,3 +151,8 @@ which its record describes.
 Run 44 laid out the compact derivative once more with ECO 3 in its RTL and
 signed it off (``make signoff-compact``). Its overflow is the global
 router's last count before its next round cleared it.
+
+Run 45 is the release run of release 1.6, ``make signoff`` of all six
+levels from an empty build folder, which rebuilt the final DEFs of runs
+13, 15, 30, 38, 39 and 44 exactly. Its row gives the compact derivative's
+figures.
