@@ -226,9 +226,9 @@ cycle, waits 8 ring cycles and shifts the 28 capture words out over 1,792
 cycles. Bit 63 of a capture word tells that the core answered, and bit 62
 that the pending copy was written since the last core reset. The master
 leaves 8 ring cycles between any two of ``ring_update`` and
-``ring_capture``. While a core is in reset its update is refused and its
-capture loads a word of zeros, so a readback after a core reset also shows
-which slices were in reset.
+``ring_capture``. While the ring side sees a core in reset, its update is
+refused and its capture loads a word of zeros, so a readback after a core
+reset also shows which slices were in reset.
 
 6 Combiner
 ==========

@@ -191,11 +191,12 @@ Bits       Field
 63         fresh: the core answered this capture
 =========  ===========================================================
 
-A capture that is refused while the core is in reset, or withdrawn
-unanswered, loads a word that is all zero, bit 63 included. Bits 49 to 51
-are sticky. The specification's section 7.4 says which event sets each and
-when the answered capture that reports them clears them. Bit 51 can reach
-the capture word up to three cycles after the estimate that goes with it.
+A capture that is refused while the ring side sees the core in reset, or
+withdrawn unanswered, loads a word that is all zero, bit 63 included. Bits
+49 to 51 are sticky. The specification's section 7.4 says which event sets
+each and when the answered capture that reports them clears them. Bit 51
+can reach the capture word up to three cycles after the estimate that goes
+with it.
 
 4.3 Ring commands
 -----------------
@@ -210,7 +211,7 @@ Command           Action at the edge that samples it high
 ``ring_update``   shadow copy takes the shift register; update request
                   rises
 ``ring_capture``  capture request rises, or the stale word loads at once
-                  while the core is in reset
+                  while the ring side sees the core in reset
 ================  ==========================================================
 
 The ring master waits 8 ring cycles after ``ring_update`` or
@@ -222,9 +223,10 @@ plus 4 core cycles after the last update.
 ==========
 
 The table gives the outcome wherever two requests can meet on one address
-or resource. Apart from bit 62 where an update and a capture meet, no
-outcome on the ring depends on where a crossing resolves, because the core
-answers within the ring cycle of each request (specification, section
+or resource. Apart from bit 62 where an update and a capture meet, and a
+command or handshake that meets a core reset (specification, section 9.2),
+no outcome on the ring depends on where a crossing resolves, because the
+core answers within the ring cycle of each request (specification, section
 9.3).
 
 ===========================================  ===============================
@@ -244,8 +246,9 @@ ring cycle                                   is lost
 ``ring_update`` and ``ring_shift`` in one    shadow takes the value before
 ring cycle                                   the shift; the shift happens
 command while its handshake is busy          ignored
-update or capture while the core is in       update refused; capture loads
-reset                                        the stale word
+update or capture while the ring side sees   update refused; capture loads
+the core in reset (specification, section    the stale word
+9.2)
 core reset during a handshake, before the    request withdrawn after 6 ring
 ring side sees the acknowledge               cycles; pending copy cleared;
                                              a capture loads the stale word
